@@ -43,8 +43,8 @@ port               dir   width   use
 ``hreadyout``      out   1       AHB-Lite ready out
 ``hresp``          out   1       AHB-Lite response (1 is ERROR)
 ``hrdata``         out   32      AHB-Lite read data
-``scan_en``        in    1       scan shift enable
-``test_mode``      in    1       test mode, also the clock gates' test enable
+``scan_en``        in    1       scan shift enable, also the clock gates' test enable
+``test_mode``      in    1       test mode: resets taken from the pins, not the synchronizers
 ``scan_in``        in    16      scan chain inputs, chain 15 on ``hclk``
 ``scan_out``       out   16      scan chain outputs
 =================  ====  ======  ===========================================
@@ -221,41 +221,52 @@ The table gives the outcome of a request from node ``r`` that is not retried.
 is allocated where a multicast is named; its destinations are the set shown,
 and acks in the response is their number.
 
-=======  ===============  ===========================  ========================  ===============
-op       entry            multicast (destinations)      new entry                 result
-=======  ===============  ===========================  ========================  ===============
-RDS      miss or I        victim's, if any              EC {r}                    ``DATA_EXCL``
-RDS      EC h, h != r     ``FORWARD_WB`` ({h})          SC {h, r}                 ``DATA_OWNER``
-RDS      EM h, h != r     ``FORWARD_SHARED`` ({h})      SM h, {h, r}              ``DATA_OWNER``
-RDS      SC S             none                          SC S + {r}                ``DATA_SHARED``
-RDS      SM h, h != r     ``FORWARD_SHARED`` ({h})      SM h, S + {r}             ``DATA_OWNER``
-RDS      SM h, needs      ``FORWARD_WB`` ({h})          SC S + {r}, coarse        ``DATA_OWNER``
+=======  ================  ==============================  ============================  ===============
+op       entry             multicast (destinations)        new entry                     result
+=======  ================  ==============================  ============================  ===============
+RDS      miss or I         victim's, if any                EC {r}                        ``DATA_EXCL``
+RDS      EC h, h != r      ``FORWARD_WB`` ({h})            SC {h, r}                     ``DATA_OWNER``
+RDS      EM h, h != r      ``FORWARD_SHARED`` ({h})        SM h, {h, r}                  ``DATA_OWNER``
+RDS      SC S              none                            SC S + {r}                    ``DATA_SHARED``
+RDS      SM h, h != r      ``FORWARD_SHARED`` ({h})        SM h, S + {r}                 ``DATA_OWNER``
+RDS      SM h, needs       ``FORWARD_WB`` ({h})            SC S + {r}, coarse            ``DATA_OWNER``
          coarse
-RDO      miss or I        victim's, if any              EM {r}                    ``DATA_MOD``
-RDO      EC or EM h,      ``INVALIDATE_WB`` ({h})       EM {r}                    ``DATA_AFTER``
+RDO      miss or I         victim's, if any                EM {r}                        ``DATA_MOD``
+RDO      EC or EM h,       ``INVALIDATE_WB`` ({h})         EM {r}                        ``DATA_AFTER``
          h != r
-RDO      SC S             ``INVALIDATE`` (S - {r}),     EM {r}                    ``DATA_MOD``
-                          none if empty
-RDO      SM h, h != r     ``INVALIDATE_WB`` (S - {r})   EM {r}                    ``DATA_AFTER``
-RDO      SM h, h = r      ``INVALIDATE`` (S - {r}),     EM {r}                    ``UPGRADE``
-                          none if empty
-UPG      EC or EM h = r   none                          EM {r}                    ``UPGRADE``
-UPG      any other        as RDO                        as RDO                    as RDO
-WBE      EC or EM h = r   none                          I                         ``WB_OK``
-WBE      SM h = r         none                          SC S - {r}, or I if       ``WB_OK``
-                                                        empty
-WBE      other, r in a    none                          unchanged                 ``WB_OK``
-         pending mask
-EVC      EC h = r         none                          I                         ``EVICT_OK``
-EVC      SC or SM,        none                          S - {r}, I if empty       ``EVICT_OK``
+RDO      SC S              ``INVALIDATE`` (S - {r}),       EM {r}                        ``DATA_MOD``
+                           none if empty
+RDO      SM h, h != r      ``INVALIDATE_WB`` (S - {r})     EM {r}                        ``DATA_AFTER``
+RDO      SM h, h = r       ``INVALIDATE`` (S - {r}),       EM {r}                        ``UPGRADE``
+                           none if empty
+UPG      EC or EM h = r    none                            EM {r}                        ``UPGRADE``
+UPG      any other         as RDO                          as RDO                        as RDO
+WBE      EC or EM h = r    none                            I                             ``WB_OK``
+WBE      SM h = r          none                            SC S - {r}, or I if           ``WB_OK``
+                                                           empty
+WBE      r's bit set in    none                            as the owner rows if r        ``WB_OK``
+         the line's                                        is the recorded owner or
+         pending mask                                      holder, else unchanged
+EVC      EC h = r          none                            I                             ``EVICT_OK``
+EVC      SC or SM,         none                            S - {r}, I if empty           ``EVICT_OK``
          r in S, r != h
-EVC      coarse, or r     none                          unchanged                 ``EVICT_OK``
+EVC      coarse, or r      none                            unchanged                     ``EVICT_OK``
          not recorded
-NCR      EC, EM or SM h   ``FORWARD_SHARED`` ({h})      unchanged                 ``DATA_OWNER``
-NCR      miss, I or SC    none                          unchanged (no allocation) ``NC_DATA``
-WRI      hit, not I       ``INVALIDATE`` (all holders)  I                         ``WRITE_OK``
-WRI      miss or I        none                          unchanged (no allocation) ``WRITE_OK``
-=======  ===============  ===========================  ========================  ===============
+NCR      EC, EM or SM h    ``FORWARD_SHARED`` ({h})        unchanged                     ``DATA_OWNER``
+NCR      miss, I or SC     none                            unchanged (no allocation)     ``NC_DATA``
+WRI      hit, not I        ``INVALIDATE`` (all holders)    I                             ``WRITE_OK``
+WRI      miss or I         none                            unchanged (no allocation)     ``WRITE_OK``
+=======  ================  ==============================  ============================  ===============
+
+Where two rows match, the more specific one applies: the coarse row of RDS
+on SM before the plain one, and the pending-mask row of WBE before the owner
+rows. A multicast whose destination set is empty (possible for a coarse line
+when the present-node mask leaves no other node) allocates no pending entry,
+and the request is answered as if it had none.
+
+An agent that has sent a WBE keeps the line until the WB_OK arrives, and
+serves a forward or invalidation of that line from it. Its acknowledgment then
+follows the multicast's kind as usual.
 
 These requests are answered ``ERROR`` and change nothing: a parity error in
 the request, a slice field that differs from ``CONTROL.slice``, an illegal
@@ -275,7 +286,10 @@ kind is ``INVALIDATE_WB`` for EC, EM and SM victims and ``INVALIDATE`` for SC
 victims. The multicast's requester field is the requester of the miss, and
 its line field is the victim's line address. The response carries the
 victim flag and the victim's pending entry; its acks field is the victim's
-destination count.
+destination count. Which valid way is taken is free among the ways that are
+not busy, so a bench learns it from the multicast. An older request in flight
+on the same set is counted as holding its way busy whenever it might allocate
+a pending entry.
 
 Retry
 ~~~~~
@@ -287,7 +301,7 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   mask, which gets ``WB_OK``);
 - it would allocate a pending entry and none is left beyond those reserved by
   older requests in flight;
-- its bank's write buffer has no free slot when it is issued (its directory
+- its bank's write buffer (six slots) has no free slot when it is issued (its directory
   read is then not made, and the buffer drains in that cycle);
 - it misses and all four ways of its set are busy. A way is busy while a
   valid pending entry, or an older request in flight that will allocate one,
@@ -298,15 +312,15 @@ Entry formats
 
 An entry is one 64-bit word of a directory macro:
 
-==========  ========  =========================================================
-bits        field     meaning
-==========  ========  =========================================================
-``[25:0]``  tag       line address bits 39:14
-``[28:26]`` state     0 I, 1 EC, 2 SC, 3 EM, 4 SM; 5 to 7 never written
-``[30:29]`` format    0 pointers, 1 spilled, 2 coarse; 3 never written
-``[62:31]`` payload   see below
-``[63]``    parity    even parity over the whole word
-==========  ========  =========================================================
+===========  ========  =========================================================
+bits         field     meaning
+===========  ========  =========================================================
+``[25:0]``   tag       line address bits 39:14
+``[28:26]``  state     0 I, 1 EC, 2 SC, 3 EM, 4 SM; 5 to 7 never written
+``[30:29]``  format    0 pointers, 1 spilled, 2 coarse; 3 never written
+``[62:31]``  payload   see below
+``[63]``     parity    even parity over the whole word
+===========  ========  =========================================================
 
 ============  ===========================================================
 format        payload
@@ -404,9 +418,11 @@ address   register            type  fields
 0x03C     ``PRESENT7``        RW    present nodes 255 to 224
 ========  ==================  ====  ===================================================
 
-The counters stop at all ones. ``CONTROL.inject`` inverts the parity bit of
-the next entry that the slice writes to a directory macro (the sweep
-included), and then clears itself. A request whose set then holds that entry
+All registers reset to zero on ``rst_n``, except ``PRESENT0`` to
+``PRESENT7``, which reset to all ones, so the slice number must be written
+after every core reset before traffic starts. The counters stop at all ones. ``CONTROL.inject`` inverts the parity bit of
+the next entry that a request writes to a directory macro, and then clears
+itself. A request whose set then holds that entry
 is answered ERROR until the next core reset.
 
 Resets
@@ -427,22 +443,30 @@ good parity into the 16 directory macros at once, and the free map starts
 empty. ``req_ready`` is low until the sweep is over, and ``STATUS.live`` is
 clear after it.
 
-==========  ==============================================================
-reset       minimum length and effect
-==========  ==============================================================
-``rst_n``   low for at least 20 ns (18 ``clk`` and 9 ``hclk`` cycles).
-            ``req_ready`` goes low within 3 ``clk`` cycles of the pin and
-            rises 256 to 260 ``clk`` cycles after the pin rises; no response,
-            multicast or completion is valid from 3 cycles after the pin
-            falls until a request is taken after the sweep.
-``hresetn`` low for at least 20 ns. An AHB access in progress is dropped
-            with no register written, ``hreadyout`` is high within 3
-            ``hclk`` cycles, and the core keeps running.
-==========  ==============================================================
+===========  ==============================================================
+reset        minimum length and effect
+===========  ==============================================================
+``rst_n``    low for at least 20 ns (18 ``clk`` and 9 ``hclk`` cycles).
+             ``req_ready`` goes low within 3 ``clk`` cycles of the pin and
+             rises 256 to 260 ``clk`` cycles after the pin rises; no response,
+             multicast or completion is valid from 3 cycles after the pin
+             falls until a request is taken after the sweep.
+``hresetn``  low for at least 20 ns. An AHB access in progress is dropped
+             without a response, ``hreadyout`` is high within 3
+             ``hclk`` cycles, and the core keeps running.
+===========  ==============================================================
 
 An AHB transfer started in the first ``hclk`` cycle after ``hresetn`` rises
 is served normally; one started while the core is in reset or sweeping gets
-ERROR.
+ERROR. A core reset alone ends an access in progress with an ERROR response.
+A write that reached the core before ``hresetn`` fell may still take effect,
+although the master sees no response for it.
+
+A core reset discards every request in flight without a response, including
+those taken in the cycles before the synchronized reset acts, so the home
+agent sends again every request that was not answered. Acknowledgments that
+arrive during a core reset or the sweep find no valid entry, and those during
+the sweep are counted in ``DROPPED_ACKS``.
 
 Scan
 ----

@@ -62,6 +62,6 @@ package thistle_pkg;
   localparam int SETS       = 256;
   localparam int POOL_SIZE  = 256;
   localparam int LINE_BITS  = 40;
-  localparam int WB_SLOTS   = 4;
+  localparam int WB_SLOTS   = 6;
 
 endpackage

@@ -1,0 +1,171 @@
+thistle-dir design review
+=========================
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through the pipeline, the protocol, the
+floorplan and the budgets, and reported only faults that they could show
+with a failing case. The plan was then fixed. A later reading of the fixed
+plan found six more cases. Each finding stays open until the test or run
+that covers it passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A read shared held at issue behind a read own of the same line waits
+       for the completion, so it and every later request miss their fixed
+       eight-cycle response slot.
+     - high
+     - Nothing waits after the handshake. Every request is answered at c+8,
+       and one that cannot be served is answered RETRY with nothing changed
+       and its reservations released.
+     - c+8 check on every response of every bench run, bench run retry, the
+       pipeline model
+   * - DR-2
+     - Holding a same-set request until the older one has written back takes
+       about four requests in ten cycles on alternating banks.
+     - medium
+     - Same-set forwarding of way and tag, vector, and format and pool index,
+       and a write-buffer bypass at read.
+     - bench run banks, the pipeline model
+   * - DR-3
+     - Read-shared requests on eight spilled lines in a row build a backlog
+       of pool writes that grows by one a request.
+     - high
+     - No pool write buffer. Select flags pool writers and ``req_ready``
+       drops for one cycle, so a run of pool writers is taken at one every
+       two cycles. Two added-sharer slots save most pool writes.
+     - bench run formats, the pipeline model
+   * - DR-4
+     - A victim chosen while its own invalidation is counting lets the old
+       requester and a later one both hold the line modified.
+     - high
+     - Pending entries keep their way, victim choice skips busy ways, and a
+       miss with all four ways busy is retried.
+     - the message model, bench run victims
+   * - DR-5
+     - A coarse invalidation that reaches nodes that do not exist never
+       completes, so the line is retried forever.
+     - medium
+     - A present-node mask in eight registers limits the expanded coarse
+       vector.
+     - bench run coarse
+   * - DR-6
+     - With a toggle bridge, a reset of one side alone repeats the last
+       register write or performs one that was answered ERROR.
+     - high
+     - Four-phase level handshake, both sides reset by either reset, the
+       core side ignores a level already high as it leaves reset, and ERROR
+       while the core is in reset or sweeping.
+     - bench run resets
+   * - DR-7
+     - After a core reset a stale spilled entry still names a pool vector
+       that the empty free map gives to another line.
+     - high
+     - A 256-cycle sweep writes an invalid entry with good parity into every
+       directory row after the core reset, with ``req_ready`` low.
+     - bench run resets, gate-level simulation from random and all-ones
+       macro contents
+   * - DR-8
+     - Turning the index hash on with live entries makes a read own miss and
+       grant ownership while sharers keep their copies.
+     - high
+     - The hash can change only before the first request after the sweep,
+       and a later write gets ERROR.
+     - bench run registers
+   * - DR-9
+     - The locked cell limit is twice the planned 48,000 cells.
+     - medium
+     - Not adopted. The limit is a ceiling, because synthesis settings alone
+       move the count by half. The planned size is held by setting the
+       pending-table depth from the first synthesis.
+     - cell count in every synthesis record, the targets table
+   * - DR-10
+     - A 256-bit population count needs about 1,050 ps at SS against 936 ps
+       of room in one stage.
+     - high
+     - The old vector is counted over two stages, and the new count and ack
+       count follow from it and the requester's bit.
+     - placed timing at SS on the trial netlist, bench run formats (5, 128
+       and 256 sharers)
+   * - DR-11
+     - With the pool and pending logic packed at the east end, that region
+       reaches 64% density while the west is at 11%.
+     - medium
+     - Directory pairs 1.5 um apart, the field about 178 um wide, and the
+       pool band and east region moved west, leaving 64 um for the pending
+       table.
+     - density map and congestion report of the trial netlist
+   * - DR-12
+     - With one source point per bump, the static IR drop scales to about
+       2.2% on average and 2.8% over the pool band.
+     - medium
+     - Each bump is given as points along the M9 straps under its pad, on a
+       40 um pitch per rail, which scales to about 1.1% and 1.3%.
+     - IR check of the first whole sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SR-1
+     - A read own right behind a read shared on a spilled line got an
+       incomplete vector when the added-sharer slots avoided the pool read.
+     - high
+     - The pool vector is read and merged on every hit to a spilled entry.
+       The slots only save the write.
+     - bench run review
+   * - SR-2
+     - Retried requests to one bank read it every cycle, so its write buffer
+       never drained.
+     - high
+     - A request that finds no write-buffer slot at issue makes no directory
+       read and is retried, and the buffer drains in that cycle.
+     - bench run retry
+   * - SR-3
+     - A line was served again before its owner's forward or write-back had
+       finished.
+     - high
+     - Every forward (FORWARD_SHARED, FORWARD_WB) is a pending entry whose
+       acknowledgment comes after the data has moved, and the line is
+       retried meanwhile.
+     - bench run review
+   * - SR-4
+     - An owner write-back crossing an INVALIDATE_WB to the same owner had no
+       defined outcome.
+     - high
+     - A WBE from a node in the line's pending mask gets WB_OK with the entry
+       unchanged. A destination acknowledges an INVALIDATE_WB only after its
+       data is written.
+     - bench run acks
+   * - SR-5
+     - A pool write decided at count was missed by the flag at select, so
+       it met a pool read on the single port.
+     - high
+     - The flag is conservative. Any RDS, EVC or WBE behind an older request
+       in flight on the same line is flagged, and an unflagged request never
+       writes the pool.
+     - bench run formats
+   * - SR-6
+     - An upgrade on a coarse entry was granted without data, although the
+       requester may have lost its copy to an invalidation.
+     - high
+     - An upgrade on a shared-clean entry is served as a read own with data.
+     - bench run coarse

@@ -1,0 +1,547 @@
+thistle-dir specification
+=========================
+
+thistle-dir is one slice of the sparse directory of a multi-socket directory
+controller. It tracks which of up to 256 remote caching agents hold each line
+that maps to it, and it compresses each sharer set into a 64-bit entry. The
+controller has 16 slices, interleaved by line address. The slice holds 4,096
+entries in four banks of four ways and 256 sets. Each entry keeps a 26-bit
+tag, one of five ownership states, a format, a 32-bit payload and parity.
+
+For every request the slice reads the set, expands the entry to a full
+256-bit sharer vector, applies the request, and encodes the entry again. When
+other agents must give up or supply the line, the slice sends one multicast
+with a destination mask and counts the acknowledgments in a pending table
+until it signals completion. Every accepted request is answered exactly
+eight cycles after its handshake. A request that cannot be served in that
+time is answered RETRY and changes nothing, and the home agent sends it
+again.
+
+The ports, field maps, the protocol table, the registers and the behaviour
+seen at the pins around resets are defined in the interface specification.
+This document describes how the slice meets it.
+
+The block runs at 900 MHz at the SS corner (0.63 V, 100 C) in ASAP7 and is
+implemented flat with 18 SRAM macros and about 48,000 cells.
+
+Entries and encodings
+---------------------
+
+The five states are those of the reference paper *Optimal Design of Megabyte
+Second-Level Caches for Minimizing Bus Traffic in Shared-Memory Shared-Bus
+Multiprocessors* (Appendix A): invalid, exclusive clean, shared clean,
+exclusive modified and shared modified. The owner of a modified line
+supplies the data and writes it back. An exclusive-clean holder may modify
+its copy without telling the directory, so a read of an exclusive-clean line
+is always forwarded to the holder.
+
+The payload has three formats. The bit positions are in the interface
+specification (section "Entry formats").
+
+=========  ===========================================  ======================
+format     payload                                      used for
+=========  ===========================================  ======================
+pointers   four 8-bit node pointers, unused slots       one to four sharers
+           repeat slot 0
+spilled    owner pointer, pool index, two added-sharer  more than four sharers
+           slots                                        while the pool has a
+                                                        free vector
+coarse     one bit per group of eight nodes             more than four sharers
+                                                        with the pool full,
+                                                        shared clean only
+=========  ===========================================  ======================
+
+After every update the entry is encoded again by these rules, in order:
+
+1. Four or fewer sharers are kept as pointers. A spilled entry that shrinks
+   to four frees its pool vector.
+2. A spilled entry that still has more than four sharers stays spilled on the
+   same vector.
+3. An entry that grows past four sharers is spilled onto the lowest free pool
+   vector, provided that one is free and the request was flagged as a pool
+   writer at select.
+4. Otherwise the entry becomes coarse. An owned line is never made coarse.
+   It is first made clean by a forward with write-back to its owner, and the
+   entry becomes shared clean.
+
+As an example, take a shared-clean line with sharers 3, 17, 40 and 41 in
+pointers. A read shared from node 90 makes a fifth sharer, so the line is
+spilled onto the lowest free vector, say 12, with the owner pointer at 3 and
+both slots empty. A read shared from node 120 then fills slot A and one from
+node 200 fills slot B, and neither writes the pool. A read shared from node 7
+finds both slots full, so the slots are merged into vector 12, which is
+written with node 7 added. A clean eviction from node 17 removes a sharer, so
+it also merges and writes. A read own from any node frees vector 12 and
+leaves one pointer.
+
+The sharers of a spilled entry are always the pool vector ORed with the two
+slots. The pool vector is read and merged on every hit to a spilled entry,
+and the slots only save the write. A coarse vector is expanded only to the
+nodes that the present-node mask marks as present, so nodes that do not
+exist are never sent an invalidation or waited for.
+
+The bank and set come from the line address, or from the address XORed with
+low tag bits when the index hash is on. The hash may be changed only before
+the first request after the sweep, because entries placed under one index
+would not be found under the other. A miss takes the lowest invalid way of
+its set, or else the way named by the bank's victim pointer, skipping busy
+ways. The victim's holders are invalidated through a pending entry like any
+other multicast.
+
+Pipeline
+--------
+
+Cycle c is the handshake on the west port. The response leaves in cycle c+8
+with no exception.
+
+=====  ========  ==============================================================
+cycle  stage     work
+=====  ========  ==============================================================
+c      accept    request registered at the west edge
+c+1    issue     address and read enable to the four macros of the bank,
+                 pending entry and write-buffer slot reserved, request
+                 parity, slice and opcode checked
+c+2    read      bank mux, four tag compares and parity checks, write-buffer
+                 bypass, pending-table lookup of the line, busy ways of the
+                 set, requester in a pending mask
+c+3    select    same-set forwarding of way and tag, way select or victim
+                 choice, pool address driven for a spilled hit, pool writers
+                 flagged
+c+4    fetch     pool vector registered, pointer, coarse and slot formats
+                 expanded
+c+5    update    vector chosen (forwarded, pool or expanded), request applied,
+                 invalidation mask formed, first half of the old count
+c+6    count     second half of the count, new count and ack count, pointer
+                 extraction, free-vector choice
+c+7    commit    RETRY or not, entry and parity to the bank write buffer,
+                 vector to the pool, pending entry written, response register
+                 loaded
+c+8    respond   ``rsp_valid`` high
+=====  ========  ==============================================================
+
+Nothing waits after the handshake. The busy checks run beside the read, and
+their outcome is applied at commit. A request is answered RETRY, with its
+reservations released, when its line has a valid pending entry or an older
+request in flight on that line will allocate one, when no pending entry is
+left beyond those reserved, when its bank's write buffer has no free slot at
+issue, or when it misses and all four ways of its set are busy. A request
+that finds no write-buffer slot makes no directory read, so the buffer drains
+in that cycle and a retried stream on one bank cannot keep it full. A way is
+busy while a valid pending entry or an older request in flight holds it, so a
+victim is never a line whose invalidations are still counting. A request
+needs at most one pending entry, because a miss has no sharers of its own.
+
+A younger request on the same set as an older one in flight does not wait.
+It takes the older request's way and tag after select, its vector after
+update, and its format and pool index after count, in place of the macro and
+pool data. Each value is registered one cycle before the younger request
+needs it, even for requests back to back. The read stage takes a matching
+write-buffer word in place of the macro's word.
+
+Every forward (FORWARD_SHARED or FORWARD_WB) is a pending entry like an
+invalidation, and its acknowledgment comes only after the data has moved.
+The line is retried meanwhile, so it is never served again before the
+owner's forward or write-back has finished. An owner write-back that crosses
+an INVALIDATE_WB comes from a node in the line's pending mask. It is answered
+WB_OK and leaves the entry as it is.
+
+The multicast is sent from the pending entry itself, in allocation order, so
+no separate multicast queue is needed. ``req_ready`` is low only in reset,
+during the sweep after a core reset, and for one cycle after a pool writer is
+flagged.
+
+Pool port
+~~~~~~~~~
+
+Each pool macro does one read or one write a cycle. Select flags every
+request that may write the pool, and ``req_ready`` is then low for one cycle.
+No request is therefore at select in the flagged request's commit cycle, so
+its write always finds the port free and no pool write buffer is needed. The
+flag is conservative. It is set for an RDS, EVC or WBE on a spilled entry, an
+RDS that would add a fifth sharer to a pointers entry, and any RDS, EVC or
+WBE behind an older request in flight on the same line. A request that was
+not flagged never writes the pool, even when its count later shows that it
+could have spilled, and it then encodes coarse. A run of pool writers is
+taken at one request every two cycles.
+
+Memories
+--------
+
+=================  ======  ==============================================
+macro              count   contents
+=================  ======  ==============================================
+fakeram_256x64     16      one per bank and way, address is the set, one
+                           64-bit entry per word
+fakeram_256x128    2       the pool, address is the vector index, bits
+                           127:0 in one macro and 255:128 in the other
+=================  ======  ==============================================
+
+A bank reads its four ways together at issue. Writes go through a bank write
+buffer of six slots, which drains one entry in any cycle in which the bank
+is not read. Its sizing is derived under Performance. The two pool macros
+share address and enables and always act together.
+
+The macros keep their contents through a reset. After the core reset ends,
+the slice sweeps all 256 rows, writing an invalid entry with good parity into
+the 16 directory macros at once, and the free map of the pool starts empty.
+The pool needs no sweep, because no vector is read before it is allocated and
+written.
+
+Units
+-----
+
+The figures are the planned estimates at a pending-table depth of 24. The
+first synthesis counts the cells, and the depth is then set within 16 to 30
+to come nearest 48,000 cells.
+
+=========================  ==================================================  ======  ======
+unit                       work                                                flops   cells
+=========================  ==================================================  ======  ======
+input register and issue   request register, registered ``req_ready``, busy    800     5,000
+                           checks, reservations, same-set forwarding, sweep
+directory array            16 macro wrappers, bank write buffers of six        1,800   6,000
+                           slots, bank mux
+lookup                     tag compare and parity of four ways, way select,    700     5,000
+                           victim choice
+pool                       two macro wrappers, free map of 256, occupancy      300     2,000
+expand and update          three formats to 256 bits, the request's update,    1,000   6,000
+                           invalidation mask
+count and encode           population count over two stages, pointers,         1,000   6,000
+                           format choice, parity, response
+pending table              per entry a 256-bit outstanding mask, line, way,    7,300   19,000
+                           kind, send and valid state, ack decode, send
+                           order, completion
+AHB and registers          front end in ``hclk``, four-phase bridge,           600     2,500
+                           registers in ``clk``
+total                                                                          13,500  51,500
+=========================  ==================================================  ======  ======
+
+Each pending entry costs about 790 cells, so the depth is the knob that moves
+the size most. The write buffers hold 4 x 6 words of 75 bits (entry, set, way
+and valid), which is most of the directory array's flops. On these estimates
+a depth of 20 comes nearest 48,000 cells. The bench workload measures the
+sustained rate at the depth that synthesis sets as well as at 24.
+
+Clocks and resets
+-----------------
+
+=========  ===========  ======================================================
+clock      frequency    reaches
+=========  ===========  ======================================================
+``clk``    900 MHz      the core, the 18 macros, the core side of the bridge
+``hclk``   450 MHz      the AHB-Lite front end and the request side of the
+                        bridge, asynchronous to ``clk``
+scan       100 MHz      both clocks in scan shift
+=========  ===========  ======================================================
+
+The registers live in the core domain. An AHB access crosses to ``clk`` over
+a four-phase level handshake. The front end holds address and data and raises
+a request level, which two flops synchronize into ``clk``. The core side
+performs the access, holds the read data and raises an acknowledge level,
+which two flops synchronize back. These two levels and the reset
+synchronizers are the only crossings.
+
+Each reset pin is asynchronous and goes through a two-flop synchronizer into
+every clock that it reaches. Inside, every reset is synchronous, because no
+ASAP7 scan flop has an asynchronous reset. ``rst_n`` resets the core and both
+sides of the bridge. ``hresetn`` resets the front end and both sides of the
+bridge. The core side of the bridge ignores a request level that is already
+high as it leaves reset, so a reset of one side alone can neither repeat nor
+invent an access.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two or three ``clk`` cycles after ``rst_n`` falls, the synchronized reset
+clears the pipeline valids, the pending table, the write buffers, the free
+map, the registers and the core side of the bridge, all in one cycle. Until
+then the core runs normally, so a request taken in those cycles is lost with
+the rest of the pipeline and is never answered. The home agent is expected to
+be reset with the slice. Macro enables are held off while the reset is
+asserted, so no macro sees a partial write.
+
+No port takes a transfer while the logic behind it is in reset. From the
+first reset cycle until the sweep ends, ``req_ready``, ``rsp_valid``,
+``inv_valid`` and ``cmp_valid`` are low. The acknowledgment
+input has no ready. Acknowledgments that arrive in reset are ignored, and
+those that arrive during the sweep find no valid entry, so they are dropped
+and counted in ``DROPPED_ACKS``. An AHB access in progress, and every access
+until the sweep ends, is answered ERROR. The sweep starts when the
+synchronized reset ends and lasts 256 cycles, and ``req_ready`` rises in the
+cycle after it. We count the core as in reset until then. A request offered
+in the first cycle of ``req_ready`` is served normally.
+
+Reset of the AHB side alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to three ``hclk`` cycles pass between the pin and the synchronized
+reset, and the front end runs normally in them. The front end and both
+bridge sides are then cleared, ``hreadyout`` is high, and the front end
+takes no transfer until the reset ends. The core keeps running, so requests,
+multicasts, acknowledgments and completions are not disturbed. An access in
+progress is abandoned. A write whose request level had already reached the
+core side before that side entered reset has been performed, and any other
+has not. An AHB transfer started in the first ``hclk`` cycle after
+``hresetn`` rises is served normally.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets must be low for at least 20 ns, which is 18 ``clk`` and 9
+``hclk`` cycles. The length is set by the handshake, not by the pipeline,
+since one synchronous reset cycle clears every pipeline and table. The
+longest chain is a level that must fall on one side and pass the other
+side's synchronizer while that other side is still in reset. Otherwise a
+stale acknowledge level could complete an access that the front end starts
+right after reset. The table gives the time from the pin falling until the
+front end's acknowledge synchronizer shows the cleared level, and the pin is
+held low at least that long.
+
+=============================================================  ==================
+step                                                           worst case
+=============================================================  ==================
+reset reaches the core side through its synchronizer           3 ``clk``, 3.3 ns
+acknowledge level falls and passes the ``hclk`` synchronizer   3 ``hclk``, 6.7 ns
+one ``hclk`` cycle for the unknown phase between the clocks    2.2 ns
+total                                                          12.2 ns
+=============================================================  ==================
+
+The chain in the other direction, a request level falling and passing the
+``clk`` synchronizer, is shorter (about 10 ns). The 20 ns minimum leaves
+about 8 ns above the longest chain. The bench drives each reset for exactly
+20 ns, alone and together, from a random state and in each cycle of an AHB
+transfer.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ICG cells behind a wrapper, one per pending entry, per
+pipeline stage register, for the free map, for each write-buffer slot and for
+the registers. Their test enable is ``scan_en``, so every gate is open during
+shift and works normally in capture.
+
+Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops, under 900
+each, and chain 15 holds the ``hclk`` flops. The flops are swapped to SDFH
+scan cells by our own script, because the stock scan replacement fails on
+ASAP7, and the chains are stitched by placement. A load takes under 9 us at
+100 MHz. The scan cells have only an inverting output, so the chains
+invert.
+
+Floorplan
+---------
+
+The outline is derived from the macro area and the planned cell area, at 53%
+utilization on a rectangle 2.2 times wider than tall.
+
+=========================  ===========================================
+quantity                   value
+=========================  ===========================================
+fakeram_256x64             16.72 x 42.0 um, 702.2 um2
+fakeram_256x128            16.72 x 84.0 um, 1,404.5 um2
+macro area                 16 x 702.2 + 2 x 1,404.5 = 14,045 um2
+cell area (planned)        about 9,000 um2 with scan
+core area                  (14,045 + 9,000) / 0.53 = 43,480 um2
+height                     sqrt(43,480 / 2.2) = 140.6 um, planned 140
+width                      2.2 x 140 = 309 um
+=========================  ===========================================
+
+These are planned figures. The first synthesis gives the cell area, and the
+outline is then fixed at RTL freeze.
+
+Data flows west to east, and the regions follow it.
+
+=============  =============  ===============================================
+region         x (um)         contents
+=============  =============  ===============================================
+west strip     0 to 14        request register and issue logic, within about
+                              30 um of the request pins
+directory      14 to 192      16 directory macros in eight facing pairs, the
+field                         spine between the rows
+pool band      192 to 246     the two pool macros as one facing pair,
+                              expand, update and count logic
+east region    246 to 309     pending table, ack decode, multicast send,
+                              completion and response registers, the AHB
+                              front end and registers at its north end
+=============  =============  ===============================================
+
+Every macro has its signal pins on its left edge on M4. A facing pair is
+a mirrored macro (MY), a channel and an upright macro (R0), so both pin
+edges face the channel. Directory pairs have a 10 um channel and are 1.5 um
+apart, which gives 4 x 43.44 + 3 x 1.5 = 178.3 um for the field. The north
+pair at position k holds ways 0 and 1 of bank k, and the south pair holds
+ways 2 and 3. The north row sits from y = 96 to 138 um and the south row from
+2 to 44 um, leaving a spine of 52 um. The spine carries address and write
+data out and the read data east through an AND-OR bank mux to the tag
+compare at the east end of the field. The pool pair has a 20 um channel
+(53.4 um in all) and is centered between north and south, from y = 28 to
+112 um. The expand, update and count logic sits in and around that channel,
+so the 256-bit vector never crosses the directory field. The pending table is
+placed by bit slice, so that the 256 mask bits of all entries sit together.
+
+Pins are placed by our own script from a written pin order. The requests are
+centered on the spine on the west, the response, multicast, acknowledgment
+and completion groups on the east, AHB on the north over its front end, and
+``clk`` at the middle of the south edge with the resets and scan beside it
+and ``hclk`` toward the east end. Pins use M4 and M6 on the west and east
+and M5 on the north and south. The pin count per side is in the integration
+notes.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails under the standard
+cells, straps below M8 only where the macros' M4 supply pins and the rails
+need them, and a mesh of wide straps on M8 and M9, which carry no signals.
+The block's supply pins are on M9.
+
+The power estimate is 16 x 3 + 2 x 5 = 58 mW in the macros and about 30 mW
+in the logic, about 88 mW in all, or about 130 mA at 0.7 V. The limit of 2%
+per rail is 14 mV. The grid is fed from a bump array above the block with one
+VDD and one VSS bump per 40 x 40 um, about 27 of each over the core. Each bump
+is given to the IR analysis as points along the M9 straps under its 16 um
+pad. One point per bump reads about 2.5% at this power density, and the
+points along the pad bring the estimate to about 1.1% on average and 1.3%
+over the pool band. The 2% covers the drop from the bump points down to the
+cells, so the drop above the bumps belongs to the chip's budget and adds to
+it.
+
+Timing budgets
+--------------
+
+=============  ================================================================
+budget         figure and derivation
+=============  ================================================================
+cycle          1,111 ps less 33 ps of setup uncertainty is 1,078 ps. With 5%
+               derate on cells and nets and about 90 ps of flop clock to
+               output and setup, about 936 ps remain for logic. The macros
+               have a typical view only and get 10% derate.
+read stage     macro clock to output 218 ps, 240 ps with derate, then up to
+               190 um of spine, the bank mux and a 26-bit compare, about
+               600 ps. The macro clock arrives about 50 ps early, which adds
+               to this margin.
+count stages   a 256-bit population count is 7 levels of 4:2 compressors and
+               a 9-bit add, about 1,050 ps at SS against 936 ps. The old
+               vector is counted over update and count, and the new count
+               and the ack count follow from it and the requester's bit,
+               since one request changes one bit or clears all but one.
+west input     444 ps outside, so the request goes straight into the request
+               register within about 30 um of its pins
+east input     556 ps outside, so acknowledgments and the two ready inputs
+               are registered at the east edge before any decode
+outputs        500 ps outside on the core's outputs and 1,111 ps on the AHB,
+               so every output comes from a register at its edge
+hold           the macros need 50 ps of hold at every input. The early macro
+               clock covers it, and where it falls short a few delay cells
+               on about 600 macro input nets (shared address and write data
+               of four banks and the pool, and the enables) come to about 2%
+               of cell area against the limit of 10%
+Vt             LVT for most cells, SLVT only where the read and count stages
+               need it, at most 28% of cells
+clock tree     insertion delay at most 350 ps including the macro pins, skew
+               at the flops at most 80 ps
+power          58 mW in the macros and about 30 mW in the logic
+pending table  entries in use are the rate of allocating requests times their
+               lifetime. At 0.75 requests a cycle, 24 entries cover a workload
+               in which the share of allocating requests times the lifetime
+               in cycles stays below 32 on average, with room for bursts
+               only when it is well below that
+=============  ================================================================
+
+The macro clock pins are detached before the flop tree is built and are then
+driven from their own branch, planned about 50 ps earlier than the flops.
+The offset is removed from the skew figure at the flops but counts in the
+insertion delay.
+
+Performance
+-----------
+
+Each macro does one read or one write a cycle, and a bank reads at issue.
+When successive requests use different banks, no bank is read in two
+successive cycles, so every write drains within two cycles of its commit
+and a write buffer never holds more than two words. The slice then takes one
+request a cycle. The only exception is the pool bubble, so a stream that is
+all pool writers is taken at one request every two cycles. Same-set requests
+back to back are forwarded and do not slow the stream.
+
+On hashed addresses each bank is read in 0.75 / 4 = 0.19 of the cycles. A
+write-buffer slot is held from issue until its word drains, at least eight
+cycles, so a bank holds about 1.5 slots on average. Taking the slots in use
+as Poisson, a bank is full with probability 1.9% at five slots and 0.45% at
+six. We therefore give each bank six slots, which keeps the requests retried
+for a full buffer under 1%. With a share w of pool writers and a share r of
+retries, one request offered a cycle gives (1 - r) / (1 + w) requests served
+a cycle. At r = 1% the rate stays at or above 0.75 for w up to 0.32. The bench
+workload states its share of pool writers and measures the rate as requests
+served (not RETRY) per cycle.
+
+Verification
+------------
+
+Coherence is the main job of this block, so the protocol is model-checked
+with rumur before the pending table and the update logic are written. Two
+Murphi models run under ``make model``.
+
+==========  ===================================================================
+model       scope
+==========  ===================================================================
+message     three agents, one directory set of one way so that victims occur,
+            a pool of one vector and a pending table of two entries. A message
+            that a state does not expect is an error.
+pipeline    cycle by cycle, with the request register, stages, write buffers,
+            same-set forwarding, pool bubble, pending table and only the retry
+            rules above
+==========  ===================================================================
+
+Both check ownership, data, order and deadlock. Each counterexample becomes a
+bench test, and what a model leaves out is stated beside it.
+
+A Python reference model follows the interface specification and predicts
+every response, multicast and completion. The SystemVerilog testbench is
+self-checking, written from the specification by someone other than the RTL's
+author, and checks the c+8 response on every request of every run. Its runs
+take under 40 s together.
+
+==========  ===================================================================
+bench run   covers
+==========  ===================================================================
+workload    sustained hashed traffic, ``FIGURE hashed_rate`` (at least 0.75)
+            and ``FIGURE response_latency_max`` (at most 8), pool-writer share,
+            pending-table use, activity for power
+banks       one request a cycle on alternating banks, same-set requests back
+            to back
+formats     every format and transition, runs of pool writers and their
+            acceptance pattern, pool exhaustion, ack counts for 5, 128 and 256
+            sharers, the pool-writer flag
+victims     victims beside busy ways, a miss with all four ways busy
+retry       a line busy under invalidation, a full pending table, a full write
+            buffer with retried requests on one bank
+coarse      absent nodes in coarse groups, upgrades and invalidations of
+            coarse lines
+acks        dropped acknowledgments, an ack in the cycle of its multicast,
+            completion order, write-backs crossing invalidations
+registers   every AHB register, parity injection, the hash bit written in
+            mid-traffic
+resets      each reset alone and together at 20 ns from a random state, in
+            mid-traffic and in each cycle of an AHB transfer, the sweep and the
+            first cycle after it
+review      the cases of the design review that need a sequence of their own
+==========  ===================================================================
+
+Sign-off is the installed ``signoff`` command with its configuration in
+``signoff/``. Our own scripts cover what it does not measure.
+
+======================================  =====================================
+own check                               bound
+======================================  =====================================
+skew at the flops                       80 ps
+insertion delay, macro pins included    350 ps
+clock report per macro, SS and FF       arrival, worst setup and hold slack
+                                        into and out of each macro
+hold-buffer area                        under 10% of cell area
+SLVT share                              at most 28% of cells
+utilization and outline                 53% at the frozen outline
+pin sides and layers                    as in the pin order
+macro orientation                       facing pairs as placed
+scan chains                             shift simulation through all 16
+four-state simulation after reset       no control output unknown
+======================================  =====================================
