@@ -2,6 +2,7 @@
 module thistle_reset_sync (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
   output logic reset
 );
 
@@ -13,6 +14,8 @@ module thistle_reset_sync (
     .out (reset_n_sync)
   );
 
-  assign reset = !reset_n_sync;
+  // Scan test drives the reset straight from the pin, so that capture and shift
+  // do not depend on the synchronizer flops that sit in the chains.
+  assign reset = test_mode ? !reset_n : !reset_n_sync;
 
 endmodule

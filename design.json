@@ -1,0 +1,88 @@
+{
+  "top": "thistle_dir",
+  "files": [
+    "rtl/thistle_pkg.sv",
+    "rtl/thistle_ahb.sv",
+    "rtl/thistle_bridge.sv",
+    "rtl/thistle_clock_gate.sv",
+    "rtl/thistle_dir.sv",
+    "rtl/thistle_dir_array.sv",
+    "rtl/thistle_encode.sv",
+    "rtl/thistle_expand.sv",
+    "rtl/thistle_issue.sv",
+    "rtl/thistle_lookup.sv",
+    "rtl/thistle_pending.sv",
+    "rtl/thistle_pending_entry.sv",
+    "rtl/thistle_pipeline.sv",
+    "rtl/thistle_pointers.sv",
+    "rtl/thistle_pool.sv",
+    "rtl/thistle_popcount_back.sv",
+    "rtl/thistle_popcount_front.sv",
+    "rtl/thistle_regs.sv",
+    "rtl/thistle_reset_sync.sv",
+    "rtl/thistle_sram_dir.sv",
+    "rtl/thistle_sram_pool.sv",
+    "rtl/thistle_sync.sv",
+    "rtl/thistle_update.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "thistle_tb",
+    "files": [
+      "tb/thistle_tb_pkg.sv",
+      "tb/thistle_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/thistle_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hashed_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
