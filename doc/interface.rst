@@ -347,7 +347,9 @@ After each update the entry is encoded again:
 
 - four or fewer sharers: pointers, and a spilled entry frees its vector;
 - more than four, already spilled: spilled, same vector;
-- more than four, not spilled, and the pool has a free vector and the
+- more than four, already coarse: coarse, since the coarse vector no longer
+  says which nodes of a group hold the line;
+- more than four, in pointers, and the pool has a free vector and the
   request was flagged as a pool writer: spilled, on the lowest free vector;
 - otherwise coarse. An SM line that would need the coarse format is made
   clean first (see RDS on SM in the table).
@@ -452,15 +454,18 @@ reset        minimum length and effect
              multicast or completion is valid from 3 cycles after the pin
              falls until a request is taken after the sweep.
 ``hresetn``  low for at least 20 ns. An AHB access in progress is dropped
-             without a response, ``hreadyout`` is high within 3
+             without a response, ``hreadyout`` is high within 4
              ``hclk`` cycles, and the core keeps running.
 ===========  ==============================================================
 
-An AHB transfer started in the first ``hclk`` cycle after ``hresetn`` rises
-is served normally; one started while the core is in reset or sweeping gets
-ERROR. A core reset alone ends an access in progress with an ERROR response.
-A write that reached the core before ``hresetn`` fell may still take effect,
-although the master sees no response for it.
+The front end takes transfers from the third rising edge of ``hclk`` after
+``hresetn`` rises, and a transfer started in that first cycle is served
+normally. The AHB master must therefore leave reset through a synchronizer of
+at least two ``hclk`` flops, as AHB-Lite masters do. A transfer started while
+the core is in reset or sweeping gets ERROR. A core reset alone ends an access in progress with an ERROR response.
+A write is performed if the core side made the access before its own
+synchronized copy of ``hresetn`` arrived, and never after, so a write dropped
+by ``hresetn`` may still have taken effect.
 
 A core reset discards every request in flight without a response, including
 those taken in the cycles before the synchronized reset acts, so the home

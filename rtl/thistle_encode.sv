@@ -65,7 +65,8 @@ module thistle_encode
   logic merge;
 
   assign stay_spilled = !few && old_spilled;
-  assign new_spill = !few && !old_spilled && spill_allowed && free_valid;
+  // A coarse entry stays coarse: its groups no longer say which nodes hold the line.
+  assign new_spill = !few && old_format == FMT_POINTERS && spill_allowed && free_valid;
   assign merge = removes || (slot_add_valid && !slot_a_empty && !slot_b_empty);
 
   always_comb begin
@@ -99,7 +100,7 @@ module thistle_encode
       end
       2'd3: begin
         slot1 = owned ? lowest : second_lowest;
-        slot2 = owned ? second_lowest : second_highest;
+        slot2 = second_highest;
         slot3 = highest;
       end
       default: begin
