@@ -244,9 +244,11 @@ UPG      any other         as RDO                          as RDO               
 WBE      EC or EM h = r    none                            I                             ``WB_OK``
 WBE      SM h = r          none                            SC S - {r}, or I if           ``WB_OK``
                                                            empty
-WBE      r's bit set in    none                            as the owner rows if r        ``WB_OK``
-         the line's                                        is the recorded owner or
-         pending mask                                      holder, else unchanged
+WBE      r's bit set in    none                            unchanged                     ``WB_OK``
+         an invalidating
+         pending entry
+WBE      SC, r in S        none                            S - {r}, I if empty           ``WB_OK``
+         (not coarse)
 EVC      EC h = r          none                            I                             ``EVICT_OK``
 EVC      SC or SM,         none                            S - {r}, I if empty           ``EVICT_OK``
          r in S, r != h
@@ -260,13 +262,24 @@ WRI      miss or I         none                            unchanged (no allocat
 
 Where two rows match, the more specific one applies: the coarse row of RDS
 on SM before the plain one, and the pending-mask row of WBE before the owner
-rows. A multicast whose destination set is empty (possible for a coarse line
+rows. An invalidating pending entry is one of kind ``INVALIDATE`` or
+``INVALIDATE_WB`` whose outstanding mask still holds r's bit. A WBE from the
+destination of a counting forward (``FORWARD_SHARED`` or ``FORWARD_WB``) is
+answered RETRY, like any request on a busy line: the agent answers the
+forward from the data it is writing back, and the WBE is served once the
+forward completes. The SC row covers an exclusive-clean holder that modified
+its line and sent a WBE which crossed a ``FORWARD_WB``. A multicast whose destination set is empty (possible for a coarse line
 when the present-node mask leaves no other node) allocates no pending entry,
 and the request is answered as if it had none.
 
-An agent that has sent a WBE keeps the line until the WB_OK arrives, and
-serves a forward or invalidation of that line from it. Its acknowledgment then
-follows the multicast's kind as usual.
+An agent that has sent a WBE or EVC keeps the line until the answer arrives,
+and serves a forward or invalidation of that line from it. Its acknowledgment
+then follows the multicast's kind as usual.
+
+The fabric and the home agent must deliver a grant or forwarded data, and any
+later multicast for the same line to the same node, in the order in which the
+slice sent them. The slice sends a younger request's multicast no earlier
+than the older request's response, so the order holds at its ports.
 
 These requests are answered ``ERROR`` and change nothing: a parity error in
 the request, a slice field that differs from ``CONTROL.slice``, an illegal
@@ -287,9 +300,10 @@ victims. The multicast's requester field is the requester of the miss, and
 its line field is the victim's line address. The response carries the
 victim flag and the victim's pending entry; its acks field is the victim's
 destination count. Which valid way is taken is free among the ways that are
-not busy, so a bench learns it from the multicast. An older request in flight
-on the same set is counted as holding its way busy whenever it might allocate
-a pending entry.
+not busy, so a bench learns it from the multicast. A way that an older request
+still in flight has found or chosen is busy for a younger miss on the same
+set, whatever the older request's answer turns out to be, since that answer
+is known only at its commit.
 
 Retry
 ~~~~~
@@ -297,8 +311,8 @@ Retry
 A request is answered ``RETRY`` and changes nothing when any of these holds:
 
 - its line has a valid pending entry, or an older request still in flight on
-  the same line will allocate one (except a WBE from a node in that entry's
-  mask, which gets ``WB_OK``);
+  the same line will allocate one (except a WBE from a node whose bit is set in
+  an invalidating pending entry of the line, which gets ``WB_OK``);
 - it would allocate a pending entry and none is left beyond those reserved by
   older requests in flight;
 - its bank's write buffer (six slots) has no free slot when it is issued (its directory
