@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff clean
+.PHONY: all lint bench function model ci early signoff clean check-docs
 
 all: signoff
 
@@ -35,3 +35,11 @@ signoff: place
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Documents parse without warnings
+check-docs:
+	python3 -m docutils --halt=warning doc/interface.rst /dev/null
+	python3 -m docutils --halt=warning doc/specification.rst /dev/null
+	python3 -m docutils --halt=warning doc/integration.rst /dev/null
+	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+	python3 -m docutils --halt=warning doc/models.rst /dev/null

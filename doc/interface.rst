@@ -249,6 +249,8 @@ WBE      r's bit set in    none                            unchanged            
          pending entry
 WBE      SC, r in S        none                            S - {r}, I if empty           ``WB_OK``
          (not coarse)
+WBE      coarse, r in a    none                            unchanged                     ``WB_OK``
+         present group
 EVC      EC h = r          none                            I                             ``EVICT_OK``
 EVC      SC or SM,         none                            S - {r}, I if empty           ``EVICT_OK``
          r in S, r != h
@@ -367,6 +369,10 @@ After each update the entry is encoded again:
   request was flagged as a pool writer: spilled, on the lowest free vector;
 - otherwise coarse. An SM line that would need the coarse format is made
   clean first (see RDS on SM in the table).
+
+A vector freed by a request is free for requests taken three or more cycles
+after it. A request taken one or two cycles after it may find the vector free
+or not, so such a request may spill or go coarse.
 
 The coarse vector is expanded only to nodes marked in the present-node mask
 (``PRESENT0`` to ``PRESENT7``), and an invalidation of a coarse line leaves

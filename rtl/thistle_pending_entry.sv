@@ -128,7 +128,9 @@ module thistle_pending_entry (
 
   // lookup
   assign line_match = valid & (line == lookup_line);
-  assign node_in_mask = |(lookup_groups & lookup_node_high);
+  // Only an invalidating entry answers a WBE from its destination, so a forward's mask is left
+  // out and that WBE is retried until the forward completes.
+  assign node_in_mask = !kind[1] & |(lookup_groups & lookup_node_high);
 
   always_comb begin
     busy_ways = '0;

@@ -896,7 +896,7 @@ module thistle_pipeline
   assign lookup_node = request6.node;
   assign older_allocates6 = valid7 & alloc7 & multicast_line7 == request6.line;
   assign line_busy6 = lookup_hit | older_allocates6;
-  assign in_mask6 = (lookup_hit & lookup_node_in_mask) | (older_allocates6 & |(destinations7 & node_bit6));
+  assign in_mask6 = (lookup_hit & lookup_node_in_mask) | (older_allocates6 & !kind7[1] & |(destinations7 & node_bit6));
 
   // older holders whose change was retried, one to five cycles older
   logic       spoiled7;
@@ -921,7 +921,7 @@ module thistle_pipeline
   assign has_destinations6 = |destinations6;
   assign allocates6 = (multicast6 | victim_multicast6) & has_destinations6;
   assign pending_short6 = pending_free == 6'd0 || (pending_free == 6'd1 && valid7 && alloc7);
-  assign coarse_retry6 = vector_source_near6 & format7 == FMT_COARSE & (changed7 | request6.opcode == OP_EVC | request6.opcode == OP_WRI);
+  assign coarse_retry6 = vector_source_near6 & format7 == FMT_COARSE & (changed7 | request6.opcode == OP_EVC | request6.opcode == OP_WBE | request6.opcode == OP_WRI);
   assign dependent_retry6 = |(depends6 & spoiled_older6);
   assign entry_error6 = parity6 | poison6 | (inject_now & bank7 == request6.bank & set7 == request6.set);
   assign wb_in_mask6 = request6.opcode == OP_WBE & line_busy6 & in_mask6;

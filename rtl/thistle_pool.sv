@@ -176,9 +176,20 @@ module thistle_pool (
   // The first keeps the offered vector when there is one. The second skips the lowest candidate
   // when the first has just taken it, which happens when no vector was offered or when the
   // allocated first is replaced by a second that was itself the lowest candidate.
-  logic take_second;
+  // The lowest candidate is the second registered vector exactly when no candidate lies below
+  // it. That test runs beside the scan, which avoids a compare of the scan result.
+  logic [255:0] below_second;
+  logic         candidate_below_second;
+  logic         take_second;
 
-  assign take_second = !free_valid || (alloc && candidate_lowest == second_index);
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      below_second[i] = i < second_index;
+    end
+  end
+
+  assign candidate_below_second = |(candidates & below_second);
+  assign take_second = !free_valid || (alloc && !candidate_below_second);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -170,6 +170,8 @@ module thistle_update
         end
       end
 
+      // An SC sharer that writes back is an exclusive-clean holder whose WBE crossed a
+      // FORWARD_WB. A coarse line cannot drop one node, so there it keeps its entry, as for EVC.
       OP_WBE: begin
         result = RES_WB_OK;
         if ((is_ec || is_em) && owner_is_requester) begin
@@ -178,13 +180,13 @@ module thistle_update
           modify = 1'b1;
           count_from_old = 1'b0;
           count_constant = 2'd0;
-        end else if (is_sm && owner_is_requester) begin
+        end else if ((is_sm && owner_is_requester) || (is_sc && !old_coarse && requester_in_old)) begin
           new_state = others_empty ? ST_I : ST_SC;
           new_vector = old_vector & ~requester_bit;
           modify = 1'b1;
           count_less_requester = 1'b1;
           removes = 1'b1;
-        end else begin
+        end else if (!(is_sc && requester_in_old)) begin
           writeback_other = 1'b1;
         end
       end
