@@ -319,9 +319,24 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   older requests in flight;
 - its bank's write buffer (six slots) has no free slot when it is issued (its directory
   read is then not made, and the buffer drains in that cycle);
-- it misses and all four ways of its set are busy. A way is busy while a
-  valid pending entry, or an older request in flight that will allocate one,
-  holds that bank, set and way.
+- it misses and all four ways of its set are busy;
+- it is on a coarse line and is taken in the cycle after an older request on
+  the same line that changes the entry, or it is an EVC, WBE or WRI taken in
+  the cycle after any older request on the same coarse line. The coarse
+  vector of the older request is formed too late to be forwarded to it.
+- it was taken within five cycles after an older request on the same set
+  that was answered RETRY, or ``WB_OK`` with the entry unchanged, after that
+  older request had found a change to make. The entry that the older request
+  passed on by forwarding is then not the one stored, so the younger one is
+  retried too. Such retries can follow one another along a run of requests
+  on one set.
+
+An older request is in flight for a younger one when it was taken in the five
+cycles before it. A way is busy for a younger miss while a valid pending entry
+holds that bank, set and way, or when an older request in flight found the
+line in it or chose it, whatever the older request's answer turns out to be.
+A miss whose line an older request in flight found in a way takes that way,
+since the line was there when the older request read the set.
 
 Entry formats
 -------------

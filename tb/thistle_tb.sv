@@ -1,0 +1,1830 @@
+// Self-checking top-level testbench of thistle_dir
+`timescale 1ns / 1ps
+
+module thistle_tb;
+  import thistle_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk runs at 2.222 ns with a phase that no clk edge shares
+  initial begin
+    #0.737;
+    forever #1.111 hclk = ~hclk;
+  end
+
+  // ports
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [79:0] req_data = '0;
+  logic rsp_valid;
+  logic [47:0] rsp_data;
+  logic inv_valid;
+  logic inv_ready = 1'b0;
+  logic [319:0] inv_data;
+  logic ack_valid = 1'b0;
+  logic [15:0] ack_data = '0;
+  logic cmp_valid;
+  logic cmp_ready = 1'b0;
+  logic [15:0] cmp_data;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  assign hready = hreadyout;
+
+  thistle_dir dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .req_valid (req_valid),
+    .req_ready (req_ready),
+    .req_data  (req_data),
+    .rsp_valid (rsp_valid),
+    .rsp_data  (rsp_data),
+    .inv_valid (inv_valid),
+    .inv_ready (inv_ready),
+    .inv_data  (inv_data),
+    .ack_valid (ack_valid),
+    .ack_data  (ack_data),
+    .cmp_valid (cmp_valid),
+    .cmp_ready (cmp_ready),
+    .cmp_data  (cmp_data),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  thistle_scoreboard sb;
+  string test_name;
+  int seed;
+  int tb_errors = 0;
+
+  function void tb_fail(string text);
+    if (tb_errors == 0 && sb.errors == 0) $display("BENCH FAIL in %s", test_name);
+    tb_errors++;
+    $error("%s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  function int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // request queue of the home agent
+  typedef struct {
+    bit [79:0] data;
+    int id;
+    longint not_before;
+  } queued_t;
+
+  queued_t request_queue [$];
+  int next_id = 1;
+  int current_id;
+  bit [79:0] sent_data [int];
+  bit resend_on_retry [int];
+  bit [3:0] final_result [int];
+  bit [47:0] final_response [int];
+  longint final_edge [int];
+  longint accept_edge [int];
+  int retry_total [int];
+  int resend_delay_max = 6;
+
+  function int issue_data(bit [79:0] data, bit resend);
+    queued_t entry;
+    entry.data = data;
+    entry.id = next_id;
+    entry.not_before = 0;
+    sent_data[next_id] = data;
+    resend_on_retry[next_id] = resend;
+    retry_total[next_id] = 0;
+    request_queue.push_back(entry);
+    next_id++;
+    return entry.id;
+  endfunction
+
+  function int issue(bit [3:0] op, bit [7:0] node, bit [39:0] line, bit resend = 1'b1);
+    return issue_data(pack_request(op, node, 16'(next_id), line), resend);
+  endfunction
+
+  // fabric: multicast and completion ready, acknowledgments
+  typedef struct {
+    longint due;
+    bit [15:0] data;
+  } ack_t;
+
+  ack_t ack_queue [$];
+  ack_t held_acks [$];
+  ack_t forced_acks [$];
+  int inv_ready_percent = 100;
+  int cmp_ready_percent = 100;
+  bit inv_ready_force_low = 0;
+  bit cmp_ready_force_low = 0;
+  int ack_delay_min = 1;
+  int ack_delay_max = 12;
+  bit hold_all_acks = 0;
+  bit hold_line [bit [35:0]];
+  bit same_cycle_ack_armed = 0;
+  bit [7:0] same_cycle_ack_node;
+  bit [2:0] same_cycle_ack_kind;
+  longint last_multicast_edge;
+  bit [319:0] last_multicast;
+  int same_cycle_acks = 0;
+  int ack_flood = 0;
+
+  function void schedule_acks(bit [319:0] multicast, longint at_edge);
+    for (int n = 0; n < 256; n++)
+      if (multicast[n]) begin
+        ack_t a;
+        bit [2:0] kind;
+        case (multicast[302:301])
+          K_INVALIDATE: kind = 3'd0;
+          K_INVALIDATE_WB: kind = 3'($urandom % 2);
+          K_FORWARD_SHARED: kind = 3'd2;
+          default: kind = 3'd3;
+        endcase
+        a.data = {kind, 8'(n), multicast[300:296]};
+        a.due = at_edge + random_range(ack_delay_min, ack_delay_max);
+        if (hold_all_acks || hold_line.exists(multicast[295:260])) held_acks.push_back(a);
+        else ack_queue.push_back(a);
+      end
+  endfunction
+
+  function void release_acks();
+    foreach (held_acks[k]) begin
+      ack_t a;
+      a = held_acks[k];
+      a.due = cycle + random_range(ack_delay_min, ack_delay_max);
+      ack_queue.push_back(a);
+    end
+    held_acks.delete();
+  endfunction
+
+  function automatic void release_line(bit [39:0] line);
+    ack_t keep [$];
+    hold_line.delete(line[39:4]);
+    foreach (held_acks[k]) begin
+      bit [4:0] p;
+      p = held_acks[k].data[4:0];
+      if (sb.pending[p].valid && sb.pending[p].line[39:4] == line[39:4]) begin
+        ack_t a;
+        a = held_acks[k];
+        a.due = cycle + random_range(ack_delay_min, ack_delay_max);
+        ack_queue.push_back(a);
+      end else keep.push_back(held_acks[k]);
+    end
+    held_acks = keep;
+  endfunction
+
+  function void inject_ack(bit [4:0] pending, bit [7:0] node, bit [2:0] kind);
+    ack_t a;
+    a.due = 0;
+    a.data = {kind, node, pending};
+    forced_acks.push_back(a);
+  endfunction
+
+  // workload generation
+  bit workload_on = 0;
+  bit [39:0] working_set [$];
+  bit [39:0] hot_set [$];
+  int hot_percent = 15;
+  int mix [7];
+  int caching_nodes = 128;
+  int generated_ops [7] = '{default: 0};
+
+  function bit [7:0] random_caching_node();
+    return 8'($urandom % caching_nodes);
+  endfunction
+
+  function bit [7:0] random_member(bit [255:0] set);
+    int count;
+    int pick;
+    count = $countones(set);
+    if (count == 0) return random_caching_node();
+    pick = int'($urandom % count);
+    for (int n = 0; n < 256; n++)
+      if (set[n]) begin
+        if (pick == 0) return 8'(n);
+        pick--;
+      end
+    return 8'd0;
+  endfunction
+
+  function void generate_request();
+    bit [39:0] line;
+    bit hit;
+    entry_t entry;
+    int roll;
+    int op;
+    bit [7:0] node;
+    bit [255:0] held;
+    line = ($urandom % 100 < hot_percent && hot_set.size() != 0) ? hot_set[$urandom % hot_set.size()]
+                                                                  : working_set[$urandom % working_set.size()];
+    sb.lookup(line, hit, entry);
+    held = hit ? sb.holders(entry) : '0;
+    roll = int'($urandom % 100);
+    op = 0;
+    for (int k = 0; k < 7; k++) begin
+      if (roll < mix[k]) begin
+        op = k;
+        break;
+      end
+      roll -= mix[k];
+    end
+    node = random_caching_node();
+    case (op)
+      OP_RDS, OP_RDO: if (hit && entry.state != ST_SC && node == entry.owner) node = 8'((node + 1) % caching_nodes);
+      OP_UPG: if (hit) node = (entry.state == ST_EC || entry.state == ST_EM || entry.state == ST_SM) && $urandom % 2 ? entry.owner : random_member(held);
+      OP_EVC: begin
+        if (hit && entry.state == ST_EM) op = OP_WBE;
+        else if (hit && entry.state == ST_EC) node = entry.owner;
+        else if (hit && entry.format != FMT_COARSE) node = random_member(held & ~((entry.state == ST_SM) ? (256'(1) << entry.owner) : '0));
+      end
+      default: ;
+    endcase
+    if (op == OP_WBE) begin
+      if (hit && entry.state != ST_SC) node = entry.owner;
+      else op = OP_RDS;
+    end
+    if (op == OP_NCR || op == OP_WRI) node = 8'(240 + $urandom % 16);
+    if ((op == OP_RDS || op == OP_RDO || op == OP_NCR) && hit && entry.state != ST_SC && node == entry.owner)
+      node = 8'((node + 1) % caching_nodes);
+    generated_ops[op]++;
+    void'(issue(4'(op), node, line));
+  endfunction
+
+  // cycle step: outputs sampled and inputs driven at the falling edge, so
+  // both are stable at the rising edge that follows
+  longint cycle = 0;
+  longint posedges = 0;
+  longint hposedges = 0;
+  bit checking = 0;
+  bit last_req_handshake = 0;
+  bit inv_valid_last = 0;
+  bit inv_ready_last = 0;
+  bit [319:0] inv_data_last;
+  bit cmp_valid_last = 0;
+  bit cmp_ready_last = 0;
+  bit [15:0] cmp_data_last;
+  longint reset_fall_posedge = -1;
+  longint reset_rise_posedge = -1;
+  bit core_quiet_check = 0;
+  bit sweep_watch = 0;
+  int sweep_length;
+  longint sweep_end_cycle;
+  bit core_busy = 1;
+
+  always @(posedge clk) posedges++;
+  always @(posedge hclk) hposedges++;
+
+  // The AHB master leaves reset through two hclk flops, as AHB-Lite masters
+  // do, so its first address phase is at the third rising edge after hresetn.
+  logic [1:0] master_reset_sync = 2'b00;
+  longint hresetn_rise_posedge = -1;
+  longint ahb_address_posedge = -1;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn) master_reset_sync <= 2'b00;
+    else master_reset_sync <= {master_reset_sync[0], 1'b1};
+
+  always @(posedge hresetn) hresetn_rise_posedge = hposedges;
+
+  always @(negedge clk) step();
+
+  function void step();
+    bit ready;
+    bit response_valid;
+    bit [47:0] response;
+    bit multicast_valid;
+    bit [319:0] multicast;
+    bit completion_valid;
+    bit [15:0] completion;
+    bit request_handshake;
+    bit multicast_handshake;
+    bit completion_handshake;
+    int chosen;
+
+    cycle++;
+    ready = req_ready;
+    response_valid = rsp_valid;
+    response = rsp_data;
+    multicast_valid = inv_valid;
+    multicast = inv_data;
+    completion_valid = cmp_valid;
+    completion = cmp_data;
+
+    // reset windows
+    if (sb.trace && (core_quiet_check || sweep_watch) && posedges - reset_fall_posedge < 8)
+      $display("trace reset: cycle %0d, %0d rising edges after rst_n fell, rst_n %0d req_ready %0d rsp %0d inv %0d cmp %0d",
+               cycle, posedges - reset_fall_posedge, rst_n, ready, response_valid, multicast_valid, completion_valid);
+    if (sweep_watch && rst_n && ready) begin
+      sweep_watch = 0;
+      core_busy = 0;
+      sweep_length = int'(posedges - reset_rise_posedge);
+      sweep_end_cycle = cycle;
+      if (sweep_length < 256 || sweep_length > 260)
+        tb_fail($sformatf("req_ready rose %0d cycles after rst_n rose, expected 256 to 260", sweep_length));
+    end
+    if (core_quiet_check && posedges - reset_fall_posedge >= 3) begin
+      if (ready && (!rst_n || sweep_watch)) tb_fail("req_ready high 3 cycles after rst_n fell");
+      if (response_valid || multicast_valid || completion_valid)
+        tb_fail($sformatf("output valid during reset or sweep (rsp %0d inv %0d cmp %0d)", response_valid, multicast_valid, completion_valid));
+    end
+
+    if (workload_on)
+      while (request_queue.size() < 3) generate_request();
+
+    // request
+    if (!rst_n) begin
+      req_valid = 1'b0;
+    end else if (!(req_valid && !last_req_handshake)) begin
+      chosen = -1;
+      foreach (request_queue[k])
+        if (request_queue[k].not_before <= cycle) begin
+          chosen = k;
+          break;
+        end
+      if (chosen >= 0) begin
+        req_valid = 1'b1;
+        req_data = request_queue[chosen].data;
+        current_id = request_queue[chosen].id;
+        request_queue.delete(chosen);
+      end else begin
+        req_valid = 1'b0;
+      end
+    end
+    request_handshake = req_valid && ready && rst_n;
+
+    // fabric readiness
+    inv_ready = !inv_ready_force_low && ($urandom % 100 < inv_ready_percent);
+    cmp_ready = !cmp_ready_force_low && ($urandom % 100 < cmp_ready_percent);
+    multicast_handshake = multicast_valid && inv_ready;
+    completion_handshake = completion_valid && cmp_ready;
+
+    // acknowledgment for this edge
+    ack_valid = 1'b0;
+    if (!rst_n) begin
+      ack_queue.delete();
+      held_acks.delete();
+      forced_acks.delete();
+    end else if (multicast_handshake && same_cycle_ack_armed) begin
+      ack_valid = 1'b1;
+      ack_data = {same_cycle_ack_kind, same_cycle_ack_node, multicast[300:296]};
+      same_cycle_ack_armed = 0;
+      same_cycle_acks++;
+    end else if (forced_acks.size() != 0) begin
+      ack_valid = 1'b1;
+      ack_data = forced_acks.pop_front().data;
+    end else if (ack_flood != 0) begin
+      ack_valid = 1'b1;
+      ack_data = {3'd0, 8'd1, 5'd31};
+      ack_flood--;
+    end else begin
+      chosen = -1;
+      foreach (ack_queue[k])
+        if (ack_queue[k].due <= cycle && (chosen < 0 || ack_queue[k].due < ack_queue[chosen].due)) chosen = k;
+      if (chosen >= 0) begin
+        ack_valid = 1'b1;
+        ack_data = ack_queue[chosen].data;
+        ack_queue.delete(chosen);
+      end
+    end
+
+    // scoreboard
+    if (checking) begin
+      if (inv_valid_last && !inv_ready_last && (!multicast_valid || multicast != inv_data_last))
+        tb_fail("multicast changed or withdrawn while inv_ready was low");
+      if (cmp_valid_last && !cmp_ready_last && (!completion_valid || completion != cmp_data_last))
+        tb_fail("completion changed or withdrawn while cmp_ready was low");
+      sb.note_response(cycle, response_valid, response);
+      if (multicast_handshake) sb.note_multicast(cycle, multicast);
+      if (ack_valid) void'(sb.note_ack(cycle, ack_data));
+      if (completion_handshake) sb.note_completion(cycle, completion);
+      if (request_handshake) begin
+        sb.note_request(cycle, req_data, current_id);
+        accept_edge[current_id] = cycle;
+        if (core_quiet_check) core_quiet_check = 0;
+      end
+      if (!sweep_watch) sb.note_ready(cycle, ready);
+      sb.end_of_edge(cycle, multicast_valid, completion_valid);
+    end
+    if (multicast_handshake) begin
+      last_multicast = multicast;
+      last_multicast_edge = cycle;
+      schedule_acks(multicast, cycle);
+    end
+    inv_valid_last = multicast_valid;
+    inv_ready_last = inv_ready;
+    inv_data_last = multicast;
+    cmp_valid_last = completion_valid;
+    cmp_ready_last = cmp_ready;
+    cmp_data_last = completion;
+
+    // outcomes back to the home agent
+    while (sb.outcomes.size() != 0) begin
+      outcome_t o;
+      o = sb.outcomes.pop_front();
+      if (o.result == R_RETRY && resend_on_retry.exists(o.id) && resend_on_retry[o.id]) begin
+        queued_t again;
+        again.data = sent_data[o.id];
+        again.id = o.id;
+        again.not_before = cycle + random_range(1, resend_delay_max);
+        request_queue.push_back(again);
+        retry_total[o.id]++;
+      end else begin
+        final_result[o.id] = o.result;
+        final_response[o.id] = o.response;
+        final_edge[o.id] = cycle;
+      end
+    end
+    last_req_handshake = request_handshake;
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_id(int id, int limit = 20000);
+    int guard;
+    guard = 0;
+    while (!final_result.exists(id)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit) begin
+        tb_fail($sformatf("request %0d (%s) got no final response in %0d cycles", id, opcode_name(sent_data[id][3:0]), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic request(bit [3:0] op, bit [7:0] node, bit [39:0] line, output bit [47:0] response);
+    int id;
+    id = issue(op, node, line);
+    wait_id(id);
+    response = final_response.exists(id) ? final_response[id] : '1;
+  endtask
+
+  task automatic expect_result(bit [3:0] op, bit [7:0] node, bit [39:0] line, bit [3:0] want, int acks = -1);
+    bit [47:0] response;
+    request(op, node, line, response);
+    if (response[19:16] != want)
+      tb_fail($sformatf("%s from %0d on %h: %s, the test expects %s", opcode_name(op), node, line,
+                        result_name(response[19:16]), result_name(want)));
+    else if (acks >= 0 && int'(response[36:28]) != acks)
+      tb_fail($sformatf("%s from %0d on %h: %0d acks, the test expects %0d", opcode_name(op), node, line, response[36:28], acks));
+  endtask
+
+  task automatic wait_responses(int limit = 50000);
+    int guard;
+    guard = 0;
+    while (request_queue.size() != 0 || req_valid || sb.in_flight.size() != 0 || sb.arrivals.size() != 0 || sb.blocked) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit) begin
+        tb_fail("requests still outstanding at the end of a wait");
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(int limit = 50000);
+    int guard;
+    wait_responses(limit);
+    guard = 0;
+    while (!sb.idle() || ack_queue.size() != 0 || held_acks.size() != 0 || cmp_valid || inv_valid) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit) begin
+        tb_fail($sformatf("pending table not empty after %0d cycles (%0d valid, %0d unsent, %0d held acks)",
+                          limit, sb.valid_count(), sb.send_order.size(), held_acks.size()));
+        return;
+      end
+    end
+  endtask
+
+  // AHB-Lite master on the falling edge of hclk
+  int ahb_transfers = 0;
+  int ahb_errors_seen = 0;
+  int ahb_wait_states_max = 0;
+
+  task automatic ahb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
+                            output bit [31:0] read_data, output bit error, output bit completed);
+    int waits;
+    bit error_first;
+    completed = 0;
+    error = 0;
+    read_data = '0;
+    @(negedge hclk);
+    waits = 0;
+    while (!hreadyout || !master_reset_sync[1]) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 500) begin
+        tb_fail("hreadyout low with no transfer");
+        return;
+      end
+    end
+    ahb_address_posedge = hposedges + 1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    waits = 0;
+    error_first = 0;
+    while (!hreadyout) begin
+      if (hresp) error_first = 1;
+      @(negedge hclk);
+      waits++;
+      if (!hresetn) return;
+      if (waits > 500) begin
+        tb_fail($sformatf("AHB transfer to %h hangs", address));
+        return;
+      end
+    end
+    if (!hresetn) return;
+    error = hresp;
+    read_data = hrdata;
+    completed = 1;
+    ahb_transfers++;
+    if (waits > ahb_wait_states_max) ahb_wait_states_max = waits;
+    if (waits == 0) tb_fail($sformatf("AHB transfer to %h without a wait state", address));
+    if (error && !error_first) tb_fail($sformatf("AHB ERROR to %h without its first cycle", address));
+    if (error) ahb_errors_seen++;
+  endtask
+
+  function bit register_error_expected(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] data);
+    bit mapped;
+    mapped = address <= A_DROPPED_ACKS || address >= A_PRESENT0 && address <= A_PRESENT0 + 28;
+    if (size != 3'd2 || address[1:0] != 2'd0 || !mapped || core_busy) return 1;
+    if (write && (address == A_STATUS || address == A_POOL || address == A_PARITY_WHERE)) return 1;
+    if (write && address == A_CONTROL && sb.live && (data[0] != sb.hash || data[7:4] != sb.slice_id)) return 1;
+    return 0;
+  endfunction
+
+  function void register_written(bit [11:0] address, bit [31:0] data);
+    case (address)
+      A_CONTROL: begin
+        sb.hash = data[0];
+        sb.slice_id = data[7:4];
+        sb.inject_armed = data[8];
+      end
+      A_PARITY_ERRORS: begin
+        sb.entry_parity_errors = 0;
+        sb.request_parity_errors = 0;
+      end
+      A_DROPPED_ACKS: sb.dropped_acks = 0;
+      default: if (address >= A_PRESENT0) sb.present[32*((address - A_PRESENT0) / 4) +: 32] = data;
+    endcase
+  endfunction
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [2:0] size = 3'd2);
+    bit [31:0] unused;
+    bit error;
+    bit completed;
+    bit expected;
+    expected = register_error_expected(1'b1, address, size, data);
+    ahb_access(1'b1, address, data, size, unused, error, completed);
+    if (!completed) tb_fail($sformatf("AHB write to %h did not complete", address));
+    else if (error != expected)
+      tb_fail($sformatf("AHB write of %h to %h answered %s, expected %s", data, address, error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
+    else if (!error) register_written(address, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data, input bit [2:0] size = 3'd2);
+    bit error;
+    bit completed;
+    bit expected;
+    expected = register_error_expected(1'b0, address, size, '0);
+    ahb_access(1'b0, address, '0, size, data, error, completed);
+    if (!completed) tb_fail($sformatf("AHB read of %h did not complete", address));
+    else if (error != expected)
+      tb_fail($sformatf("AHB read of %h answered %s, expected %s", address, error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic check_register(bit [11:0] address, string what = "");
+    bit [31:0] data;
+    bit [31:0] expected;
+    reg_read(address, data);
+    expected = sb.register_value(address);
+    if (data != expected)
+      tb_fail($sformatf("register %h reads %h, expected %h %s", address, data, expected, what));
+  endtask
+
+  task automatic check_all_registers(string what);
+    check_register(A_CONTROL, what);
+    check_register(A_STATUS, what);
+    check_register(A_POOL, what);
+    check_register(A_PARITY_ERRORS, what);
+    check_register(A_PARITY_WHERE, what);
+    check_register(A_DROPPED_ACKS, what);
+    for (int k = 0; k < 8; k++) check_register(A_PRESENT0 + 12'(4 * k), what);
+  endtask
+
+  // resets
+  task automatic start_core_reset();
+    checking = 0;
+    rst_n = 1'b0;
+    reset_fall_posedge = posedges;
+    core_quiet_check = 1;
+    core_busy = 1;
+  endtask
+
+  task automatic end_core_reset();
+    rst_n = 1'b1;
+    reset_rise_posedge = posedges;
+    sweep_watch = 1;
+    sb.reset_core();
+    request_queue.delete();
+    ack_queue.delete();
+    held_acks.delete();
+    forced_acks.delete();
+    hold_line.delete();
+    hold_all_acks = 0;
+    inv_valid_last = 0;
+    cmp_valid_last = 0;
+  endtask
+
+  task automatic core_reset(real length_ns);
+    start_core_reset();
+    #(length_ns);
+    end_core_reset();
+  endtask
+
+  // requests may be presented during the sweep; checking resumes with it
+  task automatic wait_sweep();
+    int guard;
+    guard = 0;
+    checking = 1;
+    while (sweep_watch) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        tb_fail("req_ready stays low after the sweep");
+        sweep_watch = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic both_resets(real length_ns);
+    hresetn = 1'b0;
+    start_core_reset();
+    #(length_ns);
+    hresetn = 1'b1;
+    end_core_reset();
+  endtask
+
+  // lines without the hash
+  function bit [39:0] line_of(int tag, int set_index, int bank);
+    return make_line(26'(tag), 8'(set_index), 2'(bank), sb.slice_id);
+  endfunction
+
+  // a line of pointers with the given sharers, starting from a miss
+  task automatic make_shared(bit [39:0] line, bit [7:0] first, int count);
+    expect_result(OP_RDS, first, line, R_DATA_EXCL);
+    for (int k = 1; k < count; k++) begin
+      bit [47:0] response;
+      request(OP_RDS, 8'(first + k), line, response);
+    end
+  endtask
+
+  // many spilled lines at once: every round goes to all lines back to back
+  task automatic make_spilled_lines(bit [39:0] lines [$], bit [7:0] first, int sharers);
+    for (int round = 0; round < sharers; round++) begin
+      foreach (lines[k]) void'(issue(OP_RDS, 8'(first + round), lines[k]));
+      wait_responses();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  // sustained hashed-address workload
+  task automatic test_workload(int warmup, int window);
+    bit [31:0] data;
+    longint window_start;
+    longint window_end;
+    int served_start;
+    int served_end;
+    real rate;
+    mix = '{45, 12, 6, 15, 8, 7, 7};
+    reg_write(A_CONTROL, 32'h1);
+    check_register(A_CONTROL);
+    for (int k = 0; k < 2400; k++)
+      working_set.push_back(make_line(26'($urandom), 8'($urandom), 2'($urandom), 4'd0));
+    for (int k = 0; k < 96; k++)
+      hot_set.push_back(make_line(26'($urandom), 8'($urandom), 2'($urandom), 4'd0));
+    inv_ready_percent = 95;
+    cmp_ready_percent = 95;
+    ack_delay_min = 2;
+    ack_delay_max = 24;
+    workload_on = 1;
+    wait_cycles(warmup);
+    window_start = cycle;
+    served_start = sb.served;
+    wait_cycles(window);
+    window_end = cycle;
+    served_end = sb.served;
+    workload_on = 0;
+    settle();
+    rate = real'(served_end - served_start) / real'(window_end - window_start);
+    $display("workload mix: RDS 45%%, RDO 12%%, UPG 6%%, EVC 15%% (to WBE on modified lines), WBE 8%%, NCR 7%%, WRI 7%%; %0d lines, %0d%% on %0d hot lines, %0d caching nodes",
+             working_set.size(), hot_percent, hot_set.size(), caching_nodes);
+    $display("workload: issued RDS %0d RDO %0d UPG %0d WBE %0d EVC %0d NCR %0d WRI %0d", generated_ops[0], generated_ops[1],
+             generated_ops[2], generated_ops[3], generated_ops[4], generated_ops[5], generated_ops[6]);
+    $display("workload: pool writers %0d of %0d requests (%0.1f%%), RETRY %0.2f%%, window %0d cycles",
+             sb.flagged, sb.requests, 100.0 * sb.flagged / sb.requests, 100.0 * sb.retries / sb.requests, window_end - window_start);
+    $display("workload: pending entries in use at most %0d of %0d", sb.pending_peak, PEND_DEPTH);
+    $display("FIGURE hashed_rate %0.3f", rate);
+    $display("FIGURE response_latency_max %0d", sb.latency_max);
+    if (rate < 0.75) tb_fail($sformatf("hashed rate %0.3f under 0.75", rate));
+    check_register(A_POOL);
+    check_register(A_DROPPED_ACKS);
+  endtask
+
+  // bank-alternating stream, same set in both banks, back to back
+  task automatic test_bank_alternate();
+    bit [39:0] lines [2][4];
+    longint first_edge;
+    longint last_edge;
+    int ids [$];
+    int total = 0;
+    int bubbles;
+    for (int round = 0; round < 12; round++) begin
+      int set_index;
+      set_index = 16 + round % 4;
+      for (int bank = 0; bank < 2; bank++)
+        for (int k = 0; k < 4; k++) lines[bank][k] = line_of(32'h100 + 16 * round + 4 * bank + k, set_index, bank + 2 * (round % 2));
+      ids.delete();
+      // misses, upgrades by the holders, write-backs, owned misses, upgrades right behind
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_RDS, 8'(10 + 4 * bank + k), lines[bank][k], 1'b0));
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_UPG, 8'(10 + 4 * bank + k), lines[bank][k], 1'b0));
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_WBE, 8'(10 + 4 * bank + k), lines[bank][k], 1'b0));
+      for (int k = 0; k < 4; k++) begin
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_RDO, 8'(40 + 4 * bank + k), lines[bank][k], 1'b0));
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_UPG, 8'(40 + 4 * bank + k), lines[bank][k], 1'b0));
+      end
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_NCR, 8'(250), lines[bank][k] ^ 40'h4000_0000, 1'b0));
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < 2; bank++) ids.push_back(issue(OP_WBE, 8'(40 + 4 * bank + k), lines[bank][k], 1'b0));
+      wait_responses();
+      first_edge = accept_edge[ids[0]];
+      last_edge = accept_edge[ids[ids.size() - 1]];
+      bubbles = int'(last_edge - first_edge) + 1 - ids.size();
+      if (bubbles != 0) tb_fail($sformatf("round %0d: %0d requests took %0d cycles", round, ids.size(), last_edge - first_edge + 1));
+      foreach (ids[k])
+        if (final_result[ids[k]] == R_RETRY || final_result[ids[k]] == R_ERROR)
+          tb_fail($sformatf("round %0d request %0d answered %s", round, k, result_name(final_result[ids[k]])));
+      total += ids.size();
+    end
+    settle();
+    $display("bank_alternate: %0d requests on alternating banks, same set in each bank back to back, %0d RETRY, served per cycle %0.3f",
+             total, sb.retries, sb.retries == 0 ? 1.0 : 0.0);
+  endtask
+
+  // formats and their transitions, pool-writer runs, pool exhaustion and refill
+  task automatic test_formats();
+    bit [39:0] line;
+    bit [39:0] spilled [$];
+    bit [39:0] pool_lines [$];
+    bit [47:0] response;
+    bit [31:0] data;
+    int ids [$];
+    longint span;
+    line = line_of(32'h321, 1, 0);
+
+    // pointers to spilled, added-sharer slots, merge, back to pointers
+    make_shared(line, 8'd10, 4);
+    expect_result(OP_RDS, 8'd14, line, R_DATA_SHARED);
+    check_register(A_POOL, "after the fifth sharer");
+    for (int n = 15; n <= 19; n++) expect_result(OP_RDS, 8'(n), line, R_DATA_SHARED);
+    for (int n = 19; n >= 14; n--) expect_result(OP_EVC, 8'(n), line, R_EVICT_OK);
+    check_register(A_POOL, "after the line went back to pointers");
+    expect_result(OP_RDS, 8'd30, line, R_DATA_SHARED);
+    expect_result(OP_RDS, 8'd31, line, R_DATA_SHARED);
+    expect_result(OP_RDO, 8'd40, line, R_DATA_MOD, 6);
+    settle();
+    check_register(A_POOL, "after the spilled line was invalidated");
+
+    // runs of pool writers on alternating banks
+    for (int k = 0; k < 8; k++) spilled.push_back(line_of(32'h400 + k, 2 + k / 4, k % 4));
+    make_spilled_lines(spilled, 8'd20, 5);
+    settle();
+    ids.delete();
+    for (int round = 0; round < 3; round++)
+      foreach (spilled[k]) ids.push_back(issue(OP_RDS, 8'(60 + round), spilled[k], 1'b0));
+    wait_responses();
+    span = accept_edge[ids[ids.size() - 1]] - accept_edge[ids[0]] + 1;
+    $display("formats: %0d pool writers back to back taken in %0d cycles", ids.size(), span);
+    if (span < 2 * ids.size() - 4) tb_fail($sformatf("%0d pool writers taken in %0d cycles", ids.size(), span));
+    ids.delete();
+    foreach (spilled[k]) ids.push_back(issue(OP_EVC, 8'(61), spilled[k], 1'b0));
+    foreach (spilled[k]) ids.push_back(issue(OP_EVC, 8'(20), spilled[k], 1'b0));
+    wait_responses();
+    span = accept_edge[ids[ids.size() - 1]] - accept_edge[ids[0]] + 1;
+    if (span < 2 * ids.size() - 4) tb_fail($sformatf("%0d evictions on spilled lines taken in %0d cycles", ids.size(), span));
+    settle();
+    check_register(A_POOL, "after pool-writer runs");
+
+    // pool exhaustion
+    for (int k = 0; k < 256 - sb.pool_used; k++) pool_lines.push_back(line_of(32'h1000 + k, 64 + k / 4, k % 4));
+    make_spilled_lines(pool_lines, 8'd100, 5);
+    settle();
+    check_register(A_POOL, "with the pool full");
+    if (sb.pool_used != 256) tb_fail($sformatf("pool holds %0d vectors after filling", sb.pool_used));
+
+    // coarse on a shared line, then coarse expansion on a read own
+    line = line_of(32'h2000, 200, 0);
+    make_shared(line, 8'd1, 4);
+    expect_result(OP_RDS, 8'd9, line, R_DATA_SHARED);
+    expect_result(OP_EVC, 8'd3, line, R_EVICT_OK);
+    expect_result(OP_RDO, 8'd40, line, R_DATA_MOD, 16);
+    settle();
+
+    // an owned line made clean, a read right behind it, an upgrade on the coarse entry
+    line = line_of(32'h2001, 200, 1);
+    expect_result(OP_RDO, 8'd1, line, R_DATA_MOD);
+    for (int n = 2; n <= 4; n++) begin
+      expect_result(OP_RDS, 8'(n), line, R_DATA_OWNER);
+      settle();
+    end
+    hold_line[line[39:4]] = 1;
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd5, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd6, line, 1'b0));
+    wait_responses();
+    if (final_result[ids[0]] != R_DATA_OWNER || sb.pending[final_response[ids[0]][41:37]].kind != K_FORWARD_WB)
+      tb_fail("owned line needing the coarse format not forwarded with write-back");
+    if (final_result[ids[1]] != R_RETRY) tb_fail($sformatf("read behind the forward answered %s, expected RETRY", result_name(final_result[ids[1]])));
+    release_line(line);
+    settle();
+    expect_result(OP_UPG, 8'd2, line, R_DATA_MOD, 7);
+    settle();
+
+    // a set of coarse lines and a victim among them
+    for (int k = 0; k < 5; k++) begin
+      line = line_of(32'h2100 + k, 201, 2);
+      make_shared(line, 8'(8 * k + 1), 5);
+      settle();
+    end
+    expect_result(OP_EVC, 8'd1, line_of(32'h2100, 201, 2), R_EVICT_OK);
+    settle();
+
+    // refill: invalidating spilled lines frees vectors, and a fifth sharer spills again
+    for (int k = 0; k < 10; k++) expect_result(OP_RDO, 8'd200, pool_lines[k], R_DATA_MOD, 5);
+    settle();
+    check_register(A_POOL, "after ten vectors were freed");
+
+    // A coarse entry stays coarse with vectors free, even for a flagged read
+    // behind a read. One cycle behind a read that adds a group, or behind any
+    // request for an eviction, the coarse line is retried.
+    line = line_of(32'h2101, 201, 2);
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd100, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd101, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd102, line, 1'b0));
+    ids.push_back(issue(OP_EVC, 8'd9, line, 1'b0));
+    wait_responses();
+    settle();
+    ids.push_back(issue(OP_RDS, 8'd103, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd104, line, 1'b0));
+    wait_responses();
+    for (int k = 0; k < 6; k++) begin
+      bit [3:0] want;
+      longint gap;
+      gap = k == 0 || k == 4 ? 100 : accept_edge[ids[k]] - accept_edge[ids[k - 1]];
+      want = k == 3 ? R_EVICT_OK : R_DATA_SHARED;
+      if (gap == 1 && (k == 1 || k == 3)) want = R_RETRY;
+      if (final_result[ids[k]] != want) begin
+        string before_text;
+        before_text = "none in flight";
+        if (k != 0 && k != 4)
+          before_text = $sformatf("%s answered %s", opcode_name(sent_data[ids[k - 1]][3:0]), result_name(final_result[ids[k - 1]]));
+        tb_fail($sformatf("%s from %0d on coarse line %h, %0d cycles behind the request before it (%s), answered %s, expected %s",
+                          opcode_name(sent_data[ids[k]][3:0]), sent_data[ids[k]][11:4], line, gap, before_text,
+                          result_name(final_result[ids[k]]), result_name(want)));
+      end
+      if (k == 1 && gap != 1) tb_fail($sformatf("coarse reads taken %0d cycles apart, wanted 1", gap));
+    end
+    check_register(A_POOL, "after reads on a coarse line with vectors free");
+
+    // write-backs on a spilled shared line: a sharer leaves, a stranger gets ERROR
+    line = line_of(32'h2200, 202, 3);
+    make_shared(line, 8'd50, 5);
+    settle();
+    check_register(A_POOL, "after a new spilled line");
+    expect_result(OP_WBE, 8'd60, line, R_ERROR);
+    expect_result(OP_WBE, 8'd50, line, R_WB_OK);
+    check_register(A_POOL, "after a write-back took a spilled line to four sharers");
+    expect_result(OP_WRI, 8'd250, line, R_WRITE_OK, 4);
+    settle();
+    check_register(A_POOL);
+    $display("formats: pointers, spilled, coarse, spilled back to pointers, %0d spills, %0d coarse encodings, %0d vectors freed, pool peak %0d",
+             sb.spills, sb.coarse_made, sb.unspills, sb.pool_peak);
+  endtask
+
+  // victims of every format, and beside busy ways
+  task automatic test_victims();
+    bit [39:0] lines [$];
+    bit [39:0] line;
+    bit [47:0] response;
+    int id;
+    for (int k = 0; k < 9; k++) lines.push_back(line_of(32'h500 + k, 30, 2));
+    expect_result(OP_RDS, 8'd1, lines[0], R_DATA_EXCL);
+    expect_result(OP_RDO, 8'd2, lines[1], R_DATA_MOD);
+    make_shared(lines[2], 8'd3, 3);
+    expect_result(OP_RDO, 8'd6, lines[3], R_DATA_MOD);
+    expect_result(OP_RDS, 8'd7, lines[3], R_DATA_OWNER);
+    settle();
+    for (int k = 4; k < 9; k++) begin
+      expect_result(OP_RDS, 8'(20 + k), lines[k], R_DATA_EXCL, -1);
+      settle();
+    end
+
+    // spilled victim: the other three ways busy
+    lines.delete();
+    for (int k = 0; k < 6; k++) lines.push_back(line_of(32'h600 + k, 31, 3));
+    make_shared(lines[0], 8'd10, 6);
+    for (int k = 1; k < 4; k++) expect_result(OP_RDS, 8'(30 + k), lines[k], R_DATA_EXCL);
+    settle();
+    check_register(A_POOL, "with a spilled line to be replaced");
+    hold_all_acks = 1;
+    for (int k = 1; k < 4; k++) expect_result(OP_RDO, 8'(40 + k), lines[k], R_DATA_AFTER, 1);
+    request(OP_RDS, 8'd50, lines[4], response);
+    if (!response[42] || response[36:28] != 6) tb_fail("spilled line beside three busy ways not taken as the victim");
+    wait_cycles(20);
+    if (last_multicast[295:256] != lines[0]) tb_fail($sformatf("victim multicast on %h, expected %h", last_multicast[295:256], lines[0]));
+
+    // all four ways busy: RETRY until one completes
+    id = issue(OP_RDS, 8'd51, lines[5], 1'b0);
+    wait_id(id);
+    if (final_result[id] != R_RETRY) tb_fail($sformatf("miss with four busy ways answered %s", result_name(final_result[id])));
+    hold_all_acks = 0;
+    release_acks();
+    settle();
+    check_register(A_POOL, "after the spilled victim");
+    expect_result(OP_RDS, 8'd51, lines[5], R_DATA_EXCL);
+    settle();
+
+    // an invalid way is reused once its write-invalidate has completed
+    lines.delete();
+    for (int k = 0; k < 6; k++) lines.push_back(line_of(32'h680 + k, 33, 0));
+    for (int k = 0; k < 4; k++) expect_result(OP_RDS, 8'(1 + k), lines[k], R_DATA_EXCL);
+    expect_result(OP_WRI, 8'd250, lines[0], R_WRITE_OK, 1);
+    settle();
+    wait_cycles(20);
+    request(OP_RDS, 8'd9, lines[4], response);
+    if (response[19:16] != R_DATA_EXCL || response[42])
+      tb_fail($sformatf("miss beside an idle invalid way answered %s with victim flag %0d", result_name(response[19:16]), response[42]));
+    settle();
+
+    // and beside an invalid way whose invalidation is still counting
+    hold_all_acks = 1;
+    expect_result(OP_WRI, 8'd250, lines[1], R_WRITE_OK, 1);
+    request(OP_RDS, 8'd10, lines[5], response);
+    hold_all_acks = 0;
+    release_acks();
+    settle();
+
+    // a retried miss still claims its way for the miss right behind it
+    lines.delete();
+    for (int k = 0; k < 6; k++) lines.push_back(line_of(32'h690 + k, 34, 1));
+    for (int k = 0; k < 3; k++) expect_result(OP_RDS, 8'(1 + k), lines[k], R_DATA_EXCL);
+    expect_result(OP_RDO, 8'd4, lines[3], R_DATA_MOD);
+    hold_line[lines[0][39:4]] = 1;
+    expect_result(OP_WRI, 8'd250, lines[0], R_WRITE_OK, 1);
+    expect_result(OP_WBE, 8'd4, lines[3], R_WB_OK);
+    wait_cycles(12);
+    begin
+      int first;
+      int second;
+      first = issue(OP_RDS, 8'd5, lines[0], 1'b0);
+      second = issue(OP_RDS, 8'd6, lines[4], 1'b0);
+      wait_responses();
+      if (final_result[first] != R_RETRY) tb_fail($sformatf("miss on a line under invalidation answered %s", result_name(final_result[first])));
+      if (final_result[second] != R_DATA_EXCL || !final_response[second][42])
+        tb_fail($sformatf("miss behind a retried miss answered %s with victim flag %0d, though the invalid way is claimed",
+                          result_name(final_result[second]), final_response[second][42]));
+    end
+    release_line(lines[0]);
+    settle();
+
+    // victims in a set whose ways keep turning busy
+    lines.delete();
+    for (int k = 0; k < 12; k++) lines.push_back(line_of(32'h700 + k, 32, 1));
+    for (int k = 0; k < 12; k++) begin
+      void'(issue(OP_RDO, 8'(60 + k), lines[k]));
+      void'(issue(OP_RDS, 8'(80 + k), lines[k]));
+    end
+    wait_responses();
+    settle();
+    $display("victims: %0d victims checked, %0d RETRY", sb.victims, sb.retries);
+  endtask
+
+  // full pending table and full write buffer
+  task automatic test_retry_full();
+    bit [39:0] lines [$];
+    bit [31:0] data;
+    int ids [$];
+    int id;
+    int earlier;
+    for (int k = 0; k < PEND_DEPTH + 2; k++) lines.push_back(line_of(32'h800 + k, 40 + k / 4, k % 4));
+    foreach (lines[k]) void'(issue(OP_RDS, 8'd1, lines[k]));
+    wait_responses();
+    hold_all_acks = 1;
+    for (int k = 0; k < PEND_DEPTH; k++) ids.push_back(issue(OP_RDS, 8'd2, lines[k]));
+    wait_responses();
+    wait_cycles(10);
+    check_register(A_STATUS, "with the pending table full");
+    id = issue(OP_RDS, 8'd2, lines[PEND_DEPTH], 1'b0);
+    wait_id(id);
+    if (final_result[id] != R_RETRY) tb_fail($sformatf("forward with the pending table full answered %s", result_name(final_result[id])));
+    expect_result(OP_RDS, 8'd3, line_of(32'h900, 60, 0), R_DATA_EXCL);
+    expect_result(OP_NCR, 8'd250, line_of(32'h901, 60, 1), R_NC_DATA);
+    hold_all_acks = 0;
+    release_acks();
+    settle();
+    check_register(A_STATUS, "after the pending table drained");
+    expect_result(OP_RDS, 8'd2, lines[PEND_DEPTH], R_DATA_OWNER);
+    settle();
+
+    // one bank read every cycle fills its write buffer
+    earlier = sb.retries;
+    ids.delete();
+    for (int k = 0; k < 40; k++) ids.push_back(issue(OP_RDS, 8'd5, line_of(32'hA00 + k, 100 + k, 0)));
+    wait_responses();
+    foreach (ids[k])
+      if (!final_result.exists(ids[k]) || final_result[ids[k]] != R_DATA_EXCL) tb_fail($sformatf("single-bank request %0d not served", k));
+    if (sb.retries == earlier) tb_fail("40 reads of one bank back to back never answered RETRY");
+    $display("retry_full: pending table full answered RETRY, %0d RETRY in a 40-request single-bank stream, most retries of one request %0d",
+             sb.retries - earlier, max_retries(ids));
+    settle();
+  endtask
+
+  function automatic int max_retries(int ids [$]);
+    int most = 0;
+    foreach (ids[k]) if (retry_total[ids[k]] > most) most = retry_total[ids[k]];
+    return most;
+  endfunction
+
+  // coarse lines with absent nodes
+  task automatic test_absent_nodes();
+    bit [39:0] pool_lines [$];
+    bit [39:0] line;
+    bit [47:0] response;
+    for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h1000 + k, 64 + k / 4, k % 4));
+    make_spilled_lines(pool_lines, 8'd100, 5);
+    settle();
+    check_register(A_POOL, "with the pool full");
+
+    // a system of 100 agents
+    reg_write(A_PRESENT0 + 12'd12, 32'h0000_000F);
+    for (int k = 4; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'h0);
+    check_all_registers("with nodes 100 to 255 absent");
+
+    // groups 0, 2, 5, 8 and 12: group 12 holds only 96 to 99
+    line = line_of(32'h3000, 210, 0);
+    make_shared(line, 8'd1, 1);
+    expect_result(OP_RDS, 8'd17, line, R_DATA_OWNER);
+    settle();
+    expect_result(OP_RDS, 8'd40, line, R_DATA_SHARED);
+    expect_result(OP_RDS, 8'd64, line, R_DATA_SHARED);
+    expect_result(OP_RDS, 8'd97, line, R_DATA_SHARED);
+    expect_result(OP_RDO, 8'd30, line, R_DATA_MOD, 36);
+    settle();
+
+    // the requester inside a coarse group is left out, and a write-back leaves the groups as they are
+    line = line_of(32'h3001, 210, 1);
+    make_shared(line, 8'd8, 5);
+    settle();
+    expect_result(OP_WBE, 8'd10, line, R_WB_OK);
+    expect_result(OP_WBE, 8'd40, line, R_ERROR);
+    expect_result(OP_RDO, 8'd9, line, R_DATA_MOD, 7);
+    settle();
+
+    // a coarse victim whose groups hold only absent nodes is replaced without a multicast
+    begin
+      bit [39:0] quiet;
+      bit [39:0] others [3];
+      bit [39:0] incoming;
+      int multicasts_before;
+      quiet = line_of(32'h3100, 212, 0);
+      make_shared(quiet, 8'd104, 5);
+      settle();
+      for (int k = 0; k < 3; k++) begin
+        others[k] = line_of(32'h3101 + k, 212, 0);
+        expect_result(OP_RDS, 8'd1, others[k], R_DATA_EXCL);
+        hold_line[others[k][39:4]] = 1;
+        expect_result(OP_RDO, 8'd2, others[k], R_DATA_AFTER, 1);
+      end
+      wait_cycles(20);
+      multicasts_before = sb.multicasts;
+      incoming = line_of(32'h3104, 212, 0);
+      request(OP_RDS, 8'd3, incoming, response);
+      if (response[19:16] != R_DATA_EXCL || response[42] || response[36:28] != 0)
+        tb_fail($sformatf("miss whose only victim has no present holder: %s, victim %0d, acks %0d", result_name(response[19:16]),
+                          response[42], response[36:28]));
+      wait_cycles(20);
+      if (sb.multicasts != multicasts_before) tb_fail("a victim with no destinations sent a multicast");
+      for (int k = 0; k < 3; k++) release_line(others[k]);
+      settle();
+    end
+
+    // a coarse group whose nodes left after they were recorded
+    line = line_of(32'h3002, 210, 2);
+    make_shared(line, 8'd0, 4);
+    expect_result(OP_RDS, 8'd9, line, R_DATA_SHARED);
+    settle();
+    reg_write(A_PRESENT0, 32'hFFFF_00FF);
+    expect_result(OP_WRI, 8'd99, line, R_WRITE_OK, 8);
+    settle();
+    line = line_of(32'h3003, 210, 3);
+    make_shared(line, 8'd0, 4);
+    expect_result(OP_RDS, 8'd4, line, R_DATA_SHARED);
+    settle();
+    reg_write(A_PRESENT0, 32'hFFFF_FF00);
+    expect_result(OP_RDO, 8'd20, line, R_DATA_MOD, 0);
+    settle();
+
+    // all nodes present again
+    for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hFFFF_FFFF);
+    line = line_of(32'h3004, 211, 0);
+    make_shared(line, 8'd200, 5);
+    settle();
+    expect_result(OP_RDO, 8'd1, line, R_DATA_MOD, 8);
+    settle();
+    check_all_registers("after the absent-node checks");
+    $display("absent_nodes: coarse expansions under a partial present-node mask checked, %0d multicasts, %0d acks", sb.multicasts, sb.acks_counted);
+  endtask
+
+  // acknowledgment errors and long backpressure
+  task automatic test_ack_errors();
+    bit [39:0] line;
+    bit [47:0] response;
+    int id;
+    int p;
+    int dropped_expected;
+    line = line_of(32'hB00, 50, 0);
+    expect_result(OP_RDS, 8'd1, line, R_DATA_EXCL);
+    hold_line[line[39:4]] = 1;
+    inv_ready_force_low = 1;
+    request(OP_RDO, 8'd2, line, response);
+    p = response[41:37];
+    wait_cycles(5);
+
+    // early, out of range and to an idle entry
+    inject_ack(5'(p), 8'd1, 3'd1);
+    inject_ack(5'd24, 8'd1, 3'd0);
+    inject_ack(5'd31, 8'd1, 3'd0);
+    inject_ack(5'((p + 1) % PEND_DEPTH), 8'd1, 3'd0);
+    wait_cycles(200);
+    if (!inv_valid) tb_fail("multicast not offered under backpressure");
+
+    // an ack in the handshake cycle itself
+    same_cycle_ack_armed = 1;
+    same_cycle_ack_node = 8'd1;
+    same_cycle_ack_kind = 3'd1;
+    inv_ready_force_low = 0;
+    wait_cycles(5);
+    if (same_cycle_acks != 1) tb_fail("ack in the multicast handshake cycle not sent");
+
+    // wrong kind, node not in the mask, illegal kind, then the real one
+    cmp_ready_force_low = 1;
+    inject_ack(5'(p), 8'd1, 3'd2);
+    inject_ack(5'(p), 8'd3, 3'd0);
+    inject_ack(5'(p), 8'd1, 3'd5);
+    inject_ack(5'(p), 8'd1, 3'd0);
+    wait_cycles(10);
+    inject_ack(5'(p), 8'd1, 3'd0);
+    hold_line.delete();
+    held_acks.delete();
+    wait_cycles(200);
+    if (!cmp_valid) tb_fail("completion not offered under backpressure");
+    cmp_ready_force_low = 0;
+    wait_cycles(5);
+    inject_ack(5'(p), 8'd1, 3'd0);
+    settle();
+    check_register(A_DROPPED_ACKS, "after the ack errors");
+
+    // traffic under long backpressure on both outputs
+    for (int k = 0; k < 40; k++) begin
+      bit [39:0] other;
+      other = line_of(32'hC00 + k, 60 + k / 4, k % 4);
+      void'(issue(OP_RDS, 8'd10, other));
+      void'(issue(OP_RDS, 8'd11, other));
+    end
+    inv_ready_force_low = 1;
+    wait_cycles(300);
+    inv_ready_force_low = 0;
+    cmp_ready_force_low = 1;
+    wait_cycles(300);
+    cmp_ready_force_low = 0;
+    settle();
+    $display("ack_errors: %0d dropped acks predicted and read back, %0d counted, %0d completions", sb.dropped_acks, sb.acks_counted, sb.completions);
+
+    // the dropped-ack counter stops at all ones
+    ack_flood = 65540 - sb.dropped_acks;
+    while (ack_flood != 0) wait_cycles(1000);
+    wait_cycles(10);
+    check_register(A_DROPPED_ACKS, "after more than 65535 dropped acknowledgments");
+    if (sb.dropped_acks != 16'hFFFF) tb_fail("dropped-ack count of the bench did not reach all ones");
+    reg_write(A_DROPPED_ACKS, 32'h0);
+    check_register(A_DROPPED_ACKS, "after a clearing write");
+  endtask
+
+  // registers, illegal accesses, parity
+  task automatic test_registers();
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit [39:0] line;
+    bit [79:0] raw;
+    int id;
+    check_all_registers("at reset");
+    for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hA5A5_0000 | 32'(k));
+    check_all_registers("after present-mask writes");
+    for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hFFFF_FFFF);
+
+    // illegal accesses
+    reg_read(12'h018, data);
+    reg_read(12'h01C, data);
+    reg_read(12'h040, data);
+    reg_read(12'hFFC, data);
+    reg_read(12'h002, data);
+    reg_read(A_CONTROL, data, 3'd1);
+    reg_read(A_CONTROL, data, 3'd0);
+    reg_write(A_PRESENT0, 32'h0, 3'd0);
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    reg_write(A_POOL, 32'hFFFF_FFFF);
+    reg_write(A_PARITY_WHERE, 32'hFFFF_FFFF);
+    reg_write(12'h024 + 12'd1, 32'h0);
+    check_all_registers("after illegal accesses");
+
+    // hash and slice before the first request
+    reg_write(A_CONTROL, 32'h31);
+    check_register(A_CONTROL);
+    line = make_line(26'h12345, 8'd7, 2'd1, 4'd3);
+    expect_result(OP_RDS, 8'd1, line, R_DATA_EXCL);
+    expect_result(OP_RDS, 8'd2, make_line(26'h12345, 8'd7, 2'd1, 4'd0), R_ERROR);
+    check_register(A_STATUS, "after the first request");
+
+    // mid-traffic writes of hash or slice
+    for (int k = 0; k < 30; k++) void'(issue(OP_RDS, 8'(10 + k), make_line(26'(32'h200 + k), 8'(k), 2'(k), 4'd3)));
+    reg_write(A_CONTROL, 32'h30);
+    reg_write(A_CONTROL, 32'h21);
+    check_register(A_CONTROL, "after refused writes");
+    settle();
+
+    // request parity errors and illegal opcodes
+    for (int bit_index = 0; bit_index < 80; bit_index += 7) begin
+      raw = pack_request(OP_RDS, 8'd3, 16'(next_id), line);
+      raw[bit_index] = ~raw[bit_index];
+      id = issue_data(raw, 1'b0);
+      wait_id(id);
+      if (final_result[id] != R_ERROR) tb_fail($sformatf("request with bit %0d flipped answered %s", bit_index, result_name(final_result[id])));
+    end
+    for (int op = 7; op < 16; op++) expect_result(4'(op), 8'd3, line, R_ERROR);
+    check_register(A_PARITY_ERRORS, "after request parity errors");
+
+    // entry parity injection
+    reg_write(A_CONTROL, 32'h131);
+    line = make_line(26'h777, 8'd90, 2'd2, 4'd3);
+    expect_result(OP_RDS, 8'd4, line, R_DATA_EXCL);
+    check_register(A_CONTROL, "after the injected write");
+    expect_result(OP_RDS, 8'd5, line, R_ERROR);
+    expect_result(OP_RDS, 8'd6, make_line(26'hB77, 8'd90, 2'd2, 4'd3), R_ERROR);
+    check_register(A_PARITY_ERRORS, "after entry parity errors");
+    check_register(A_PARITY_WHERE, "after entry parity errors");
+    reg_write(A_PARITY_ERRORS, 32'h0);
+    check_register(A_PARITY_ERRORS, "after a clearing write");
+    check_register(A_PARITY_WHERE, "after a clearing write");
+    settle();
+    check_all_registers("at the end");
+    $display("registers: %0d AHB transfers, %0d ERROR responses, longest data phase %0d wait states", ahb_transfers, ahb_errors_seen, ahb_wait_states_max);
+  endtask
+
+  // resets in mid-traffic, alone and together
+  task automatic test_resets();
+    bit [39:0] lines [$];
+    bit [39:0] former [$];
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    int id;
+    real length;
+    for (int k = 0; k < 12; k++) lines.push_back(line_of(32'hD00 + k, 70 + k / 4, k % 4));
+    make_spilled_lines(lines, 8'd20, 6);
+    for (int k = 0; k < 16; k++) lines.push_back(line_of(32'hD80 + k, 70, 0));
+    settle();
+    check_register(A_POOL, "before the reset");
+
+    // core reset alone in traffic, and a request waiting for the first cycle after the sweep
+    mix = '{45, 12, 6, 15, 8, 7, 7};
+    working_set = lines;
+    hot_set.delete();
+    workload_on = 1;
+    wait_cycles(137);
+    workload_on = 0;
+    #(0.3);
+    core_reset(20.0);
+    void'(issue(OP_RDS, 8'd99, lines[0]));
+    fork
+      begin
+        bit [31:0] d;
+        bit e;
+        bit c;
+        wait_cycles(20);
+        ahb_access(1'b0, A_CONTROL, '0, 3'd2, d, e, c);
+        if (!c || !e) tb_fail("AHB read during the sweep not answered ERROR");
+      end
+    join_none
+    wait_sweep();
+    wait_responses();
+    id = next_id - 1;
+    if (final_result[id] != R_DATA_EXCL || final_response[id][42]) tb_fail("first request after the sweep not served as a miss");
+    if (accept_edge[id] != sweep_end_cycle) tb_fail($sformatf("request waiting through the sweep taken at cycle %0d, the first ready cycle was %0d", accept_edge[id], sweep_end_cycle));
+    check_all_registers("after the core reset");
+    foreach (lines[k]) if (k > 0 && k < 12) void'(issue(OP_RDO, 8'd98, lines[k]));
+    wait_responses();
+    foreach (lines[k])
+      if (k > 0 && k < 12 && final_result[next_id - 12 + k] != R_DATA_MOD) tb_fail($sformatf("stale entry for line %h after the core reset", lines[k]));
+    settle();
+    $display("resets: core reset alone in traffic, sweep of %0d cycles, directory and free map empty after it", sweep_length);
+
+    // AHB reset alone in traffic
+    working_set = lines;
+    workload_on = 1;
+    wait_cycles(100);
+    #(0.5);
+    hresetn = 1'b0;
+    begin
+      longint fall;
+      fall = hposedges;
+      while (!hreadyout) @(negedge hclk);
+      if (hposedges - fall > 4) tb_fail($sformatf("hreadyout high %0d hclk cycles after hresetn fell", hposedges - fall));
+    end
+    #(20.0);
+    hresetn = 1'b1;
+    check_register(A_CONTROL, "in the first cycle after hresetn");
+    if (ahb_address_posedge != hresetn_rise_posedge + 3)
+      tb_fail($sformatf("first transfer after hresetn at rising edge %0d after it, expected the third", ahb_address_posedge - hresetn_rise_posedge));
+    wait_cycles(200);
+    workload_on = 0;
+    settle();
+    check_all_registers("after the AHB reset");
+    $display("resets: AHB reset alone in traffic, core kept running with %0d requests checked", sb.requests);
+
+    // both together at their minimum length from a random state
+    for (int trial = 0; trial < 3; trial++) begin
+      workload_on = 1;
+      wait_cycles(random_range(50, 300));
+      fork
+        begin
+          bit [31:0] d;
+          bit e;
+          bit c;
+          ahb_access(1'b1, A_PRESENT0 + 12'd4, 32'h1234_5678, 3'd2, d, e, c);
+        end
+      join_none
+      wait_cycles(random_range(0, 6));
+      workload_on = 0;
+      #(real'($urandom % 1000) / 1000.0);
+      both_resets(20.0);
+      wait_sweep();
+      wait_cycles(30);
+      check_all_registers("after both resets");
+      id = issue(OP_RDS, 8'd1, lines[trial]);
+      wait_id(id);
+      if (final_result[id] != R_DATA_EXCL) tb_fail("stale entry after both resets");
+      settle();
+    end
+    $display("resets: both resets together at 20 ns from three random states, %0d requests checked in total", sb.requests);
+  endtask
+
+  // each reset alone in each cycle of an AHB read and an AHB write
+  task automatic test_resets_ahb();
+    int length;
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    int experiments = 0;
+    // length of a transfer in hclk cycles
+    begin
+      longint start;
+      start = hposedges;
+      reg_read(A_PRESENT0, data);
+      length = int'(hposedges - start) + 2;
+    end
+    for (int which = 0; which < 2; which++)
+      for (int write = 0; write < 2; write++)
+        for (int k = 0; k <= length; k++) begin
+          bit [31:0] earlier;
+          bit [31:0] value;
+          bit [31:0] after;
+          value = 32'h5A00_0000 | 32'(k << 8) | 32'(which << 4) | 32'(write);
+          earlier = sb.present[63:32];
+          fork
+            begin
+              ahb_access(write[0], A_PRESENT0 + 12'd4, value, 3'd2, data, error, completed);
+            end
+            begin
+              repeat (k) @(negedge hclk);
+              #(0.2);
+              if (which == 0) core_reset(20.0);
+              else begin
+                hresetn = 1'b0;
+                #(20.0);
+                hresetn = 1'b1;
+              end
+            end
+          join
+          if (which == 0) begin
+            wait_sweep();
+            if (completed && !error && write && k < 1) tb_fail("write finished before the reset it was under");
+            wait_cycles(20);
+            check_register(A_PRESENT0 + 12'd4, $sformatf("after a core reset in cycle %0d of a %s", k, write ? "write" : "read"));
+          end else begin
+            @(negedge hclk);
+            reg_read(A_PRESENT0 + 12'd4, after);
+            if (write && completed && !error && after != value) tb_fail($sformatf("completed write lost by an AHB reset in cycle %0d", k));
+            if (after != earlier && after != value) tb_fail($sformatf("register invented by an AHB reset in cycle %0d", k));
+            if (write && !completed && after == value) $display("resets_ahb: write cut by hresetn in cycle %0d reached the register", k);
+            sb.present[63:32] = after;
+            reg_write(A_PRESENT0 + 12'd4, 32'hFFFF_FFFF);
+            wait_cycles(40);
+            check_register(A_PRESENT0 + 12'd4, $sformatf("repeat check after an AHB reset in cycle %0d", k));
+            check_register(A_PRESENT0 + 12'd8, "a read after the AHB reset");
+          end
+          experiments++;
+        end
+
+    // a clearing write cut by a reset must not be repeated later
+    for (int k = 0; k <= length; k++) begin
+      fork
+        ahb_access(1'b1, A_DROPPED_ACKS, 32'h0, 3'd2, data, error, completed);
+        begin
+          repeat (k) @(negedge hclk);
+          #(0.3);
+          hresetn = 1'b0;
+          #(20.0);
+          hresetn = 1'b1;
+        end
+      join
+      @(negedge hclk);
+      reg_read(A_DROPPED_ACKS, data);
+      sb.dropped_acks = data[15:0];
+      inject_ack(5'd30, 8'd1, 3'd0);
+      inject_ack(5'd30, 8'd2, 3'd0);
+      wait_cycles(60);
+      check_register(A_DROPPED_ACKS, $sformatf("after a clearing write cut in cycle %0d", k));
+      experiments++;
+    end
+    $display("resets_ahb: %0d reset experiments over a transfer of %0d hclk cycles", experiments, length);
+  endtask
+
+  int p1_gaps [6] = '{1, 4, 5, 6, 7, 9};
+
+  // cases from the second design review and the protocol models
+  task automatic test_review();
+    bit [39:0] line;
+    bit [47:0] response;
+    int ids [$];
+    int id;
+
+    // a read own right behind a read shared on a spilled line
+    line = line_of(32'hE00, 80, 0);
+    make_shared(line, 8'd1, 6);
+    settle();
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd7, line, 1'b0));
+    ids.push_back(issue(OP_RDO, 8'd8, line, 1'b0));
+    wait_responses();
+    if (final_result[ids[0]] != R_DATA_SHARED) tb_fail("read shared on the spilled line not served");
+    if (final_result[ids[1]] != R_DATA_MOD || final_response[ids[1]][36:28] != 7)
+      tb_fail($sformatf("read own behind it: %s with %0d acks, expected DATA_MOD with 7", result_name(final_result[ids[1]]), final_response[ids[1]][36:28]));
+    settle();
+
+    // sixteen single-bank requests resent after RETRY
+    ids.delete();
+    for (int k = 0; k < 16; k++) ids.push_back(issue(OP_RDO, 8'd9, line_of(32'hE10 + k, 120 + k, 1)));
+    wait_responses();
+    foreach (ids[k])
+      if (!final_result.exists(ids[k]) || final_result[ids[k]] != R_DATA_MOD) tb_fail($sformatf("single-bank request %0d made no progress", k));
+    $display("review: 16 single-bank requests served, most retries of one %0d", max_retries(ids));
+    settle();
+
+    // a read of an owned line made clean is not served from memory while the forward counts
+    line = line_of(32'hE20, 81, 2);
+    expect_result(OP_RDS, 8'd1, line, R_DATA_EXCL);
+    hold_line[line[39:4]] = 1;
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd2, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd3, line, 1'b0));
+    wait_responses();
+    if (final_result[ids[0]] != R_DATA_OWNER) tb_fail("read of an exclusive clean line not forwarded");
+    if (final_result[ids[1]] != R_RETRY) tb_fail($sformatf("read behind the forward answered %s, expected RETRY", result_name(final_result[ids[1]])));
+    wait_cycles(20);
+    id = issue(OP_RDS, 8'd3, line, 1'b0);
+    wait_id(id);
+    if (final_result[id] != R_RETRY) tb_fail("read while the forward is pending not retried");
+    release_line(line);
+    settle();
+    expect_result(OP_RDS, 8'd3, line, R_DATA_SHARED);
+    settle();
+
+    // an owner write-back crossing an invalidation with write-back
+    line = line_of(32'hE30, 82, 3);
+    expect_result(OP_RDO, 8'd1, line, R_DATA_MOD);
+    hold_line[line[39:4]] = 1;
+    ids.delete();
+    ids.push_back(issue(OP_RDO, 8'd2, line, 1'b0));
+    ids.push_back(issue(OP_WBE, 8'd1, line, 1'b0));
+    wait_responses();
+    if (final_result[ids[0]] != R_DATA_AFTER) tb_fail("read own of a modified line not answered DATA_AFTER");
+    if (final_result[ids[1]] != R_WB_OK) tb_fail($sformatf("write-back right behind it answered %s", result_name(final_result[ids[1]])));
+    wait_cycles(20);
+    expect_result(OP_WBE, 8'd1, line, R_WB_OK);
+    id = issue(OP_WBE, 8'd3, line, 1'b0);
+    wait_id(id);
+    if (final_result[id] != R_RETRY) tb_fail($sformatf("write-back from a node outside the mask answered %s", result_name(final_result[id])));
+    release_line(line);
+    settle();
+    expect_result(OP_WBE, 8'd2, line, R_WB_OK);
+    settle();
+
+    // a pool write decided late: node 5 behind node 4 on a three-pointer line
+    line = line_of(32'hE40, 83, 0);
+    expect_result(OP_RDS, 8'd1, line, R_DATA_EXCL);
+    expect_result(OP_RDS, 8'd2, line, R_DATA_OWNER);
+    settle();
+    expect_result(OP_RDS, 8'd3, line, R_DATA_SHARED);
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd4, line, 1'b0));
+    ids.push_back(issue(OP_RDS, 8'd5, line, 1'b0));
+    wait_responses();
+    if (final_result[ids[0]] != R_DATA_SHARED || final_result[ids[1]] != R_DATA_SHARED) tb_fail("back-to-back reads on a three-pointer line not served");
+    expect_result(OP_RDO, 8'd9, line, R_DATA_MOD, 5);
+    settle();
+
+    // back to back on one line through every opcode
+    line = line_of(32'hE50, 84, 1);
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd1, line, 1'b0));
+    ids.push_back(issue(OP_UPG, 8'd1, line, 1'b0));
+    ids.push_back(issue(OP_WBE, 8'd1, line, 1'b0));
+    ids.push_back(issue(OP_RDO, 8'd2, line, 1'b0));
+    ids.push_back(issue(OP_NCR, 8'd250, line, 1'b0));
+    ids.push_back(issue(OP_EVC, 8'd2, line, 1'b0));
+    wait_responses();
+    settle();
+
+    // M1: the exclusive-clean holder's write-back crosses the forward that made the line shared
+    line = line_of(32'hE60, 85, 2);
+    expect_result(OP_RDS, 8'd1, line, R_DATA_EXCL);
+    hold_line[line[39:4]] = 1;
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd2, line, 1'b0));
+    ids.push_back(issue(OP_WBE, 8'd1, line));
+    wait_id(ids[0]);
+    if (final_result[ids[0]] != R_DATA_OWNER || sb.pending[final_response[ids[0]][41:37]].kind != K_FORWARD_WB)
+      tb_fail("read of an exclusive clean line not forwarded with write-back");
+    wait_cycles(40);
+    if (final_result.exists(ids[1])) tb_fail($sformatf("holder's write-back answered %s while its forward counts", result_name(final_result[ids[1]])));
+    release_line(line);
+    wait_id(ids[1]);
+    if (final_result[ids[1]] != R_WB_OK) tb_fail($sformatf("holder's write-back after the forward answered %s", result_name(final_result[ids[1]])));
+    settle();
+    expect_result(OP_RDO, 8'd3, line, R_DATA_MOD, 1);
+    wait_cycles(20);
+    if (last_multicast[255:0] != 256'(1) << 2) tb_fail("invalidation after the crossing write-back does not go to node 2 alone");
+    settle();
+
+    // M2: the owner's write-back behind the forward to it is retried until the completion
+    line = line_of(32'hE70, 86, 3);
+    expect_result(OP_RDO, 8'd2, line, R_DATA_MOD);
+    hold_line[line[39:4]] = 1;
+    ids.delete();
+    ids.push_back(issue(OP_RDS, 8'd1, line, 1'b0));
+    ids.push_back(issue(OP_WBE, 8'd2, line));
+    wait_id(ids[0]);
+    if (final_result[ids[0]] != R_DATA_OWNER || sb.pending[final_response[ids[0]][41:37]].kind != K_FORWARD_SHARED)
+      tb_fail("read of a modified line not forwarded");
+    wait_cycles(60);
+    if (final_result.exists(ids[1])) tb_fail($sformatf("owner's write-back answered %s while its forward counts", result_name(final_result[ids[1]])));
+    if (retry_total[ids[1]] < 3) tb_fail($sformatf("owner's write-back retried %0d times in 60 cycles", retry_total[ids[1]]));
+    release_line(line);
+    wait_id(ids[1]);
+    if (final_result[ids[1]] != R_WB_OK) tb_fail($sformatf("owner's write-back after the completion answered %s", result_name(final_result[ids[1]])));
+    settle();
+    expect_result(OP_RDO, 8'd3, line, R_DATA_MOD, 1);
+    settle();
+
+    // P1: a miss one to seven cycles behind an older miss on its set, which takes the last invalid way
+    for (int gap = 1; gap <= 7; gap++) begin
+      bit [39:0] set_lines [5];
+      for (int k = 0; k < 5; k++) set_lines[k] = line_of(32'hE80 + 8 * gap + k, 90 + gap, 1);
+      for (int k = 0; k < 3; k++) expect_result(OP_RDS, 8'(1 + k), set_lines[k], R_DATA_EXCL);
+      settle();
+      ids.delete();
+      ids.push_back(issue(OP_RDS, 8'd10, set_lines[3], 1'b0));
+      for (int k = 1; k < gap; k++) ids.push_back(issue(OP_NCR, 8'd250, line_of(32'hEF0 + k, 160, k % 4), 1'b0));
+      ids.push_back(issue(OP_RDS, 8'd11, set_lines[4], 1'b0));
+      wait_responses();
+      if (accept_edge[ids[ids.size() - 1]] - accept_edge[ids[0]] != gap) tb_fail($sformatf("P1 setup: misses taken %0d cycles apart, wanted %0d",
+                                                                                        accept_edge[ids[ids.size() - 1]] - accept_edge[ids[0]], gap));
+      if (final_result[ids[0]] != R_DATA_EXCL || final_response[ids[0]][42]) tb_fail("P1: older miss did not take the invalid way");
+      if (final_result[ids[ids.size() - 1]] != R_DATA_EXCL || !final_response[ids[ids.size() - 1]][42])
+        tb_fail($sformatf("P1: younger miss %0d cycles behind answered %s with victim flag %0d in a full set", gap,
+                          result_name(final_result[ids[ids.size() - 1]]), final_response[ids[ids.size() - 1]][42]));
+      settle();
+    end
+
+    // the same with the other three ways busy: the older miss's way is the only candidate
+    foreach (p1_gaps[g]) begin
+      bit [39:0] set_lines [5];
+      int gap;
+      bit hit;
+      entry_t entry;
+      gap = p1_gaps[g];
+      for (int k = 0; k < 5; k++) set_lines[k] = line_of(32'hF80 + 8 * g + k, 100 + g, 2);
+      for (int k = 0; k < 3; k++) begin
+        expect_result(OP_RDS, 8'd1, set_lines[k], R_DATA_EXCL);
+        hold_line[set_lines[k][39:4]] = 1;
+        expect_result(OP_RDO, 8'd2, set_lines[k], R_DATA_AFTER, 1);
+      end
+      ids.delete();
+      ids.push_back(issue(OP_RDS, 8'd10, set_lines[3], 1'b0));
+      for (int k = 1; k < gap; k++) ids.push_back(issue(OP_NCR, 8'd250, line_of(32'hEF0 + k, 160, k % 4), 1'b0));
+      ids.push_back(issue(OP_RDS, 8'd11, set_lines[4], 1'b0));
+      wait_responses();
+      wait_cycles(20);
+      id = ids[ids.size() - 1];
+      if (accept_edge[id] - accept_edge[ids[0]] != gap) tb_fail($sformatf("P1 setup: misses taken %0d cycles apart, wanted %0d",
+                                                                       accept_edge[id] - accept_edge[ids[0]], gap));
+      sb.lookup(set_lines[3], hit, entry);
+      if (final_result[ids[0]] != R_DATA_EXCL || final_response[ids[0]][42]) tb_fail("P1: older miss did not take the invalid way");
+      if (gap <= 5 && final_result[id] != R_RETRY)
+        tb_fail($sformatf("P1: miss %0d cycles behind an older miss on its set, three ways busy, answered %s", gap, result_name(final_result[id])));
+      else if (final_result[id] != R_RETRY && (final_result[id] != R_DATA_EXCL || !final_response[id][42] || hit))
+        tb_fail($sformatf("P1: miss %0d cycles behind answered %s with victim flag %0d, the older miss's line %s", gap,
+                          result_name(final_result[id]), final_response[id][42], hit ? "kept" : "replaced"));
+      else if (gap >= 6 && final_result[id] == R_RETRY) tb_fail($sformatf("P1: miss %0d cycles behind retried with an idle valid way", gap));
+      if (final_response[id][42]) $display("review: P1 with three busy ways, miss %0d cycles behind: %s, victim is the older miss's line", gap,
+                                           result_name(final_result[id]));
+      else $display("review: P1 with three busy ways, miss %0d cycles behind: %s", gap, result_name(final_result[id]));
+      for (int k = 0; k < 3; k++) release_line(set_lines[k]);
+      settle();
+    end
+    // A miss one cycle behind the write-back that emptied its line's way takes
+    // that way, not the lower invalid one. An injected parity error on the line
+    // then shows the way in PARITY_WHERE.
+    begin
+      bit [39:0] set_lines [4];
+      for (int k = 0; k < 4; k++) set_lines[k] = line_of(32'hFC0 + k, 140, 3);
+      for (int k = 0; k < 3; k++) expect_result(OP_RDS, 8'd1, set_lines[k], R_DATA_EXCL);
+      expect_result(OP_RDO, 8'd1, set_lines[3], R_DATA_MOD);
+      expect_result(OP_EVC, 8'd1, set_lines[2], R_EVICT_OK);
+      settle();
+      ids.delete();
+      ids.push_back(issue(OP_WBE, 8'd1, set_lines[3], 1'b0));
+      ids.push_back(issue(OP_RDO, 8'd2, set_lines[3], 1'b0));
+      wait_responses();
+      if (accept_edge[ids[1]] - accept_edge[ids[0]] != 1)
+        tb_fail($sformatf("write-back and read own taken %0d cycles apart, wanted 1", accept_edge[ids[1]] - accept_edge[ids[0]]));
+      if (final_result[ids[0]] != R_WB_OK || final_result[ids[1]] != R_DATA_MOD || final_response[ids[1]][42])
+        tb_fail($sformatf("write-back then read own of its line answered %s and %s with victim flag %0d", result_name(final_result[ids[0]]),
+                          result_name(final_result[ids[1]]), final_response[ids[1]][42]));
+      settle();
+      reg_write(A_CONTROL, {23'd0, 1'b1, sb.slice_id, 3'd0, sb.hash});
+      expect_result(OP_RDS, 8'd3, set_lines[3], R_DATA_OWNER);
+      settle();
+      expect_result(OP_NCR, 8'd250, set_lines[0], R_ERROR);
+      check_register(A_PARITY_WHERE, "after a parity error on the line that the read own placed");
+    end
+    $display("review: read own behind read shared on a spilled line, retry progress, clean-made forward, crossing write-backs (M1, M2), late pool write and the way found by an older request checked");
+  endtask
+
+  // random stress on a few sets
+  task automatic test_stress(int count);
+    bit [39:0] lines [$];
+    mix = '{40, 15, 8, 15, 8, 7, 7};
+    for (int k = 0; k < 48; k++) lines.push_back(line_of(32'hF00 + k, 90 + k % 4, k % 2));
+    working_set = lines;
+    hot_set.delete();
+    caching_nodes = 24;
+    ack_delay_min = 1;
+    ack_delay_max = 40;
+    inv_ready_percent = 70;
+    cmp_ready_percent = 70;
+    workload_on = 1;
+    for (int k = 0; k < count / 500; k++) begin
+      wait_cycles(500);
+      if (k % 4 == 3) begin
+        inv_ready_force_low = 1;
+        wait_cycles(60);
+        inv_ready_force_low = 0;
+      end
+      if (k % 5 == 4) begin
+        cmp_ready_force_low = 1;
+        wait_cycles(60);
+        cmp_ready_force_low = 0;
+      end
+    end
+    workload_on = 0;
+    settle();
+    check_register(A_POOL);
+    check_register(A_DROPPED_ACKS);
+    $display("stress: %0d requests on 48 lines in 8 sets, %0d served, %0d RETRY, %0d victims", sb.requests, sb.served, sb.retries, sb.victims);
+  endtask
+
+  // watchdog
+  initial begin
+    #(120_000.0);
+    $display("BENCH FAIL: watchdog expired in %s", test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    sb = new(test_name);
+
+    // power-up: both resets, then the sweep
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(40.3);
+    hresetn = 1'b1;
+    #(2.1);
+    rst_n = 1'b1;
+    reset_rise_posedge = posedges;
+    sweep_watch = 1;
+    wait_sweep();
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": test_workload(2000, 12000);
+      "bank_alternate": test_bank_alternate();
+      "formats": test_formats();
+      "victims": test_victims();
+      "retry_full": test_retry_full();
+      "absent_nodes": test_absent_nodes();
+      "ack_errors": test_ack_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      "resets_ahb": test_resets_ahb();
+      "review": test_review();
+      "stress": test_stress(10000);
+      default: tb_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    sb.summary();
+    $display("%s: %0d AHB transfers, latency of every response %0d cycles", test_name, ahb_transfers, sb.latency_max);
+    if (sb.errors == 0 && tb_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d scoreboard and %0d test mismatches", sb.errors, tb_errors);
+    $finish;
+  end
+
+endmodule
