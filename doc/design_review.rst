@@ -28,7 +28,7 @@ First review
      - Nothing waits after the handshake. Every request is answered at c+8,
        and one that cannot be served is answered RETRY with nothing changed
        and its reservations released.
-     - c+8 check on every response of every bench run, bench run retry, the
+     - c+8 check on every response of every bench run, bench run retry_full, the
        pipeline model
    * - DR-2
      - Holding a same-set request until the older one has written back takes
@@ -36,7 +36,7 @@ First review
      - medium
      - Same-set forwarding of way and tag, vector, and format and pool index,
        and a write-buffer bypass at read.
-     - bench run banks, the pipeline model
+     - bench run bank_alternate, the pipeline model
    * - DR-3
      - Read-shared requests on eight spilled lines in a row build a backlog
        of pool writes that grows by one a request.
@@ -58,7 +58,7 @@ First review
      - medium
      - A present-node mask in eight registers limits the expanded coarse
        vector.
-     - bench run coarse
+     - bench run absent_nodes
    * - DR-6
      - With a toggle bridge, a reset of one side alone repeats the last
        register write or performs one that was answered ERROR.
@@ -66,7 +66,7 @@ First review
      - Four-phase level handshake, both sides reset by either reset, the
        core side ignores a level already high as it leaves reset, and ERROR
        while the core is in reset or sweeping.
-     - bench run resets
+     - bench runs resets and resets_ahb
    * - DR-7
      - After a core reset a stale spilled entry still names a pool vector
        that the empty free map gives to another line.
@@ -86,8 +86,10 @@ First review
      - The locked cell limit is twice the planned 48,000 cells.
      - medium
      - Not adopted. The limit is a ceiling, because synthesis settings alone
-       move the count by half. The planned size is held by setting the
-       pending-table depth from the first synthesis.
+       move the count by half. The pending-table depth was set from the first
+       synthesis to 16, the lowest allowed, which gives 71,279 cells: the
+       planned 48,000 is missed because each entry costs about 2,100 cells,
+       not 790.
      - cell count in every synthesis record, the targets table
    * - DR-10
      - A 256-bit population count needs about 1,050 ps at SS against 936 ps
@@ -138,7 +140,7 @@ Second review
      - high
      - A request that finds no write-buffer slot at issue makes no directory
        read and is retried, and the buffer drains in that cycle.
-     - bench run retry
+     - bench runs retry_full and review
    * - SR-3
      - A line was served again before its owner's forward or write-back had
        finished.
@@ -151,10 +153,12 @@ Second review
      - An owner write-back crossing an INVALIDATE_WB to the same owner had no
        defined outcome.
      - high
-     - A WBE from a node in the line's pending mask gets WB_OK with the entry
-       unchanged. A destination acknowledges an INVALIDATE_WB only after its
-       data is written.
-     - bench run acks
+     - A WBE from a node whose bit is set in an invalidating pending entry
+       of the line gets WB_OK with the entry unchanged, and a destination
+       acknowledges an INVALIDATE_WB only after its data is written. A WBE
+       from the destination of a counting forward is retried, as the message
+       model showed it must be.
+     - bench run review
    * - SR-5
      - A pool write decided at count was missed by the flag at select, so
        it met a pool read on the single port.
@@ -168,4 +172,14 @@ Second review
        requester may have lost its copy to an invalidation.
      - high
      - An upgrade on a shared-clean entry is served as a read own with data.
-     - bench run coarse
+     - bench run formats
+
+Status
+------
+
+At the trial netlist, the bench runs named above pass at seed 1 except those
+listed in ``signoff/pending``. Findings whose cover is a later run stay open:
+DR-7 until gate-level simulation has run, DR-11 until the placed density is
+read again after the clock tree, and DR-12 until the IR check of the first
+whole sign-off run. The protocol findings of the two Murphi models are in the
+models document, each with the bench case that covers it.

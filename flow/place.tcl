@@ -1,5 +1,5 @@
-# Placement: global placement, scan chains, electrical repair and detailed placement,
-# then timing at SS
+# Placement: global placement, scan chains, electrical and setup repair at SS, and detailed
+# placement
 set flow_dir [file dirname [file normalize [info script]]]
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,9 +14,11 @@ set ::scan_ports_free 1
 read_sdc $flow_dir/constraints/func.sdc
 
 # Cells the repairs may not use: the x1p and xp cells, which the platform bars to ease
-# congestion, scan and gate cells, which come only from the netlist, and DFFHQx4, which
-# has no scan twin
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+# congestion, SDFL and gate cells, which come only from the netlist, and DFFHQx4, which
+# has no scan twin. The SDFH scan flops may change drive and Vt, since every size keeps
+# SI and SE, and an SDFHx1 driving a long net was the slowest stage of the directory
+# address paths.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
@@ -31,6 +33,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Setup repair at SS
+# The 20 ps margin is kept for the clock tree and routing. SLVT is allowed here, and its
+# share is counted below against the limit of 28% of cells.
+repair_timing -setup -setup_margin 20
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
@@ -39,7 +46,8 @@ check_placement -verbose
 # Timing at SS
 file mkdir $build/reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 \
   > $build/reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt

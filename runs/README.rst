@@ -1,0 +1,113 @@
+thistle-dir runs
+================
+
+Each run that decided something has a short record beside this file. Figures
+are at SS (0.63 V, 100 C) with the sign-off margins in: 33 ps of setup
+uncertainty, 5% derate on cells and nets and 10% on the macros. Before the
+clock tree the clocks are ideal and the macro clock pins are shown at their
+planned 50 ps early arrival, so hold here is only a first look. Overflow is
+the share of routing tiles that global placement's congestion estimate finds
+overflowed, DRC is the legality check of detailed placement, utilization is
+cell and macro area over the core, and the SLVT share counts every cell but
+the macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - label
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+     - utilization
+     - SLVT
+     - commit
+   * - 001
+     - pending-24
+     - synthesis, placement
+     - -67.8 ps
+     - -2.98 ns
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 88,284 (synthesis)
+     - not kept
+     - not kept
+     - uncommitted
+   * - 002
+     - pending-16
+     - placement
+     - -72.1 ps
+     - -1.15 ns
+     - +10.5 ps
+     - 0.27%
+     - legal
+     - 24,666 um2
+     - 70,888
+     - 53.7%
+     - 8.8%
+     - 268daf8
+   * - 003
+     - fanout-limit
+     - placement
+     - +13.1 ps
+     - 0
+     - +9.2 ps
+     - 0.26%
+     - legal
+     - 24,728 um2
+     - 71,659
+     - 53.9%
+     - 8.8%
+     - uncommitted
+   * - 004
+     - scan-held-placement
+     - placement
+     - +14.2 ps
+     - 0
+     - +8.2 ps
+     - 0.29%
+     - legal
+     - 24,729 um2
+     - 71,698
+     - 53.9%
+     - 9.0%
+     - uncommitted
+   * - 005
+     - setup-repair
+     - placement
+     - +19.1 ps
+     - 0
+     - +10.4 ps
+     - 0.26%
+     - legal
+     - 24,674 um2
+     - 70,925
+     - 53.7%
+     - 8.8%
+     - uncommitted
+   * - 006
+     - current-rtl
+     - synthesis, placement
+     - +16.4 ps
+     - 0
+     - +10.4 ps
+     - 0.24%
+     - legal
+     - 24,716 um2
+     - 71,371
+     - 53.8%
+     - 8.4%
+     - uncommitted
+
+Runs 002 to 005 used the netlist synthesized before the kind gate on the
+pending mask match, and run 006 the committed RTL. The layout after run 006 is
+shown below.
+
+.. image:: placed.png
