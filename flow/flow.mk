@@ -34,7 +34,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan check-floorplan-broken
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(NETLIST),\
@@ -60,3 +60,9 @@ place: floorplan
 
 check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py $(FLOW_BUILD)/place.odb $(NETLIST)
+
+# The check must fail on a damaged copy of the placed database
+check-floorplan-broken: place
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init tests/cases/floorplan_broken.tcl > $(FLOW_BUILD)/logs/broken.log 2>&1
+	! openroad -python -exit flow/check_floorplan.py $(FLOW_BUILD)/broken.odb $(NETLIST) > $(FLOW_BUILD)/logs/check_broken.log 2>&1
+	grep -c "^FAIL" $(FLOW_BUILD)/logs/check_broken.log
