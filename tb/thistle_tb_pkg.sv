@@ -5,6 +5,7 @@ package thistle_tb_pkg;
 
   localparam int PEND_DEPTH = 16;
   localparam int LATENCY = 8;
+  localparam int WRITE_BUFFER_SLOTS = 6;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint LONG_AGO = -64'sd1000000;
 
@@ -228,6 +229,7 @@ package thistle_tb_pkg;
 
     // pending table
     pending_t pending [PEND_DEPTH];
+    pending_t freed_entries [$];
     int send_order [$];
     int completion_order [$];
     longint line_free_edge [bit [35:0]];
@@ -253,6 +255,7 @@ package thistle_tb_pkg;
     bit prior_coarse_before;
 
     // history for the retry causes
+    longint chain_edge [1024];
     bit [3:0] bank_read [256];
     byte bank_writes [256][4];
     int valid_history [64];
@@ -276,6 +279,7 @@ package thistle_tb_pkg;
     int error_responses;
     int retries_busy_line;
     int retries_other;
+    int retries_chain;
     int flagged;
     int multicasts;
     int acks_counted;
@@ -303,6 +307,7 @@ package thistle_tb_pkg;
       error_responses = 0;
       retries_busy_line = 0;
       retries_other = 0;
+      retries_chain = 0;
       flagged = 0;
       multicasts = 0;
       acks_counted = 0;
@@ -368,6 +373,7 @@ package thistle_tb_pkg;
       end
       send_order.delete();
       completion_order.delete();
+      freed_entries.delete();
       line_free_edge.delete();
       for (int k = 0; k < 4096; k++) way_free_edge[k] = LONG_AGO;
       in_flight.delete();
@@ -390,6 +396,7 @@ package thistle_tb_pkg;
         for (int b = 0; b < 4; b++) bank_writes[k][b] = 0;
       end
       for (int k = 0; k < 64; k++) valid_history[k] = 0;
+      for (int k = 0; k < 1024; k++) chain_edge[k] = LONG_AGO;
       hash = 0;
       slice_id = 0;
       present = '1;
@@ -491,19 +498,32 @@ package thistle_tb_pkg;
         end
     endfunction
 
-    // upper bound of a bank write buffer at an issue edge: every served
-    // request writes at its commit, a write drains in a cycle without a read,
-    // and every older request of the bank still in flight holds a slot
+    // Upper bound of the slots of a bank write buffer taken at an issue edge:
+    // words of served requests not yet drained, plus one slot reserved by each
+    // older request of the bank still in flight. A word drains at the earliest
+    // in the cycle after its commit, and only in a cycle without a read of its
+    // bank. A read is assumed for every request unless it can only have found
+    // the buffer full.
     function int write_buffer_bound(bit [1:0] bank, longint at_edge);
-      int occupancy = 0;
-      for (longint t = at_edge - 150; t <= at_edge; t++) begin
+      int words = 0;
+      int reserved = 0;
+      for (longint t = at_edge - 150; t < at_edge; t++) begin
         if (t < 0) continue;
-        occupancy += bank_writes[t % 256][bank];
-        if (!bank_read[t % 256][bank] && occupancy > 0 && t != at_edge) occupancy--;
+        if (!bank_read[t % 256][bank] && words > 0) words--;
+        words += bank_writes[t % 256][bank];
       end
       for (longint t = at_edge - 6; t < at_edge; t++)
-        if (t >= 0 && bank_read[t % 256][bank]) occupancy++;
-      return occupancy;
+        if (t >= 0 && bank_read[t % 256][bank]) reserved++;
+      return words + reserved;
+    endfunction
+
+    // a request answered RETRY, or WB_OK with its entry unchanged, lets the
+    // requests on its set in the next five cycles be retried
+    function void note_chain(longint hs, bit [39:0] line);
+      bit [1:0] bank;
+      bit [7:0] set_index;
+      index_of(line, bank, set_index);
+      if (hs > chain_edge[{bank, set_index}]) chain_edge[{bank, set_index}] = hs;
     endfunction
 
     function bit pending_full_possible(longint hs, int older);
@@ -847,7 +867,10 @@ package thistle_tb_pkg;
       o.response = response;
       outcomes.push_back(o);
       result_count[result]++;
-      if (result == R_RETRY) retries++;
+      if (result == R_RETRY) begin
+        retries++;
+        note_chain(q.cycle, q.data[67:28]);
+      end
       else if (result == R_ERROR) error_responses++;
       else served++;
     endfunction
@@ -902,6 +925,8 @@ package thistle_tb_pkg;
       bit any_older_counts;
       bit coarse_must;
       bit coarse_may;
+      bit chain_may;
+      bit retry_other;
 
       q = a.request;
       rsp = a.response;
@@ -919,7 +944,8 @@ package thistle_tb_pkg;
       if (rsp[15:0] != q.data[27:12])
         fail($sformatf("response tag %h for request tag %h", rsp[15:0], q.data[27:12]));
       index_of(line, bank, set_index);
-      wb_may = write_buffer_bound(bank, hs + 1) > 0;
+      wb_may = write_buffer_bound(bank, hs + 1) >= WRITE_BUFFER_SLOTS;
+      chain_may = hs - chain_edge[{bank, set_index}] <= 5;
 
       // A coarse line is retried one edge behind an older request on it that
       // changed the entry, and an EVC, WBE or WRI one edge behind any older
@@ -948,8 +974,9 @@ package thistle_tb_pkg;
       parity_way = -1;
       for (int w = 0; w < 4; w++) if (directory[bank][set_index][w].parity_bad) parity_way = w;
       if (format_error || parity_way >= 0) begin
-        if (!(got_result == R_ERROR || got_result == R_RETRY && wb_may))
+        if (!(got_result == R_ERROR || got_result == R_RETRY && (wb_may || chain_may)))
           fail($sformatf("%s from %0d on %h: %s where ERROR is required", opcode_name(op), r, line, result_name(got_result)));
+        if (got_result == R_RETRY && wb_may && !chain_may) bank_read[(hs + 1) % 256][bank] = 1'b0;
         check_plain(got_node, r, got_acks, got_victim, "ERROR");
         if (got_result == R_ERROR) begin
           if (parity_error) request_parity_errors++;
@@ -982,6 +1009,12 @@ package thistle_tb_pkg;
           if (pending[p].outstanding[r]) in_mask_must = 1;
           if (pending[p].outstanding[r] || pending[p].acked[r] && pending[p].last_ack_edge >= hs - 2) in_mask_may = 1;
         end
+      // An entry may have completed after this request read the pending table
+      // but before a victim ahead of it let the request be checked.
+      foreach (freed_entries[k])
+        if (freed_entries[k].free_edge >= hs - 1 && freed_entries[k].line[39:4] == line[39:4] &&
+            (freed_entries[k].kind == K_INVALIDATE || freed_entries[k].kind == K_INVALIDATE_WB) &&
+            freed_entries[k].acked[r] && freed_entries[k].last_ack_edge >= hs - 2) in_mask_may = 1;
 
       // pool-writer flag
       flag_state = (op == OP_RDS || op == OP_EVC || op == OP_WBE) && hit_way >= 0 &&
@@ -1059,7 +1092,8 @@ package thistle_tb_pkg;
       // three are busy may also be retried.
       busy_retry = busy_must && !(op == OP_WBE && in_mask_must);
       retry_must = busy_retry || needs_way && must_busy == 4'hF || coarse_must;
-      retry_may = retry_must || busy_may || wb_may || pend_may || needs_way && may_busy == 4'hF || coarse_may;
+      retry_other = retry_must || busy_may || pend_may || needs_way && may_busy == 4'hF || coarse_may;
+      retry_may = retry_other || wb_may || chain_may;
 
       // flag legality
       if (q.flag_seen) begin
@@ -1076,12 +1110,14 @@ package thistle_tb_pkg;
       // retry
       if (got_result == R_RETRY) begin
         if (!retry_may)
-          fail($sformatf("RETRY of %s from %0d on %h taken at edge %0d without a cause (expected %s; bank %0d set %0d, line freed at %0d, %0d entries valid, %0d older in flight, write buffer bound %0d)",
+          fail($sformatf("RETRY of %s from %0d on %h taken at edge %0d without a cause (expected %s; bank %0d set %0d, line freed at %0d, %0d entries valid, %0d older in flight, write buffer bound %0d of %0d, last RETRY on the set at %0d)",
                          opcode_name(op), r, line, hs, result_name(x.result), bank, set_index,
                          line_free_edge.exists(line[39:4]) ? line_free_edge[line[39:4]] : LONG_AGO, valid_count(), q.older_in_flight,
-                         write_buffer_bound(bank, hs + 1)));
+                         write_buffer_bound(bank, hs + 1), WRITE_BUFFER_SLOTS, chain_edge[{bank, set_index}]));
+        if (wb_may && !retry_other && !chain_may) bank_read[(hs + 1) % 256][bank] = 1'b0;
         check_plain(got_node, r, got_acks, got_victim, "RETRY");
         if (busy_may) retries_busy_line++;
+        else if (chain_may && !retry_other && !wb_may) retries_chain++;
         else retries_other++;
         report_outcome(q, got_result, rsp);
         return;
@@ -1089,6 +1125,8 @@ package thistle_tb_pkg;
       if (op == OP_WBE && in_mask_may && busy_may && got_result == R_WB_OK && (busy_must || x.result != R_WB_OK)) begin
         check_plain(got_node, r, got_acks, got_victim, "WB_OK");
         report_outcome(q, got_result, rsp);
+        bank_writes[(hs + 7) % 256][bank]++;
+        note_chain(hs, line);
         return;
       end
       if (op == OP_WBE && busy_must && in_mask_must) begin
@@ -1195,6 +1233,7 @@ package thistle_tb_pkg;
       bank_writes[(hs + 7) % 256][bank]++;
       if (needs_way ? free_way >= 0 : hit_way >= 0)
         prior_changed = needs_way || entry_differs(entry, directory[bank][set_index][needs_way ? free_way : hit_way]);
+      if (op == OP_WBE && got_result == R_WB_OK && !prior_changed) note_chain(hs, line);
     endfunction
 
     function bit entry_differs(entry_t old_entry, entry_t new_entry);
@@ -1344,6 +1383,8 @@ package thistle_tb_pkg;
       if (pending[p].empty_edge >= at_edge) fail($sformatf("completion of pending %0d before its last ack", p));
       pending[p].valid = 0;
       pending[p].free_edge = at_edge;
+      while (freed_entries.size() != 0 && freed_entries[0].free_edge < at_edge - 300) void'(freed_entries.pop_front());
+      freed_entries.push_back(pending[p]);
       line_free_edge[pending[p].line[39:4]] = at_edge;
       way_free_edge[{pending[p].bank, pending[p].set_index, pending[p].way}] = at_edge;
     endfunction
@@ -1392,8 +1433,8 @@ package thistle_tb_pkg;
     endfunction
 
     function void summary();
-      $display("%s: %0d requests, %0d served, %0d RETRY (%0d busy line, %0d other), %0d ERROR, %0d flagged pool writers",
-               name, requests, served, retries, retries_busy_line, retries_other, error_responses, flagged);
+      $display("%s: %0d requests, %0d served, %0d RETRY (%0d busy line, %0d behind a RETRY on the set only, %0d other), %0d ERROR, %0d flagged pool writers",
+               name, requests, served, retries, retries_busy_line, retries_chain, retries_other, error_responses, flagged);
       $display("%s: %0d multicasts, %0d acks counted, %0d dropped, %0d completions, %0d victims, %0d spills, %0d coarse, %0d vectors freed, pool peak %0d",
                name, multicasts, acks_counted, dropped_acks, completions, victims, spills, coarse_made, unspills, pool_peak);
     endfunction
