@@ -21,6 +21,7 @@ module thistle_lookup
   input  logic [1:0]  select_bank,
   input  logic        needs_way,
   input  logic [3:0]  held,
+  input  logic [3:0]  kept,
   input  logic        forward_hit,
   input  logic [1:0]  forward_way,
   output logic        parity_error,
@@ -112,7 +113,7 @@ module thistle_lookup
   logic [1:0] rotated_way;
   logic       rotated_found;
 
-  assign free_ways = ~held & ~busy_pending;
+  assign free_ways = ~held & ~kept & ~busy_pending;
   assign empty_ways = free_ways & ~valid;
   assign start = pointer[select_bank];
 

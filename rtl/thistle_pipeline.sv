@@ -164,6 +164,11 @@ module thistle_pipeline
   logic [1:0] way6;
   logic [1:0] way7;
   logic [1:0] way8;
+  logic [3:0] kept4;
+  logic [3:0] kept5;
+  logic [3:0] kept6;
+  logic [3:0] kept7;
+  logic [3:0] kept8;
 
   // commit in this cycle
   logic write_now;
@@ -242,7 +247,9 @@ module thistle_pipeline
   // ways held by older requests in flight
   logic [5:1] holds_older3;
   logic [1:0] way_older3 [5:1];
+  logic [3:0] kept_older3 [5:1];
   logic [3:0] held3;
+  logic [3:0] kept3;
   logic [5:1] line_holder3;
   logic       forward_hit3;
   logic [2:0] forward_distance3;
@@ -254,12 +261,24 @@ module thistle_pipeline
   assign way_older3[3] = way6;
   assign way_older3[4] = way7;
   assign way_older3[5] = way8;
+  assign kept_older3[1] = {4{valid4}} & kept4;
+  assign kept_older3[2] = {4{valid5}} & kept5;
+  assign kept_older3[3] = {4{valid6}} & kept6;
+  assign kept_older3[4] = {4{valid7}} & kept7;
+  assign kept_older3[5] = {4{valid8}} & kept8;
 
+  // A request whose line lies in a way that an older request chose as its victim takes the line
+  // as missing, yet keeps that way busy for younger misses. If the older request is retried, the
+  // line was found there after all.
   always_comb begin
     held3 = '0;
+    kept3 = '0;
     for (int d = 1; d <= 5; d++) begin
       if (same_set3[d] && holds_older3[d]) begin
         held3[way_older3[d]] = 1'b1;
+      end
+      if (same_set3[d]) begin
+        kept3 = kept3 | kept_older3[d];
       end
     end
   end
@@ -307,6 +326,7 @@ module thistle_pipeline
     .select_bank   (request3.bank),
     .needs_way     (needs_way3),
     .held          (held3),
+    .kept          (kept3),
     .forward_hit   (forward_hit3),
     .forward_way   (forward_way3),
     .parity_error  (parity3),
@@ -452,6 +472,7 @@ module thistle_pipeline
     poison_way4 <= poison3 ? poison_way3 : way7;
     all_busy4 <= all_busy3;
     holds4 <= select_ok3 & (hit3 | allocate3);
+    kept4 <= {4{select_enable3 & !error3}} & raw_hit3 & held3;
     hit4 <= hit3;
     victim4 <= victim3;
     way4 <= way3;
@@ -568,6 +589,7 @@ module thistle_pipeline
     poison_way5 <= poison4 ? poison_way4 : way7;
     all_busy5 <= all_busy4;
     holds5 <= holds4;
+    kept5 <= kept4;
     hit5 <= hit4;
     victim5 <= victim4;
     way5 <= way4;
@@ -741,6 +763,7 @@ module thistle_pipeline
     poison_way6 <= poison5 ? poison_way5 : way7;
     all_busy6 <= all_busy5;
     holds6 <= holds5;
+    kept6 <= kept5;
     way6 <= way5;
     entry_tag6 <= entry_tag5;
     vector_source_near6 <= vector_source5 == 2'd1;
@@ -1012,6 +1035,7 @@ module thistle_pipeline
     set7 <= request6.set;
     granted7 <= granted6;
     holds7 <= holds6;
+    kept7 <= kept6;
     way7 <= way6;
     result7 <= final_result6;
     node7 <= error_out6 | retry6 ? request6.node : node6;
@@ -1111,6 +1135,7 @@ module thistle_pipeline
   always_ff @(posedge respond_clk) begin
     rsp_data <= response7;
     holds8 <= holds7;
+    kept8 <= kept7;
     way8 <= way7;
     spoiled8 <= spoiled7;
     state8 <= state7;
