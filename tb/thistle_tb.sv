@@ -162,23 +162,44 @@ module thistle_tb;
   bit [319:0] last_multicast;
   int same_cycle_acks = 0;
   int ack_flood = 0;
+  bit duplicate_acks = 0;
 
+  function void queue_ack(bit [319:0] multicast, ack_t a);
+    if (hold_all_acks || hold_line.exists(multicast[295:260])) held_acks.push_back(a);
+    else ack_queue.push_back(a);
+  endfunction
+
+  // With duplicate_acks set, every destination acknowledges twice and one node
+  // outside the mask acknowledges too; the extra ones must be dropped.
   function void schedule_acks(bit [319:0] multicast, longint at_edge);
+    bit [2:0] kind;
+    case (multicast[302:301])
+      K_INVALIDATE: kind = 3'd0;
+      K_INVALIDATE_WB: kind = 3'd1;
+      K_FORWARD_SHARED: kind = 3'd2;
+      default: kind = 3'd3;
+    endcase
     for (int n = 0; n < 256; n++)
       if (multicast[n]) begin
         ack_t a;
-        bit [2:0] kind;
-        case (multicast[302:301])
-          K_INVALIDATE: kind = 3'd0;
-          K_INVALIDATE_WB: kind = 3'($urandom % 2);
-          K_FORWARD_SHARED: kind = 3'd2;
-          default: kind = 3'd3;
-        endcase
+        if (multicast[302:301] == K_INVALIDATE_WB) kind = 3'($urandom % 2);
         a.data = {kind, 8'(n), multicast[300:296]};
         a.due = at_edge + random_range(ack_delay_min, ack_delay_max);
-        if (hold_all_acks || hold_line.exists(multicast[295:260])) held_acks.push_back(a);
-        else ack_queue.push_back(a);
+        queue_ack(multicast, a);
+        if (duplicate_acks) begin
+          a.due = a.due + random_range(1, 30);
+          queue_ack(multicast, a);
+        end
       end
+    if (duplicate_acks && multicast[255:0] != '1) begin
+      ack_t a;
+      bit [7:0] stranger;
+      stranger = 8'($urandom);
+      while (multicast[stranger]) stranger++;
+      a.data = {kind, stranger, multicast[300:296]};
+      a.due = at_edge + random_range(ack_delay_min, ack_delay_max);
+      queue_ack(multicast, a);
+    end
   endfunction
 
   function void release_acks();
@@ -587,6 +608,68 @@ module thistle_tb;
     if (waits == 0) tb_fail($sformatf("AHB transfer to %h without a wait state", address));
     if (error && !error_first) tb_fail($sformatf("AHB ERROR to %h without its first cycle", address));
     if (error) ahb_errors_seen++;
+  endtask
+
+  // Incrementing burst: NONSEQ then SEQ beats, each address phase in the
+  // data phase of the beat before it. With idle_selected set, the master then
+  // keeps hsel high with IDLE transfers, which the slave must ignore.
+  task automatic ahb_burst(input bit write, input bit [11:0] first, input bit [31:0] data [$], input bit idle_selected,
+                           output bit [31:0] read_data [$], output bit errors [$]);
+    int waits;
+    read_data.delete();
+    errors.delete();
+    @(negedge hclk);
+    waits = 0;
+    while (!hreadyout || !master_reset_sync[1]) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 500) begin
+        tb_fail("hreadyout low with no transfer");
+        return;
+      end
+    end
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = first;
+    hwrite = write;
+    hsize = 3'd2;
+    foreach (data[k]) begin
+      @(negedge hclk);
+      hwdata = data[k];
+      if (k + 1 < data.size()) begin
+        htrans = 2'b11;
+        haddr = first + 12'(4 * (k + 1));
+      end else begin
+        hsel = idle_selected;
+        htrans = 2'b00;
+        haddr = A_PRESENT0;
+      end
+      waits = 0;
+      while (!hreadyout) begin
+        @(negedge hclk);
+        waits++;
+        if (waits > 500) begin
+          tb_fail($sformatf("AHB burst beat %0d to %h hangs", k, first + 12'(4 * k)));
+          hsel = 1'b0;
+          return;
+        end
+      end
+      if (waits == 0) tb_fail($sformatf("AHB burst beat %0d without a wait state", k));
+      read_data.push_back(hrdata);
+      errors.push_back(hresp);
+      ahb_transfers++;
+    end
+    if (idle_selected) begin
+      hwrite = 1'b1;
+      hwdata = 32'h0BAD_0BAD;
+      for (int k = 0; k < 12; k++) begin
+        @(negedge hclk);
+        if (!hreadyout || hresp) tb_fail("IDLE transfer with hsel high not answered OKAY without a wait state");
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
   endtask
 
   function bit register_error_expected(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] data);
@@ -1107,6 +1190,78 @@ module thistle_tb;
     $display("retry_full: pending table full answered RETRY, %0d RETRY in a 40-request single-bank stream, most retries of one request %0d",
              sb.retries - earlier, max_retries(ids));
     settle();
+
+    // Writes to one set follow each other through a bank that is read every
+    // cycle, so they meet in its write buffer: two ways of one set, a forward
+    // that rewrites the same way, and reads of the set while both are buffered.
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [39:0] pair_lines [$];
+      for (int k = 0; k < 18; k++) begin
+        bit [39:0] first;
+        bit [39:0] second;
+        first = line_of(32'h1A00 + 64 * bank + 2 * k, 180 + k, bank);
+        second = line_of(32'h1A01 + 64 * bank + 2 * k, 180 + k, bank);
+        pair_lines.push_back(first);
+        pair_lines.push_back(second);
+        void'(issue(OP_RDS, 8'd1, first));
+        if (k % 3 == 1) void'(issue(OP_RDS, 8'd2, first));
+        else void'(issue(OP_RDO, 8'd2, second));
+        if (k % 3 == 2) void'(issue(OP_NCR, 8'd250, first));
+      end
+      wait_responses();
+      settle();
+      foreach (pair_lines[k]) void'(issue(OP_RDS, 8'd3, pair_lines[k]));
+      wait_responses();
+      settle();
+    end
+
+    // pool holes: free vectors at chosen places of a full pool, then spill
+    // one line more than there are holes, back to back
+    begin
+      bit [39:0] pool_lines [$];
+      int next_line;
+      for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h2400 + k, 64 + k / 4, k % 4));
+      make_spilled_lines(pool_lines, 8'd100, 5);
+      settle();
+      if (sb.pool_used != 256) tb_fail($sformatf("pool holds %0d vectors after filling", sb.pool_used));
+      next_line = 0;
+      for (int pattern = 0; pattern < 7; pattern++) begin
+        bit [39:0] fresh [$];
+        int holes [$];
+        case (pattern)
+          0: holes = '{100, 245};
+          1: holes = '{50, 162, 170};
+          2: holes = '{230};
+          3: holes = '{0};
+          4: holes = '{255};
+          5: holes = '{127, 128, 129};
+          default: holes = '{16, 33, 190, 191, 200, 224};
+        endcase
+        foreach (holes[j]) void'(issue(OP_EVC, 8'd100, pool_lines[holes[j]]));
+        wait_responses();
+        settle();
+        check_register(A_POOL, "with holes in the pool");
+        for (int j = 0; j <= holes.size(); j++) begin
+          fresh.push_back(line_of(32'h2600 + next_line, 140 + next_line / 4, next_line % 4));
+          next_line++;
+        end
+        for (int round = 0; round < 4; round++) begin
+          foreach (fresh[j]) void'(issue(OP_RDS, 8'(30 + round), fresh[j]));
+          wait_responses();
+          settle();
+        end
+        foreach (fresh[j]) void'(issue(OP_RDS, 8'd34, fresh[j]));
+        wait_responses();
+        settle();
+        check_register(A_POOL, "after spilling into the holes");
+        foreach (fresh[j]) pool_lines.push_back(fresh[j]);
+      end
+      foreach (pool_lines[k]) void'(issue(OP_WRI, 8'd250, pool_lines[k]));
+      wait_responses();
+      settle();
+      check_register(A_POOL, "after every spilled line was invalidated");
+      $display("retry_full: 7 pool-hole patterns refilled, every spilled line invalidated with its own sharers");
+    end
   endtask
 
   function automatic int max_retries(int ids [$]);
@@ -1201,6 +1356,33 @@ module thistle_tb;
     settle();
     expect_result(OP_RDO, 8'd1, line, R_DATA_MOD, 8);
     settle();
+    // coarse lines of all 32 groups counted under random present-node masks
+    for (int trial = 0; trial < 16; trial++) begin
+      bit [7:0] reader;
+      line = line_of(32'h3200 + trial, 220 + trial / 4, trial % 4);
+      make_shared(line, 8'(trial % 8), 2);
+      settle();
+      for (int g = 1; g < 32; g++) begin
+        bit [47:0] response;
+        request(OP_RDS, 8'(8 * g + (trial + g) % 8), line, response);
+      end
+      settle();
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] mask;
+        case (trial % 4)
+          0: mask = $urandom;
+          1: mask = $urandom & $urandom;
+          2: mask = $urandom | $urandom;
+          default: mask = $urandom | $urandom | $urandom;
+        endcase
+        reg_write(A_PRESENT0 + 12'(4 * k), mask);
+      end
+      reader = 8'($urandom);
+      if (trial % 2 == 0) expect_result(OP_RDO, reader, line, R_DATA_MOD);
+      else expect_result(OP_WRI, 8'd250, line, R_WRITE_OK);
+      settle();
+      for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hFFFF_FFFF);
+    end
     check_all_registers("after the absent-node checks");
     $display("absent_nodes: coarse expansions under a partial present-node mask checked, %0d multicasts, %0d acks", sb.multicasts, sb.acks_counted);
   endtask
@@ -1278,6 +1460,41 @@ module thistle_tb;
     if (sb.dropped_acks != 16'hFFFF) tb_fail("dropped-ack count of the bench did not reach all ones");
     reg_write(A_DROPPED_ACKS, 32'h0);
     check_register(A_DROPPED_ACKS, "after a clearing write");
+
+    // every pending entry counting all 256 nodes, with duplicate and stray acks
+    for (int trial = 0; trial < 2; trial++) begin
+      bit [39:0] full_lines [$];
+      int ids [$];
+      for (int k = 0; k < PEND_DEPTH; k++) full_lines.push_back(line_of(32'hC80 + 32 * trial + k, 150 + k / 4, k % 4));
+      for (int round = 0; round < 2; round++) begin
+        foreach (full_lines[k]) void'(issue(OP_RDS, 8'(round + 7 * k), full_lines[k]));
+        wait_responses();
+        settle();
+      end
+      for (int round = 2; round < 256; round++) begin
+        foreach (full_lines[k]) void'(issue(OP_RDS, 8'(round + 7 * k), full_lines[k]));
+        if (round % 16 == 15) wait_responses();
+      end
+      settle();
+      check_register(A_POOL, "with lines of 256 sharers");
+      duplicate_acks = 1;
+      hold_all_acks = 1;
+      foreach (full_lines[k]) ids.push_back(issue(OP_WRI, 8'd250, full_lines[k]));
+      wait_responses();
+      foreach (ids[k])
+        if (final_result[ids[k]] != R_WRITE_OK || final_response[ids[k]][36:28] != 256)
+          tb_fail($sformatf("write-invalidate of a line of 256 sharers answered %s with %0d acks", result_name(final_result[ids[k]]),
+                            final_response[ids[k]][36:28]));
+      wait_cycles(40);
+      if (sb.valid_count() != PEND_DEPTH) tb_fail($sformatf("%0d of %0d pending entries hold the 256-node invalidations", sb.valid_count(), PEND_DEPTH));
+      hold_all_acks = 0;
+      release_acks();
+      settle(80000);
+      duplicate_acks = 0;
+      check_register(A_DROPPED_ACKS, "after duplicate acks on every entry");
+      check_register(A_POOL, "after the lines of 256 sharers were invalidated");
+      $display("ack_errors: every pending entry counted 256 acks, %0d duplicate and stray acks dropped", sb.dropped_acks);
+    end
   endtask
 
   // registers, illegal accesses, parity
@@ -1292,6 +1509,28 @@ module thistle_tb;
     for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hA5A5_0000 | 32'(k));
     check_all_registers("after present-mask writes");
     for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hFFFF_FFFF);
+
+    // incrementing bursts over the present-node mask, then IDLE with hsel high
+    begin
+      bit [31:0] values [$];
+      bit [31:0] read_back [$];
+      bit errors [$];
+      for (int k = 0; k < 8; k++) values.push_back($urandom);
+      ahb_burst(1'b1, A_PRESENT0, values, 1'b1, read_back, errors);
+      foreach (errors[k])
+        if (errors[k]) tb_fail($sformatf("burst write beat %0d answered ERROR", k));
+        else register_written(A_PRESENT0 + 12'(4 * k), values[k]);
+      check_all_registers("after a burst write and IDLE transfers");
+      values.delete();
+      for (int k = 0; k < 6; k++) values.push_back('0);
+      ahb_burst(1'b0, A_PRESENT0 + 12'd8, values, 1'b1, read_back, errors);
+      foreach (errors[k])
+        if (errors[k] || read_back[k] != sb.register_value(A_PRESENT0 + 12'(8 + 4 * k)))
+          tb_fail($sformatf("burst read beat %0d gave %h (%s), expected %h", k, read_back[k], errors[k] ? "ERROR" : "OKAY",
+                            sb.register_value(A_PRESENT0 + 12'(8 + 4 * k))));
+      check_all_registers("after a burst read");
+      for (int k = 0; k < 8; k++) reg_write(A_PRESENT0 + 12'(4 * k), 32'hFFFF_FFFF);
+    end
 
     // illegal accesses
     reg_read(12'h018, data);
@@ -1447,6 +1686,26 @@ module thistle_tb;
       settle();
     end
     $display("resets: both resets together at 20 ns from three random states, %0d requests checked in total", sb.requests);
+
+    // a core reset while a bank read every cycle holds words in its write buffer
+    for (int trial = 0; trial < 3; trial++) begin
+      bit [39:0] stream [$];
+      int first;
+      for (int k = 0; k < 40; k++) stream.push_back(line_of(32'h1D00 + 64 * trial + k, 150 + k, trial + 1));
+      foreach (stream[k]) void'(issue(OP_RDS, 8'd7, stream[k]));
+      wait_cycles(20 + 9 * trial);
+      #(0.3);
+      core_reset(20.0);
+      wait_sweep();
+      first = next_id;
+      foreach (stream[k]) void'(issue(OP_RDS, 8'd8, stream[k]));
+      wait_responses();
+      foreach (stream[k])
+        if (!final_result.exists(first + k) || final_result[first + k] != R_DATA_EXCL)
+          tb_fail($sformatf("line %h written before the core reset is still in the directory after it", stream[k]));
+      settle();
+    end
+    $display("resets: core reset with buffered directory writes, nothing written before it seen after the sweep");
   endtask
 
   // each reset alone in each cycle of an AHB read and an AHB write
@@ -1749,6 +2008,43 @@ module thistle_tb;
       expect_result(OP_NCR, 8'd250, set_lines[0], R_ERROR);
       check_register(A_PARITY_WHERE, "after a parity error on the line that the read own placed");
     end
+    // pointers of sharers far apart, also after a spilled line shrinks back to pointers
+    begin
+      bit [39:0] lines [$];
+      bit [7:0] sharers [$][$];
+      bit [7:0] edge_pairs [8][2] = '{'{0, 255}, '{127, 128}, '{1, 254}, '{63, 192}, '{128, 255}, '{0, 127}, '{133, 191}, '{64, 176}};
+      for (int k = 0; k < 48; k++) begin
+        bit [7:0] chosen [$];
+        int count;
+        lines.push_back(line_of(32'h1E00 + k, 150 + k / 4, k % 4));
+        count = k < 8 ? 2 : random_range(2, 7);
+        if (k < 8) chosen = '{edge_pairs[k][0], edge_pairs[k][1]};
+        while (chosen.size() < count) begin
+          bit [7:0] n;
+          bit known;
+          n = 8'($urandom);
+          known = 0;
+          foreach (chosen[j]) if (chosen[j] == n) known = 1;
+          if (!known) chosen.push_back(n);
+        end
+        chosen.shuffle();
+        sharers.push_back(chosen);
+      end
+      for (int round = 0; round < 7; round++) begin
+        foreach (lines[k]) if (round < sharers[k].size()) void'(issue(OP_RDS, sharers[k][round], lines[k]));
+        wait_responses();
+        settle();
+      end
+      foreach (lines[k]) if (sharers[k].size() > 4) void'(issue(OP_EVC, sharers[k][1], lines[k]));
+      wait_responses();
+      foreach (lines[k]) if (sharers[k].size() > 5) void'(issue(OP_EVC, sharers[k][2], lines[k]));
+      wait_responses();
+      settle();
+      foreach (lines[k]) void'(issue(OP_RDO, 8'($urandom), lines[k]));
+      wait_responses();
+      settle();
+    end
+
     $display("review: read own behind read shared on a spilled line, retry progress, clean-made forward, crossing write-backs (M1, M2), late pool write and the way found by an older request checked");
   endtask
 
