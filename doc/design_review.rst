@@ -87,7 +87,7 @@ First review
      - medium
      - Not adopted. The limit is a ceiling, because synthesis settings alone
        move the count by half. The pending-table depth was set from the first
-       synthesis to 16, the lowest allowed, which gives 71,279 cells: the
+       synthesis to 16, the lowest allowed, which gives 71,279 cells (72,764 after later fixes): the
        planned 48,000 is missed because each entry costs about 2,100 cells,
        not 790.
      - cell count in every synthesis record, the targets table

@@ -104,10 +104,24 @@ the macros and taps.
      - 71,371
      - 53.8%
      - 8.4%
-     - uncommitted
+     - 612178d
+   * - 007
+     - kept-way
+     - synthesis, placement
+     - +20.1 ps
+     - 0
+     - +10.3 ps
+     - not read
+     - legal
+     - 24,835 um2
+     - 72,394
+     - 54%
+     - 8.6%
+     - 67b6abc
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
-pending mask match, and run 006 the committed RTL. The layout after run 006 is
+pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
+kept-way hold of 67b6abc. The layout after run 006 is
 shown below.
 
 .. image:: placed.png

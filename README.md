@@ -17,19 +17,19 @@ floorplan. Clock tree, routing and the whole sign-off run come next.
 
 ## Targets
 
-Figures come from commit 612178d (placement, run 006 in `runs/`) and from the
-bench on the same RTL at seed 1. "Not measured" means that the stage that
+Figures come from commit 67b6abc (placement, run 007 in `runs/`) and from the
+bench of the following commits on the same RTL, at seed 1. "Not measured" means that the stage that
 gives the figure has not run yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 900 MHz (1,111 ps) | setup WNS +16.4 ps, TNS 0 after placement, ideal clocks, OCV and 33 ps uncertainty in | runs/006 |
+| clock at SS | 900 MHz (1,111 ps) | setup WNS +20.1 ps, TNS 0 after placement, ideal clocks, OCV and 33 ps uncertainty in | runs/007 |
 | hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | bench workload |
 | response latency | 8 cycles | every response at exactly 8, max 8 | every bench run |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
-| cells | about 48,000 | 71,279 synthesized, 71,371 placed at PEND_DEPTH 16, the lowest allowed | runs/002, runs/006 |
-| starting utilization, aspect | 53%, 2.2:1 | 53.0%, 2.200 (core 317.79 x 144.45 um) | runs/002 |
-| SLVT share | at most 28% | 8.4% | runs/006 |
+| cells | about 48,000 | 72,764 synthesized, 72,394 placed at PEND_DEPTH 16, the lowest allowed (86,597 at the planned 24) | runs/001, runs/007 |
+| starting utilization, aspect | 53%, 2.2:1 | 53.2%, 2.200 (core 318.384 x 144.720 um) | runs/007 |
+| SLVT share | at most 28% | 8.6% | runs/007 |
 | pins | M4 to M6, sides by the pin order | 612 pins on their sides and layers | check-floorplan |
 | scan | 16 chains, 15 on clk and 1 on hclk | 758 or 759 flops on chains 0 to 14, 80 on chain 15 | check-floorplan |
 | port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | in the SDC; signoff's early sdc check passes | signoff --early |
