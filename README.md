@@ -26,6 +26,7 @@ gives the figure has not run yet.
 | clock at SS | 900 MHz (1,111 ps) | setup WNS +20.1 ps, TNS 0 after placement, ideal clocks, OCV and 33 ps uncertainty in | runs/007 |
 | hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | bench workload |
 | response latency | 8 cycles | every response at exactly 8, max 8 | every bench run |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20) | signoff mutants, 7121d8b |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
 | cells | about 48,000 | 72,764 synthesized, 72,394 placed at PEND_DEPTH 16, the lowest allowed (86,597 at the planned 24) | runs/001, runs/007 |
 | starting utilization, aspect | 53%, 2.2:1 | 53.2%, 2.200 (core 318.384 x 144.720 um) | runs/007 |
