@@ -1,0 +1,48 @@
+# Back end stages after placement: clock tree, global and detailed routing, fill and the GDS.
+# Included beside flow.mk, whose stamps and stage macro they share.
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+FINAL_DIR    = $(FLOW_BUILD)/final
+STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS   = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+SDC_INPUTS          = flow/constraints/func.sdc flow/constraints/common.sdc
+CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl $(SDC_INPUTS)
+GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl $(SDC_INPUTS)
+ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl $(SDC_INPUTS)
+FINAL_INPUTS        = $(FLOW_BUILD)/route.stamp flow/finish.tcl $(SDC_INPUTS)
+
+.PHONY: cts global-route route final
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_BUILD)/cts.odb,\
+	  FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) flow/cts.tcl)
+	@grep "^cts:" $(FLOW_BUILD)/logs/cts.log
+
+global-route: cts
+	$(call flow_stage,global_route,$(GLOBAL_ROUTE_INPUTS),$(FLOW_BUILD)/global_route.odb,\
+	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	@grep "^route:" $(FLOW_BUILD)/logs/global_route.log
+	@grep -A11 "GRT-0096" $(FLOW_BUILD)/logs/global_route.log | grep "^Total" | tail -1
+
+route: global-route
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/route.odb,\
+	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+	@grep "^route:" $(FLOW_BUILD)/logs/route.log
+
+# The stream reads the DEF, whose LEF paths in the KLayout technology count from the DEF's
+# folder. The macros have no layout and stay empty cells.
+final: route
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/thistle_dir.gds,\
+	  FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) flow/finish.tcl && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL_DIR)/thistle_dir.lyt --reference-dir $(FINAL_DIR) --lef-files $(STREAM_LEFS) && \
+	  GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=thistle_dir -rd in_def=$(FINAL_DIR)/thistle_dir.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL_DIR)/thistle_dir.gds \
+	    -rd tech_file=$(FINAL_DIR)/thistle_dir.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@grep "^final:\|ERROR" $(FLOW_BUILD)/logs/final.log

@@ -1,0 +1,211 @@
+# Routing: global route with repair on the routed estimate, or detailed route (ROUTE_STEP)
+set flow_dir [file dirname [file normalize [info script]]]
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+  read_db $build/cts.odb
+} else {
+  read_db $build/global_route.odb
+}
+set block [ord::get_db_block]
+
+# Libraries at SS and FF
+set lib_dir $platform/lib/NLDM
+suppress_message STA 1212
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
+source $platform/setRC.tcl
+
+# Constraints after the tree
+set ::scan_ports_free 1
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Layers
+# Signals route on M2 to M7 and the clock on M4 to M7. M1 carries only the cells' pins,
+# and M8 and M9 only the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The pool pair blocks M1 to M4 across the spine, so about 1,000 nets cross it east to
+# west on M6 alone. The platform's 25% derate on every layer then left the router
+# overflowing after 29 rounds, so the upper layers, which have few pins to reach, are
+# derated less.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set scene [sta::find_scene $corner]
+      puts [format "route: %s %s %s worst slack %.1f ps, total %.1f ps" $stage $corner $side \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+}
+
+file mkdir $build/reports
+if {$step eq "global"} {
+
+  # Global route
+  pin_access
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners global
+
+  # Clock trim
+  # The tree was balanced on estimated wires, and on the routed estimate a few branches end
+  # up to 40 ps later. Where a register of clk ends after 340 ps, the delay cells nearest
+  # above it are taken out, about 20 ps each, in two rounds.
+  proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+  }
+
+  proc remove_clock_buffer {inst} {
+    set upstream [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  set latency_limit 340.0
+  for {set round 1} {$round <= 2} {incr round} {
+    set excess {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set late [expr {[get_property $pin arrival_max_rise] - $latency_limit}]
+      if {$late <= 0} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set driver [clock_driver [[$inst findITerm CLK] getNet]]
+      while {$driver ne "NULL" && ![string match clock_delay_* [$driver getName]]} {
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set driver [clock_driver [[$driver findITerm $input] getNet]]
+      }
+      if {$driver eq "NULL"} continue
+      set name [$driver getName]
+      if {![dict exists $excess $name] || [dict get $excess $name] < $late} { dict set excess $name $late }
+    }
+    global_route -start_incremental
+    set removed 0
+    dict for {name late} $excess {
+      set cell [$block findInst $name]
+      for {set count [expr {int(ceil($late / 20.0))}]} {$count > 0 && $cell ne "NULL"} {incr count -1} {
+        set above [clock_driver [[$cell findITerm A] getNet]]
+        remove_clock_buffer $cell
+        incr removed
+        set cell [expr {$above ne "NULL" && [string match clock_delay_* [$above getName]] ? $above : "NULL"}]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_clock_trim.rpt
+    estimate_parasitics -global_routing
+    puts "route: clock trim round $round, [dict size $excess] branches, $removed delay cells removed"
+  }
+
+  # Repair on the routed estimate, then the moved cells are routed again
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+  # The tree stage repaired hold with a 10 ps margin, and 5 ps are kept here. The hold
+  # repair is held to 300 passes, since it went on adding a buffer a pass, 700 passes
+  # long, at one scan input that stayed 0.001 ps short.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 5 -max_passes 300 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+  check_placement -verbose
+  global_connect
+
+  # Antennas
+  # The ASAP7 technology LEF states no antenna rules, so this check has nothing to find.
+  check_antennas -report_file $build/reports/global_route_antennas.rpt
+
+  estimate_parasitics -global_routing
+  report_corners repaired
+
+  # Clock arrival at SS on the routed estimate, registers of clk against the macro pins
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram_* $cell]} {
+      lappend macros [get_property $pin arrival_max_rise]
+    } elseif {[regexp {^(SDF|DFF)} $cell]} {
+      lappend registers [get_property $pin arrival_max_rise]
+    }
+  }
+  set registers [lsort -real $registers]
+  set macros [lsort -real $macros]
+  puts [format "route: clk registers %.1f to %.1f ps at SS, macros %.1f to %.1f ps" \
+    [lindex $registers 0] [lindex $registers end] [lindex $macros 0] [lindex $macros end]]
+  # Hold buffers against the cell area
+  set cell_area 0.0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+  }
+  puts [format "route: cells %.1f um2, hold buffers %.1f um2 (%.1f%%)" $cell_area $hold_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -scenes slow \
+    > $build/reports/global_route_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 -scenes fast > $build/reports/global_route_hold.rpt
+  report_design_area
+
+  write_guides $build/route.guide
+  write_db $build/global_route.odb
+
+} else {
+
+  # Detailed route
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build/reports/route_antennas.rpt
+
+  set violations 0
+  if {[file exists $build/reports/route_drc.rpt]} {
+    set report [open $build/reports/route_drc.rpt]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type*" $line]} { incr violations }
+    }
+    close $report
+  }
+  puts "route: $violations violations after detailed route"
+  report_design_area
+
+  write_db $build/route.odb
+}
