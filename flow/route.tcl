@@ -71,74 +71,16 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners global
 
-  # Clock trim
-  # The tree was balanced on estimated wires, and on the routed estimate a few branches end
-  # up to 40 ps later. Where a register of clk ends after 340 ps, the delay cells nearest
-  # above it are taken out, about 20 ps each, in two rounds.
-  proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-  }
-
-  proc remove_clock_buffer {inst} {
-    set upstream [[$inst findITerm A] getNet]
-    set net [[$inst findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $upstream
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-
-  set latency_limit 340.0
-  for {set round 1} {$round <= 2} {incr round} {
-    set excess {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-      if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      set late [expr {[get_property $pin arrival_max_rise] - $latency_limit}]
-      if {$late <= 0} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set driver [clock_driver [[$inst findITerm CLK] getNet]]
-      while {$driver ne "NULL" && ![string match clock_delay_* [$driver getName]]} {
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set driver [clock_driver [[$driver findITerm $input] getNet]]
-      }
-      if {$driver eq "NULL"} continue
-      set name [$driver getName]
-      if {![dict exists $excess $name] || [dict get $excess $name] < $late} { dict set excess $name $late }
-    }
-    global_route -start_incremental
-    set removed 0
-    dict for {name late} $excess {
-      set cell [$block findInst $name]
-      for {set count [expr {int(ceil($late / 20.0))}]} {$count > 0 && $cell ne "NULL"} {incr count -1} {
-        set above [clock_driver [[$cell findITerm A] getNet]]
-        remove_clock_buffer $cell
-        incr removed
-        set cell [expr {$above ne "NULL" && [string match clock_delay_* [$above getName]] ? $above : "NULL"}]
-      }
-    }
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_clock_trim.rpt
-    estimate_parasitics -global_routing
-    puts "route: clock trim round $round, [dict size $excess] branches, $removed delay cells removed"
-  }
-
   # Repair on the routed estimate, then the moved cells are routed again
   repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
-  # The tree stage repaired hold with a 10 ps margin, and 5 ps are kept here. The hold
-  # repair is held to 300 passes, since it went on adding a buffer a pass, 700 passes
-  # long, at one scan input that stayed 0.001 ps short.
+  # The tree stage repaired hold with a 10 ps margin, and 5 ps are kept here.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -max_passes 300 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt

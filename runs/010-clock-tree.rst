@@ -24,7 +24,7 @@ to 421 ps. With the chains removed, the gates' own subtrees showed the rest:
 count stage.
 
 The script now splits every gate with more than 200 registers into clones by
-position (23 gates became 52), builds the tree in SLVT, removes the delay
+position (23 gates became 51), builds the tree in SLVT, removes the delay
 chains and balances each branch from the timer with delay cells at its start.
 The macro pins then hang on their own branch, tuned 44 ps before the mean
 register. After repair:
@@ -52,10 +52,10 @@ hold buffers                not repaired    5.3% of cell area
 ==========================  ==============  ==============
 
 The spread meets the 80 ps target, but the insertion delay is 45 ps over the
-350 ps limit. The latest register sat behind two delay cells: the first
-round counted a delay cell (BUFx2 in SLVT) as 15 ps, and in front of a gate or a
-leaf buffer it added 20 to 35 ps.
-The stage took 10 minutes on 3 threads. Most hold buffers sit on scan paths
-between registers of different branches. The clones also broke the slew limit
-on the enable and scan enable nets (48 pins), which ``repair_design`` now
-mends after the tree.
+350 ps limit. The latest register sat behind two delay cells: the first round
+counted a delay cell (BUFx2 in SLVT) as 15 ps, and in front of a gate or a leaf
+buffer it added 20 to 35 ps. The stage took 10 minutes on 3 threads. Of the
+hold buffers, 7,392 of 8,284 end on a scan input, between registers of
+different branches. The clones also broke the slew limit on the enable and
+scan enable nets (45 pins, 38 of them SE), which ``repair_design`` now mends
+after the tree.
