@@ -3,11 +3,15 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff clean check-docs
+.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken clean check-docs
 
 all: signoff
 
 include flow/flow.mk
+include flow/backend.mk
+include checks/layout.mk
+include checks/sim.mk
+include flow/handoff.mk
 
 # RTL checks
 lint:
@@ -17,7 +21,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Protocol models, outside CI
 model:
@@ -30,8 +34,19 @@ early: place
 # What CI runs on every landing
 ci: function place early check-floorplan
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off, outside CI: every stage to GDS, the command, then our own scripts.
+# The command's verdict is in build/signoff/thistle_dir/report.json; an OPEN verdict exits 0
+# here, and the items behind it are listed in signoff/pending.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-broken || status=1; \
+	exit $$status
+
+# Our own scripts on the final database and netlist, and each one on a damaged input
+own-checks: check-clock clock-report check-layout check-scan check-four-state handoff check-handoff
+own-checks-broken: check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
+                   check-four-state-broken check-handoff-broken
 
 clean:
 	rm -rf build/flow build/signoff

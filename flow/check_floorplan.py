@@ -60,7 +60,8 @@ def main(odb_path, netlist_path):
         area += master.getWidth() * master.getHeight() / um / um
     start = area / (width * height)
     check(abs(start - UTILIZATION) <= 0.005, f"starting utilization {100 * start:.1f}% of cells and macros (target {100 * UTILIZATION:.0f}%)")
-    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / um / um
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                 if not inst.getMaster().getName().startswith("FILLER")) / um / um
     print(f"INFO placed utilization {100 * placed / (width * height):.1f}% with taps, buffers and macros")
 
     # Macros: counts, grid, rows and pairs

@@ -124,7 +124,7 @@ proc clock_buffer {cell pins x y name} {
   set block [ord::get_db_block]
   incr clock_buffers
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$clock_buffers]
-  set net [odb::dbNet_create $block ${name}_$clock_buffers]
+  set net [odb::dbNet_create $block ${name}_net_$clock_buffers]
   $net setSigType CLOCK
   [$inst findITerm A] connect [[lindex $pins 0] getNet]
   [$inst findITerm Y] connect $net
@@ -168,6 +168,20 @@ foreach inst [$block getInsts] {
 foreach inst $padding { remove_clock_buffer $inst }
 foreach gate $gates { $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL] }
 puts "cts: [llength $padding] delay and gate root buffers removed, [llength $gates] gates upsized"
+
+# Clock pin buffer
+# The tree builder puts its root buffer at the centre of the registers, about 130 um from
+# the clock pin, and the port's BUFx4 driver took 60 ps over that wire. A BUFx16f at the
+# pin drives it instead, and the macro branch joins at the pin as well.
+set clock_net [[$block findBTerm clk] getNet]
+set bpin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]]
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend root_loads $iterm }
+}
+clock_buffer BUFx16f_ASAP7_75t_SL $root_loads $root_x 1.0 clock_pin_buffer
+detailed_placement
 
 # Registers on a trunk buffer
 # A buffer of the register tree that drives registers and further buffers as well would
@@ -299,7 +313,6 @@ proc pin_xy {iterm} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-set clock_net [[$block findBTerm clk] getNet]
 foreach pin $macro_pins { $pin connect $clock_net }
 
 set rows {}
@@ -320,8 +333,6 @@ dict for {row_y entries} $rows {
   set x [mean [lmap leaf $leaves {lindex [pin_xy [$leaf findITerm A]] 0}]]
   lappend trunks [clock_buffer BUFx12_ASAP7_75t_SL $inputs $x $row_y macro_clock_trunk]
 }
-set bpin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_x [ord::dbu_to_microns [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]]
 set macro_root [clock_buffer BUFx16f_ASAP7_75t_SL [lmap trunk $trunks {$trunk findITerm A}] $root_x 1.0 macro_clock_root]
 detailed_placement
 estimate_parasitics -placement
@@ -349,17 +360,81 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
+# Balance on the routed estimate
+# On the M5 estimate the registers of clk spread over 40 ps, but once routed they spread
+# over 76 ps and end 37 ps later, behind long leaf nets and delay cells far from their
+# gates. The block is therefore routed globally here and the branches are balanced again
+# on that estimate. The target is now the latest register of a branch without delay
+# cells, since only padded branches can be moved.
+source $flow_dir/route_layers.tcl
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+
+proc routed_target {} {
+  set target 0.0
+  dict for {input arrivals} [clock_branches] {
+    if {[llength [branch_delay_cells $input]] == 0} {
+      set target [expr {max($target, [tcl::mathfunc::max {*}$arrivals])}]
+    }
+  }
+  return $target
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set target [routed_target]
+  set additions {}
+  set added 0
+  set removed {}
+  dict for {input arrivals} [clock_branches] {
+    set slack [expr {$target - [tcl::mathfunc::max {*}$arrivals]}]
+    if {$slack >= $delay_step} {
+      set count [expr {int($slack / $delay_step)}]
+      lappend additions $input $count
+      incr added $count
+    } elseif {$slack < -5.0} {
+      set count [expr {int(ceil(-$slack / $delay_step))}]
+      lappend removed {*}[lrange [branch_delay_cells $input] 0 [expr {$count - 1}]]
+    }
+  }
+  if {$added == 0 && [llength $removed] == 0} break
+  global_route -start_incremental
+  foreach {input count} $additions { add_clock_delay $input $count }
+  foreach cell $removed { remove_clock_buffer $cell }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "cts: routed balance round %d to %.1f ps, %d delay cells added, %d removed" \
+    $round $target $added [llength $removed]]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set short [expr {[mean [register_arrivals]] - $macro_offset - [mean [macro_arrivals]]}]
+  set count [expr {int(round($short / $delay_step))}]
+  set removed [expr {$count < 0 ? [lrange [branch_delay_cells [$macro_root findITerm A]] 0 [expr {-$count - 1}]] : {}}]
+  puts [format "cts: routed macro branch round %d, %.1f ps early of target" $round $short]
+  if {$count == 0 || ($count < 0 && [llength $removed] == 0)} break
+  global_route -start_incremental
+  if {$count > 0} { add_clock_delay [$macro_root findITerm A] $count }
+  foreach cell $removed { remove_clock_buffer $cell }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Constraints after the tree
 # The second reading propagates the clocks, drops the planned macro latency and moves the
 # port budgets to the mean register arrival.
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
+
+# Repair
+# Repair runs on the placement estimate, since repair_design stops with EST-0104 on the
+# estimate of an incrementally routed block. The routing stage repairs again on its own
+# global route. Electrical repair comes first, because the gate clones load the enable
+# and scan enable nets, then setup with a 10 ps margin and hold with 10 ps at both corners.
 estimate_parasitics -placement
-
-# Electrical repair, since the gate clones load the enable and scan enable nets
 repair_design
-
-# Timing repair, setup first, then hold with a 10 ps margin at both corners
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement

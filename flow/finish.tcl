@@ -37,14 +37,14 @@ write_def $final/thistle_dir.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $final/thistle_dir.v
 
 # Extracted parasitics, read for each corner
+# The SDC is read first, as sign-off reads it, with scan held off, and the SPEF is read
+# after it, since the port loads are timed wrongly until the parasitics are read again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/thistle_dir.spef
-read_spef -corner slow $final/thistle_dir.spef
-read_spef -corner fast $final/thistle_dir.spef
-
-set ::scan_ports_free 1
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
+read_spef -corner slow $final/thistle_dir.spef
+read_spef -corner fast $final/thistle_dir.spef
 
 # Reports
 file mkdir $build/reports

@@ -34,21 +34,7 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-# Layers
-# Signals route on M2 to M7 and the clock on M4 to M7. M1 carries only the cells' pins,
-# and M8 and M9 only the power mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The pool pair blocks M1 to M4 across the spine, so about 1,000 nets cross it east to
-# west on M6 alone. The platform's 25% derate on every layer then left the router
-# overflowing after 29 rounds, so the upper layers, which have few pins to reach, are
-# derated less.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.0
+source $flow_dir/route_layers.tcl
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -135,7 +121,7 @@ if {$step eq "global"} {
   # Detailed route
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
   check_antennas -report_file $build/reports/route_antennas.rpt
 
   set violations 0

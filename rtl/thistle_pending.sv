@@ -288,16 +288,19 @@ module thistle_pending #(
 
   // An entry is marked sent a cycle after its handshake, which lines the mark up with the ack
   // decode: an ack that arrives in the handshake cycle is decoded in the next one and dropped.
+  // The index is reset and loaded only on a handshake. Synthesis builds the completion
+  // select as a mux on it, and an unknown index would otherwise reach cmp_valid in a
+  // four-state simulation even while sent_valid_q is low.
   always_ff @(posedge clk) begin
     if (reset) begin
       sent_valid_q <= 1'b0;
+      sent_index_q <= '0;
     end else begin
       sent_valid_q <= inv_valid & inv_ready;
+      if (inv_valid & inv_ready) begin
+        sent_index_q <= inv_data[300:296];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    sent_index_q <= inv_data[300:296];
   end
 
   // dropped acks

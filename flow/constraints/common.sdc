@@ -27,7 +27,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # Port electricals
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, since write_timing_model
+# would count it into every arc from an input.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Resets
