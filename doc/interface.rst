@@ -336,7 +336,17 @@ cycles before it. A way is busy for a younger miss while a valid pending entry
 holds that bank, set and way, or when an older request in flight found the
 line in it or chose it, whatever the older request's answer turns out to be.
 A miss whose line an older request in flight found in a way takes that way,
-since the line was there when the older request read the set.
+since the line was there when the older request read the set. This holds
+also when the older request left the line invalid (a WBE, EVC, NCR or WRI
+that forwarded it), and when the older request missed and chose the way for
+the same line. A request whose line lies in a way that an older request in
+flight chose as its victim takes the line as missing, and that way stays busy
+for it. A request retried for a full write buffer made no directory read, so
+it holds no way.
+
+The pending-entry retry is judged at the count stage (c+6), from the entries
+free in that cycle less one when the request taken one cycle earlier
+allocates an entry.
 
 Entry formats
 -------------

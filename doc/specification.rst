@@ -327,6 +327,28 @@ ASAP7, and the chains are stitched by placement. A load takes under 9 us at
 100 MHz. The scan cells have only an inverting output, so the chains
 invert.
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge, where a BUFx16f drives the
+wire to the root of the register tree and the root of the macro branch. The
+register tree is built by the tree builder on BUFx12 in SLVT, with the 18
+macro clock pins taken off while it is built. Clock gates with more than 200
+registers are split into clones, each placed at the centre of its own
+registers, and every gate drives its leaf buffers itself as an ICGx4.
+Branches are balanced with BUFx2 delay cells at their start, first on the
+placement estimate and then on a global route of the whole block. The macro
+pins then hang on a branch of their own (root, one trunk buffer a row, one
+leaf buffer for the two pins that face each other across a channel), padded
+so that the macros are clocked 50 ps before the mean register.
+
+Insertion delay and skew are measured on the extracted layout at SS, TT and
+FF, one corner at a time, at the late arrival of the rising edge and without
+the on-chip variation derates, which belong to the timing checks. Insertion
+delay is the latest arrival at any register or macro clock pin of a clock.
+Skew is the spread of arrivals over the registers of one clock, macros left
+out, since their early offset is planned.
+
 Floorplan
 ---------
 
@@ -345,8 +367,25 @@ height                     sqrt(43,480 / 2.2) = 140.6 um, planned 140
 width                      2.2 x 140 = 309 um
 =========================  ===========================================
 
-These are planned figures. The first synthesis gives the cell area, and the
-outline is then fixed at RTL freeze.
+These are planned figures. The first synthesis gave 10,449 um2 of cells with
+scan at PEND_DEPTH 16, so the core is (14,045 + 10,449) / 0.53 = 46,215 um2.
+The floorplan script rounds the height to whole rows of 0.27 um, at a count
+where the north macros stand on their 2.16 um pin grid, and the width to
+whole sites of 0.054 um.
+
+=========================  ===========================================
+outline (frozen)           value
+=========================  ===========================================
+die and core               318.384 x 144.720 um, the same rectangle
+area                       46,076.5 um2
+rows                       536
+aspect                     2.200
+starting utilization       53.2% of the core, macros included
+=========================  ===========================================
+
+The die has no margin round the core, since the block is placed inside the
+controller's own core area. The outline is fixed with the RTL (see RTL
+freeze below).
 
 Data flows west to east, and the regions follow it.
 
@@ -545,3 +584,14 @@ macro orientation                       facing pairs as placed
 scan chains                             shift simulation through all 16
 four-state simulation after reset       no control output unknown
 ======================================  =====================================
+
+RTL freeze
+----------
+
+The RTL is frozen, together with the outline above, at the revision that
+adds this section. The last change before freeze resets the index of the last
+multicast sent in the pending table and loads it only on a handshake, because
+the four-state simulation after reset showed ``cmp_valid`` unknown through
+the completion select. After freeze an RTL change needs a reason from a
+report, a design-review finding or a failing test, and is listed here with
+it.

@@ -209,6 +209,13 @@ package thistle_tb_pkg;
     longint cycle;
   } multicast_seen_t;
 
+  // edges at which one pending entry was valid
+  typedef struct {
+    int index;
+    longint valid_from;
+    longint freed_at;
+  } lifetime_t;
+
   // ways that a request found or chose, busy for younger misses on its set
   typedef struct {
     longint cycle;
@@ -218,6 +225,7 @@ package thistle_tb_pkg;
     bit [3:0] must;
     bit [3:0] may;
     int found;
+    bit unsure;
   } claim_t;
 
   class thistle_scoreboard;
@@ -258,7 +266,7 @@ package thistle_tb_pkg;
     longint chain_edge [1024];
     bit [3:0] bank_read [256];
     byte bank_writes [256][4];
-    int valid_history [64];
+    lifetime_t lifetimes [$];
 
     // registers
     bit hash;
@@ -395,7 +403,7 @@ package thistle_tb_pkg;
         bank_read[k] = '0;
         for (int b = 0; b < 4; b++) bank_writes[k][b] = 0;
       end
-      for (int k = 0; k < 64; k++) valid_history[k] = 0;
+      lifetimes.delete();
       for (int k = 0; k < 1024; k++) chain_edge[k] = LONG_AGO;
       hash = 0;
       slice_id = 0;
@@ -459,7 +467,7 @@ package thistle_tb_pkg;
     endfunction
 
     function void note_claim(longint hs, bit [39:0] line, bit [1:0] bank, bit [7:0] set_index, bit [3:0] must, bit [3:0] may,
-                             int found = -1);
+                             int found = -1, bit unsure = 1'b0);
       claim_t c;
       c.cycle = hs;
       c.line = line[39:4];
@@ -468,6 +476,7 @@ package thistle_tb_pkg;
       c.must = must;
       c.may = may;
       c.found = found;
+      c.unsure = unsure;
       while (claims.size() != 0 && claims[0].cycle < hs - 16) void'(claims.pop_front());
       claims.push_back(c);
     endfunction
@@ -478,23 +487,41 @@ package thistle_tb_pkg;
           claims[k].must = 4'(1 << way);
           claims[k].may = '0;
           claims[k].found = -1;
+          claims[k].unsure = 0;
+        end
+    endfunction
+
+    // ways that older requests in flight on other lines of the set found or chose
+    function void ways_of_others(bit [39:0] line, bit [1:0] bank, bit [7:0] set_index, longint hs, output bit [3:0] must,
+                                 output bit [3:0] may);
+      must = '0;
+      may = '0;
+      foreach (claims[k])
+        if (claims[k].bank == bank && claims[k].set_index == set_index && claims[k].cycle < hs && claims[k].cycle >= hs - 5 &&
+            claims[k].line != line[39:4]) begin
+          must |= claims[k].must;
+          may |= claims[k].must | claims[k].may;
         end
     endfunction
 
     // Ways found or chosen by older requests in flight (taken one to five
     // edges before) are busy, whatever their answers; older ones hold none.
-    // The youngest such request that found this line gives the way that a
-    // miss on the line must take.
+    // The youngest such request that found or chose a way for this line gives
+    // the way that a miss on the line must take, or tells that it is unsure.
     function void claimed_ways(bit [39:0] line, bit [1:0] bank, bit [7:0] set_index, longint hs, output bit [3:0] must,
-                               output bit [3:0] may, output int forced);
+                               output bit [3:0] may, output int forced, output bit unsure);
       must = '0;
       may = '0;
       forced = -1;
+      unsure = 0;
       foreach (claims[k])
         if (claims[k].bank == bank && claims[k].set_index == set_index && claims[k].cycle < hs && claims[k].cycle >= hs - 5) begin
           must |= claims[k].must;
           may |= claims[k].must | claims[k].may;
-          if (claims[k].line == line[39:4] && claims[k].found >= 0) forced = claims[k].found;
+          if (claims[k].line == line[39:4] && (claims[k].found >= 0 || claims[k].unsure)) begin
+            forced = claims[k].found;
+            unsure = claims[k].unsure;
+          end
         end
     endfunction
 
@@ -526,11 +553,21 @@ package thistle_tb_pkg;
       if (hs > chain_edge[{bank, set_index}]) chain_edge[{bank, set_index}] = hs;
     endfunction
 
+    // Entries valid at the end of an edge. The scoreboard may learn of an
+    // allocation only after a victim's multicast, well after the edge that
+    // the RTL allocated it in, so occupancy is taken from the lifetimes and
+    // not from a count made at each edge.
+    function int occupancy(longint at_edge);
+      int count = 0;
+      foreach (lifetimes[k])
+        if (lifetimes[k].valid_from <= at_edge && lifetimes[k].freed_at > at_edge) count++;
+      return count;
+    endfunction
+
     function bit pending_full_possible(longint hs, int older);
       int most = 0;
       for (longint t = hs - 1; t <= edge_now && t <= hs + 8; t++)
-        if (t >= 0 && valid_history[t % 64] > most) most = valid_history[t % 64];
-      if (valid_count() > most) most = valid_count();
+        if (t >= 0 && occupancy(t) > most) most = occupancy(t);
       return most + older >= PEND_DEPTH;
     endfunction
 
@@ -766,6 +803,14 @@ package thistle_tb_pkg;
       pending[index].requester = requester;
       pending[index].count = count;
       send_order.push_back(index);
+      begin
+        lifetime_t life;
+        life.index = index;
+        life.valid_from = at_edge;
+        life.freed_at = NEVER;
+        lifetimes.push_back(life);
+        if (occupancy(at_edge) > pending_peak) pending_peak = occupancy(at_edge);
+      end
     endfunction
 
     function bit index_free(int index, longint hs, string what);
@@ -920,6 +965,10 @@ package thistle_tb_pkg;
       bit [3:0] claim_must;
       bit [3:0] claim_may;
       int forced_way;
+      bit forced_unsure;
+      bit [3:0] others_must;
+      bit [3:0] others_may;
+      bit claim_unsure;
       int claim_found;
       bit coarse_now;
       bit any_older_counts;
@@ -1035,6 +1084,7 @@ package thistle_tb_pkg;
       // victim is legal while every invalid way may be busy
       free_way = -1;
       forced_way = -1;
+      forced_unsure = 0;
       victim_possible = 0;
       if (needs_way) begin
         for (int w = 0; w < 4; w++) begin
@@ -1043,7 +1093,7 @@ package thistle_tb_pkg;
           must_busy[w] = m1;
           may_busy[w] = m2;
         end
-        claimed_ways(line, bank, set_index, hs, claim_must, claim_may, forced_way);
+        claimed_ways(line, bank, set_index, hs, claim_must, claim_may, forced_way, forced_unsure);
         must_busy |= claim_must;
         may_busy |= claim_may;
         for (int w = 3; w >= 0; w--) if (directory[bank][set_index][w].state == ST_I) invalid_way = w;
@@ -1074,18 +1124,62 @@ package thistle_tb_pkg;
       claim_must = '0;
       claim_may = '0;
       claim_found = -1;
-      if (hit_way >= 0) begin
+      // A request that misses only because an older one in flight made the
+      // line invalid still found it in that way, and passes the way on.
+      if (!needs_way) begin
+        bit [3:0] older_must;
+        bit [3:0] older_may;
+        claimed_ways(line, bank, set_index, hs, older_must, older_may, forced_way, forced_unsure);
+      end
+      ways_of_others(line, bank, set_index, hs, others_must, others_may);
+      claim_unsure = 0;
+      if (hit_way >= 0 && forced_unsure) begin
+        // It follows an older request on its line that took the line from
+        // an unsure way, and holds this way only where another line's
+        // request may have chosen it.
+        claim_must = others_must & 4'(1 << hit_way);
+        claim_may = 4'hF;
+        claim_found = hit_way;
+        claim_unsure = 1;
+      end else if (hit_way >= 0 && others_may[hit_way]) begin
+        // An older request in flight on another line that may have chosen
+        // this way as its victim makes this one take its line as missing.
+        // It keeps the way busy all the same, yet may have chosen any other
+        // way, which younger requests on the line then follow.
+        claim_must[hit_way] = 1'b1;
+        claim_may = 4'hF;
+        claim_found = hit_way;
+        claim_unsure = 1;
+      end else if (hit_way >= 0) begin
         claim_must[hit_way] = 1'b1;
         claim_found = hit_way;
+      end else if (forced_way >= 0 && forced_unsure) begin
+        claim_may = 4'hF;
+        claim_found = forced_way;
+        claim_unsure = 1;
+      end else if (forced_way >= 0) begin
+        claim_must[forced_way] = 1'b1;
+        claim_found = forced_way;
+      end else if (forced_unsure) begin
+        claim_may = 4'hF;
+        claim_unsure = 1;
       end else if (needs_way && (forced_way >= 0 || must_busy != 4'hF) && free_way >= 0 && directory[bank][set_index][free_way].state == ST_I &&
-               (!victim_possible || got_result != R_RETRY && !got_victim)) claim_must[free_way] = 1'b1;
-      else claim_may = 4'hF;
+               (!victim_possible || got_result != R_RETRY && !got_victim)) begin
+        claim_must[free_way] = 1'b1;
+        claim_found = free_way;
+      end else begin
+        claim_may = 4'hF;
+        claim_unsure = needs_way;
+      end
+      // Without its directory read it holds nothing, and a younger request on
+      // the line then follows an older holder.
       if (got_result == R_RETRY && wb_may) begin
         claim_may |= claim_must;
         claim_must = '0;
         claim_found = -1;
+        claim_unsure = 0;
       end
-      note_claim(hs, line, bank, set_index, claim_must, claim_may, claim_found);
+      note_claim(hs, line, bank, set_index, claim_must, claim_may, claim_found, claim_unsure);
       pend_may = would_allocate && pending_full_possible(hs, q.older_in_flight);
 
       // A miss that must take the way of an older request while the other
@@ -1383,6 +1477,10 @@ package thistle_tb_pkg;
       if (pending[p].empty_edge >= at_edge) fail($sformatf("completion of pending %0d before its last ack", p));
       pending[p].valid = 0;
       pending[p].free_edge = at_edge;
+      foreach (lifetimes[k])
+        if (lifetimes[k].index == p && lifetimes[k].freed_at == NEVER) lifetimes[k].freed_at = at_edge;
+      for (int k = lifetimes.size() - 1; k >= 0; k--)
+        if (lifetimes[k].freed_at < at_edge - 300) lifetimes.delete(k);
       while (freed_entries.size() != 0 && freed_entries[0].free_edge < at_edge - 300) void'(freed_entries.pop_front());
       freed_entries.push_back(pending[p]);
       line_free_edge[pending[p].line[39:4]] = at_edge;
@@ -1391,8 +1489,6 @@ package thistle_tb_pkg;
 
     // liveness and history at the end of each edge
     function void end_of_edge(longint at_edge, bit inv_valid, bit cmp_valid);
-      valid_history[at_edge % 64] = valid_count();
-      if (valid_history[at_edge % 64] > pending_peak) pending_peak = valid_history[at_edge % 64];
       bank_read[(at_edge + 100) % 256] = '0;
       for (int b = 0; b < 4; b++) bank_writes[(at_edge + 100) % 256][b] = 0;
       if (multicasts_seen.size() != 0 && at_edge - multicasts_seen[0].cycle > 12) begin
