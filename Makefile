@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken clean check-docs
+.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken check-bumps clean check-docs
 
 all: signoff
 
@@ -29,7 +29,7 @@ model:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # What CI runs on every landing
 ci: function place early check-floorplan
@@ -39,14 +39,19 @@ ci: function place early check-floorplan
 # here, and the items behind it are listed in signoff/pending.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(FLOW_BUILD) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-broken || status=1; \
 	exit $$status
 
 # Our own scripts on the final database and netlist, and each one on a damaged input
-own-checks: check-clock clock-report check-layout check-scan check-four-state handoff check-handoff
+own-checks: check-bumps check-clock clock-report check-layout check-scan check-four-state handoff check-handoff
 own-checks-broken: check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
                    check-four-state-broken check-handoff-broken
+
+# The bump points that sign-off's IR check feeds are written from the floorplan's grid
+check-bumps: floorplan
+	openroad -python -exit flow/bumps.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/bumps.toml
+	cmp $(FLOW_BUILD)/bumps.toml signoff/thistle_dir.bumps.toml
 
 clean:
 	rm -rf build/flow build/signoff

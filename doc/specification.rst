@@ -436,9 +436,10 @@ The block's supply pins are on M9.
 The power estimate is 16 x 3 + 2 x 5 = 58 mW in the macros and about 30 mW
 in the logic, about 88 mW in all, or about 130 mA at 0.7 V. The limit of 2%
 per rail is 14 mV. The grid is fed from a bump array above the block with one
-VDD and one VSS bump per 40 x 40 um, about 27 of each over the core. Each bump
+VDD and one VSS bump per 40 x 40 um, 32 of each over the core. Each bump
 is given to the IR analysis as points along the M9 straps under its 16 um
-pad. One point per bump reads about 2.5% at this power density, and the
+pad, four points on each strap of its net that the pad covers, written from
+the floorplan's grid by ``flow/bumps.py``. One point per bump reads about 2.5% at this power density, and the
 points along the pad bring the estimate to about 1.1% on average and 1.3%
 over the pool band. The 2% covers the drop from the bump points down to the
 cells, so the drop above the bumps belongs to the chip's budget and adds to

@@ -30,9 +30,12 @@ global-route: cts
 	@grep "^route:" $(FLOW_BUILD)/logs/global_route.log
 	@grep -A11 "GRT-0096" $(FLOW_BUILD)/logs/global_route.log | grep "^Total" | tail -1
 
+# Detailed routing is most of the run, so it takes 11 threads, leaving room for the checks
+ROUTE_CORES := 11
+
 route: global-route
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_BUILD)/route.odb,\
-	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl)
 	@grep "^route:" $(FLOW_BUILD)/logs/route.log
 
 # The stream reads the DEF, whose LEF paths in the KLayout technology count from the DEF's

@@ -119,6 +119,72 @@ the macros and taps.
      - 8.6%
      - 67b6abc
 
+   * - 010
+     - clock-tree
+     - clock tree
+     - -9.1 ps
+     - -34.2 ps
+     - -0.5 ps (FF)
+     - not run
+     - legal
+     - 11,486 um2 cells
+     - 81,627
+     - not kept
+     - 10.8%
+     - uncommitted
+   * - 011
+     - route-derate
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 0 after derates
+     - not run
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - uncommitted
+   * - 012
+     - gate-roots
+     - clock tree
+     - +0.7 ps
+     - 0
+     - +7.8 ps (FF)
+     - not run
+     - legal
+     - 11,348 um2 cells
+     - 79,586
+     - not kept
+     - 10.3%
+     - 1aeaedb
+   * - 013
+     - global-route
+     - global route
+     - -0.5 ps
+     - -1.4 ps
+     - -4.2 ps (FF)
+     - 0
+     - not run
+     - 11,384 um2 cells
+     - not kept
+     - not kept
+     - not kept
+     - 1aeaedb
+   * - 014
+     - routed-balance
+     - global route, detailed route stopped
+     - -28.0 ps
+     - -967.6 ps
+     - -1.9 ps (FF)
+     - 0
+     - 46,216 after round 1
+     - 11,745 um2 cells
+     - not kept
+     - 56%
+     - not kept
+     - 5cc80f3
+
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
 kept-way hold of 67b6abc. The layout after run 006 is

@@ -1,11 +1,15 @@
-include = "signoff/thistle_dir.limits.toml"
+include = ["signoff/thistle_dir.limits.toml", "signoff/thistle_dir.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's build folder, as FLOW_BUILD in the Makefile
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/thistle_dir.v"
-odb = "build/flow/final/thistle_dir.odb"
-gds = "build/flow/final/thistle_dir.gds"
+synth = "$build/synth/thistle_dir.v"
+odb = "$build/final/thistle_dir.odb"
+gds = "$build/final/thistle_dir.gds"
 
 [[macro]]
 name = "fakeram_256x64"
