@@ -344,6 +344,12 @@ flight chose as its victim takes the line as missing, and that way stays busy
 for it. A request retried for a full write buffer made no directory read, so
 it holds no way.
 
+A request sees the set as forwarding leaves it, as if every older request in
+flight had completed before it read the set. So the way that an older request
+on the same line found or chose is taken even when the younger request's own
+read shows the line in another way, and the youngest such older request
+decides.
+
 The pending-entry retry is judged at the count stage (c+6), from the entries
 free in that cycle less one when the request taken one cycle earlier
 allocates an entry.

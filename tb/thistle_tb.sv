@@ -1792,6 +1792,14 @@ module thistle_tb;
   int p1_gaps [6] = '{1, 4, 5, 6, 7, 9};
 
   // cases from the second design review and the protocol models
+  task automatic check_owner_read_error(int id, string what);
+    bit [47:0] response;
+    response = final_response[id];
+    if (final_result[id] != R_ERROR || response[27:20] != sent_data[id][11:4] || response[36:28] != 0 || response[42])
+      tb_fail($sformatf("non-caching read %s: %s, node %0d, %0d acks, victim flag %0d, expected ERROR to the requester with none",
+                        what, result_name(final_result[id]), response[27:20], response[36:28], response[42]));
+  endtask
+
   task automatic test_review();
     bit [39:0] line;
     bit [47:0] response;
@@ -2045,7 +2053,48 @@ module thistle_tb;
       settle();
     end
 
-    $display("review: read own behind read shared on a spilled line, retry progress, clean-made forward, crossing write-backs (M1, M2), late pool write and the way found by an older request checked");
+    // a non-caching read from the holder or owner is an error and changes nothing
+    begin
+      bit [39:0] owned [3];
+      for (int k = 0; k < 3; k++) owned[k] = line_of(32'h2E00 + k, 170 + k, k);
+      expect_result(OP_RDS, 8'd1, owned[0], R_DATA_EXCL);
+      ids.delete();
+      ids.push_back(issue(OP_RDO, 8'd2, owned[1], 1'b0));
+      ids.push_back(issue(OP_NCR, 8'd2, owned[1], 1'b0));
+      wait_responses();
+      if (accept_edge[ids[1]] - accept_edge[ids[0]] != 1)
+        tb_fail($sformatf("read own and non-caching read taken %0d cycles apart, wanted 1", accept_edge[ids[1]] - accept_edge[ids[0]]));
+      if (final_result[ids[0]] != R_DATA_MOD) tb_fail($sformatf("read own of a missing line answered %s", result_name(final_result[ids[0]])));
+      check_owner_read_error(ids[1], "right behind the read own that made it the owner");
+      expect_result(OP_RDO, 8'd3, owned[2], R_DATA_MOD);
+      expect_result(OP_RDS, 8'd4, owned[2], R_DATA_OWNER, 1);
+      settle();
+      ids.delete();
+      ids.push_back(issue(OP_NCR, 8'd1, owned[0], 1'b0));
+      ids.push_back(issue(OP_NCR, 8'd3, owned[2], 1'b0));
+      wait_responses();
+      check_owner_read_error(ids[0], "from the exclusive clean holder");
+      check_owner_read_error(ids[1], "from the shared modified owner");
+      settle();
+      foreach (owned[k]) begin
+        bit [7:0] holder;
+        holder = k == 0 ? 8'd1 : k == 1 ? 8'd2 : 8'd3;
+        request(OP_NCR, 8'd250, owned[k], response);
+        if (response[19:16] != R_DATA_OWNER || response[27:20] != holder || response[36:28] != 1)
+          tb_fail($sformatf("non-caching read after the owner's own: %s from node %0d with %0d acks, expected DATA_OWNER from %0d with 1",
+                            result_name(response[19:16]), response[27:20], response[36:28], holder));
+        settle();
+        if (last_multicast[302:301] != K_FORWARD_SHARED || last_multicast[255:0] != 256'(1) << holder || last_multicast[310:303] != 8'd250)
+          tb_fail($sformatf("forward after the owner's non-caching read: kind %0d to %0d nodes", last_multicast[302:301],
+                            $countones(last_multicast[255:0])));
+      end
+      expect_result(OP_EVC, 8'd1, owned[0], R_EVICT_OK);
+      expect_result(OP_WBE, 8'd2, owned[1], R_WB_OK);
+      expect_result(OP_WBE, 8'd3, owned[2], R_WB_OK);
+      settle();
+    end
+
+    $display("review: read own behind read shared on a spilled line, retry progress, clean-made forward, crossing write-backs (M1, M2), late pool write, the way found by an older request and non-caching reads from the owner checked");
   endtask
 
   // random stress on a few sets

@@ -966,6 +966,8 @@ package thistle_tb_pkg;
       bit [3:0] claim_may;
       int forced_way;
       bit forced_unsure;
+      int older_found;
+      bit older_unsure;
       bit [3:0] others_must;
       bit [3:0] others_may;
       bit claim_unsure;
@@ -1086,6 +1088,8 @@ package thistle_tb_pkg;
       forced_way = -1;
       forced_unsure = 0;
       victim_possible = 0;
+      older_found = -1;
+      older_unsure = 0;
       if (needs_way) begin
         for (int w = 0; w < 4; w++) begin
           bit m1, m2;
@@ -1094,6 +1098,8 @@ package thistle_tb_pkg;
           may_busy[w] = m2;
         end
         claimed_ways(line, bank, set_index, hs, claim_must, claim_may, forced_way, forced_unsure);
+        older_found = forced_way;
+        older_unsure = forced_unsure;
         must_busy |= claim_must;
         may_busy |= claim_may;
         for (int w = 3; w >= 0; w--) if (directory[bank][set_index][w].state == ST_I) invalid_way = w;
@@ -1105,6 +1111,11 @@ package thistle_tb_pkg;
         if (free_way < 0)
           for (int w = 3; w >= 0; w--)
             if (directory[bank][set_index][w].state == ST_I && !must_busy[w]) free_way = w;
+
+        // The way of an unsure older request is a guess. When another line
+        // now holds it, the older request took this line from another way by
+        // forwarding, and no way is forced.
+        if (forced_way >= 0 && forced_unsure && directory[bank][set_index][forced_way].state != ST_I) forced_way = -1;
 
         // the way where an older request in flight found this line
         if (forced_way >= 0) begin
@@ -1118,6 +1129,15 @@ package thistle_tb_pkg;
       end
       would_allocate = x.multicast || needs_way && victim_possible;
 
+      pend_may = would_allocate && pending_full_possible(hs, q.older_in_flight);
+
+      // A miss that must take the way of an older request while the other
+      // three are busy may also be retried.
+      busy_retry = busy_must && !(op == OP_WBE && in_mask_must);
+      retry_must = busy_retry || needs_way && must_busy == 4'hF || coarse_must;
+      retry_other = retry_must || busy_may || pend_may || needs_way && may_busy == 4'hF || coarse_may;
+      retry_may = retry_other || wb_may || chain_may;
+
       // What this request found or chose, for the misses behind it. Whether a
       // miss that installs nothing, or one with every way busy, chooses a way
       // is left open, so any way may be held by it.
@@ -1130,6 +1150,8 @@ package thistle_tb_pkg;
         bit [3:0] older_must;
         bit [3:0] older_may;
         claimed_ways(line, bank, set_index, hs, older_must, older_may, forced_way, forced_unsure);
+        older_found = forced_way;
+        older_unsure = forced_unsure;
       end
       ways_of_others(line, bank, set_index, hs, others_must, others_may);
       claim_unsure = 0;
@@ -1172,22 +1194,24 @@ package thistle_tb_pkg;
         claim_unsure = needs_way;
       end
       // Without its directory read it holds nothing, and a younger request on
-      // the line then follows an older holder.
+      // the line then follows an older holder. Where another cause of the
+      // RETRY is possible too, it may have read the set and passed on its own
+      // way instead, so unless both give the same way a younger request on
+      // the line cannot tell which it takes.
       if (got_result == R_RETRY && wb_may) begin
+        bit same_way;
+        same_way = claim_found == older_found && claim_unsure == older_unsure;
         claim_may |= claim_must;
         claim_must = '0;
-        claim_found = -1;
-        claim_unsure = 0;
+        if (!(retry_other || chain_may) || same_way) begin
+          claim_found = -1;
+          claim_unsure = 0;
+        end else begin
+          if (claim_found != older_found) claim_found = -1;
+          claim_unsure = 1;
+        end
       end
       note_claim(hs, line, bank, set_index, claim_must, claim_may, claim_found, claim_unsure);
-      pend_may = would_allocate && pending_full_possible(hs, q.older_in_flight);
-
-      // A miss that must take the way of an older request while the other
-      // three are busy may also be retried.
-      busy_retry = busy_must && !(op == OP_WBE && in_mask_must);
-      retry_must = busy_retry || needs_way && must_busy == 4'hF || coarse_must;
-      retry_other = retry_must || busy_may || pend_may || needs_way && may_busy == 4'hF || coarse_may;
-      retry_may = retry_other || wb_may || chain_may;
 
       // flag legality
       if (q.flag_seen) begin
