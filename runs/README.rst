@@ -185,6 +185,20 @@ the macros and taps.
      - not kept
      - 5cc80f3
 
+   * - 015
+     - frozen-rtl
+     - global route, detailed route running
+     - -21.4 ps
+     - -191.5 ps
+     - -10.4 ps (FF)
+     - 0
+     - 5 to 27 in late rounds
+     - 11,552 um2 cells
+     - 81,690 (tree stage)
+     - not read
+     - 9.9%
+     - 5cc80f3
+
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
 kept-way hold of 67b6abc. The layout after run 006 is
