@@ -184,7 +184,6 @@ the macros and taps.
      - 56%
      - not kept
      - 5cc80f3
-
    * - 015
      - frozen-rtl
      - global route, detailed route running
