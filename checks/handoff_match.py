@@ -14,7 +14,8 @@ from pathlib import Path
 
 DESIGN = "thistle_dir"
 CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
-SDC_FILES = ["func.sdc", "common.sdc", "shift.sdc"]
+MODES = ["func", "shift"]
+SDC_FILES = [f"{DESIGN}_{mode}.sdc" for mode in MODES]
 CLOCK_REPORT_CORNERS = ["SS", "FF"]
 PACKAGE_FILES = [f"{DESIGN}.gds", f"{DESIGN}.lef", *(f"{DESIGN}_{corner}.lib" for corner in CORNERS),
                  f"{DESIGN}.v", f"{DESIGN}.spef", *SDC_FILES, "pin_order.txt", f"{DESIGN}_clock.rpt"]
@@ -107,6 +108,8 @@ def check_manifest(package):
     present = {path.name for path in package.iterdir() if path.is_file() and path.name != MANIFEST}
     unlisted = present - set(listed)
     check(not unlisted, f"every file in the package is in the manifest{listing(unlisted)}")
+    stray = present - set(PACKAGE_FILES)
+    check(not stray, f"the package holds no file outside the hand-off list{listing(stray)}")
     wrong = []
     for name, digest in listed.items():
         path = package / name
@@ -403,13 +406,14 @@ def check_liberty(package, database):
 
 
 # Netlist
-def check_netlist(path, database):
+def read_netlist(path):
+    """({port bit: direction}, {instance: (cell, {pin})}) of the top module, or None."""
     if not check(path.is_file(), f"netlist {path.name} present"):
-        return
+        return None
     text = path.read_text()
     found = re.search(rf"^\s*module\s+{DESIGN}\b(.*?)^\s*endmodule", text, re.S | re.M)
     if not check(found is not None, f"netlist has module {DESIGN}"):
-        return
+        return None
     declared = {}
     for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
                                                  found.group(1), re.M):
@@ -421,6 +425,19 @@ def check_netlist(path, database):
                     declared[f"{name}[{bit}]"] = direction.upper()
             else:
                 declared[name] = direction.upper()
+    instances = {}
+    for statement in found.group(1).split(";"):
+        head = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)", statement, re.S)
+        if head and head.group(1) not in ("input", "output", "inout", "wire", "assign", "module"):
+            pins = set(re.findall(r"(?:^|,)\s*\.(\w+)\s*\(", head.group(3)))
+            instances[head.group(2).lstrip("\\")] = (head.group(1), pins)
+    return declared, instances
+
+
+def check_netlist(netlist, database):
+    if netlist is None:
+        return
+    declared = netlist[0]
     ports = {name: port["direction"] for name, port in database["ports"].items() if port["use"] not in ("POWER", "GROUND")}
     missing = set(ports) - set(declared)
     extra = set(declared) - set(ports)
@@ -511,21 +528,86 @@ def check_gds(path, database):
 
 
 # Constraints
-def check_sdc(package, database):
-    names = [name for name, port in database["ports"].items() if port["use"] not in ("POWER", "GROUND")]
-    bases = {bus_of(name)[0] for name in names}
-    unmatched = []
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+    "set_disable_timing", "set_timing_derate", "set_driving_cell", "set_input_transition", "set_load",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units",
+}
+
+
+def sdc_commands(path):
+    """[(line number, command)] with continuation lines joined and comments left out."""
+    commands = []
+    pending, first = "", 0
+    for number, raw in enumerate(path.read_text().splitlines(), 1):
+        if not pending:
+            first = number
+        pending += raw
+        if pending.endswith("\\"):
+            pending = pending[:-1] + " "
+            continue
+        if pending.strip() and not pending.lstrip().startswith("#"):
+            commands.append((first, pending.strip()))
+        pending = ""
+    return commands
+
+
+def sdc_names(pattern, names):
+    if not re.search(r"[*?]", pattern):
+        return [pattern] if pattern in names else []
+    return fnmatch.filter(names, pattern.replace("[", "[[]"))
+
+
+def check_sdc(package, netlist):
+    """Each mode's constraints as OpenSTA wrote them: SDC commands only, on the netlist's own names."""
+    ports, instances = netlist if netlist is not None else ({}, {})
+    port_names = set(ports)
+    bases = {bus_of(name)[0] for name in ports}
+    pins = {f"{instance}/{pin}" for instance, (_, names) in instances.items() for pin in names}
+    cells = {cell for cell, _ in instances.values()}
+    inputs = {name for name, direction in ports.items() if direction == "INPUT"}
+    foreign, unknown, unread, undriven = [], [], [], []
     for file_name in SDC_FILES:
         path = package / file_name
         if not check(path.is_file(), f"SDC {file_name} present"):
             continue
-        for patterns in re.findall(r"get_ports\s+(\{[^}]*\}|\S+?)\]", path.read_text()):
-            for pattern in patterns.strip("{}").split():
-                if pattern.startswith("$"):
-                    continue
-                if not (fnmatch.filter(names, pattern.replace("[", "[[]")) or pattern in bases):
-                    unmatched.append(f"{file_name}: {pattern}")
-    check(not unmatched, f"every port named in the SDC files is a port of the database{listing(unmatched)}")
+        clocks, driven = set(), set()
+        commands = sdc_commands(path)
+        for number, command in commands:
+            word = command.split()[0]
+            if word not in SDC_COMMANDS or "$" in re.sub(r"\{[^{}]*\}", "", command):
+                foreign.append(f"{file_name}:{number} {word}")
+            if word == "create_clock":
+                clocks.update(re.findall(r"-name\s+(\S+)", command))
+        for number, command in commands:
+            queries = re.findall(r"\[(get_\w+)\s+(\{[^}]*\}|[^\]\s]+)\s*\]", command)
+            if len(queries) != command.count("[get_"):
+                unread.append(f"{file_name}:{number}")
+            for kind, argument in queries:
+                for name in argument.strip("{}").replace("\\", "").split():
+                    if kind == "get_ports":
+                        found = sdc_names(name, port_names) or ([name] if name in bases else [])
+                    elif kind == "get_pins":
+                        found = sdc_names(name, pins)
+                    elif kind == "get_clocks":
+                        found = sdc_names(name, clocks)
+                    elif kind == "get_lib_cells":
+                        found = sdc_names(name.split("/")[-1], cells)
+                    else:
+                        found = []
+                    if not found:
+                        unknown.append(f"{file_name}: {kind} {name}")
+                    elif kind == "get_ports" and command.startswith("set_driving_cell"):
+                        driven.update(found)
+        missing = inputs - driven
+        if missing:
+            undriven.append(f"{file_name}: {len(missing)}, {sorted(missing)[0]}")
+    check(not foreign, f"SDC files hold SDC commands only, with no source, proc or variable{listing(foreign)}")
+    check(not unread, f"every object query in the SDC files is a plain name list{listing(unread)}")
+    check(not unknown, f"every port, pin, clock and cell named in the SDC files is in the netlist{listing(unknown)}")
+    check(not undriven, f"every input of the netlist has a driving cell in each SDC file{listing(undriven)}")
 
 
 # Clock report
@@ -561,10 +643,11 @@ def main(package, odb_path):
     pins = check_lef(package / f"{DESIGN}.lef", database)
     check_pin_order(package / "pin_order.txt", pins, database)
     check_liberty(package, database)
-    check_netlist(package / f"{DESIGN}.v", database)
+    netlist = read_netlist(package / f"{DESIGN}.v")
+    check_netlist(netlist, database)
     check_spef(package / f"{DESIGN}.spef", database)
     check_gds(package / f"{DESIGN}.gds", database)
-    check_sdc(package, database)
+    check_sdc(package, netlist)
     check_clock_report(package / f"{DESIGN}_clock.rpt", database)
     print(f"{'FAIL' if failures else 'PASS'} hand-off package {package}: {len(failures)} failed")
     return 1 if failures else 0

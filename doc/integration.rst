@@ -175,28 +175,48 @@ adds to it and belongs to the chip's budget.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package from the routed database that ``make
-signoff`` signed off, into ``build/handoff/``. It fails when a view cannot be
-written, or when the netlist, SPEF or pins of a view differ from that
-database.
+``make handoff`` builds the package from the final routed database into the
+``handoff`` folder of the build (``build/flow/handoff`` by default), and
+``make check-handoff`` holds every file of it to that database. The check
+fails when a file is missing or outside the list below, when a hash in the
+manifest is wrong, or when the ports, pins or macros of a view differ from
+the database. It also fails when a constraint file is not plain SDC on the
+netlist's own port and pin names.
 
-======================  ===============================  ============================
-view                    file                             written by
-======================  ===============================  ============================
-layout                  ``thistle_dir.gds``              KLayout, from the routed DEF
-                                                         and the ASAP7 cell layouts
-abstract                ``thistle_dir.lef``              OpenROAD, abstract of the
-                                                         routed block
-timing model            ``thistle_dir_ss.lib``,          OpenSTA, from the netlist
-                        ``thistle_dir_ff.lib``           and SPEF at each corner
-netlist                 ``thistle_dir.v``                OpenROAD, routed, with scan
-parasitics              ``thistle_dir.spef``             OpenRCX on the routed block
-constraints             ``thistle_dir_func.sdc``,        the block's own constraints
-                        ``thistle_dir_shift.sdc``        by mode
-pin order               ``thistle_dir.pins``             the block's written pin order
-clock report            ``clock_report.txt``             the block's clock report
-                                                         script, SS and FF with OCV
-======================  ===============================  ============================
+=============  ===========================  =====================================
+view           file                         written by
+=============  ===========================  =====================================
+layout         ``thistle_dir.gds``          KLayout, from the routed DEF and the
+                                            ASAP7 cell layouts
+abstract       ``thistle_dir.lef``          OpenROAD, from the routed block,
+                                            with every layer that the block uses
+                                            blocked over the outline
+timing model   ``thistle_dir_SS.lib``,      OpenSTA, from the routed netlist and
+               ``thistle_dir_TT.lib``,      SPEF with the functional constraints,
+               ``thistle_dir_FF.lib``       one session a corner
+netlist        ``thistle_dir.v``            OpenROAD, routed, with scan, without
+                                            fill and tap cells
+parasitics     ``thistle_dir.spef``         OpenRCX on the routed block
+constraints    ``thistle_dir_func.sdc``,    OpenSTA, from the block's own
+               ``thistle_dir_shift.sdc``    constraints of each mode read on the
+                                            routed block at SS
+pin order      ``pin_order.txt``            the block's written pin order, which
+                                            the pin placement reads
+clock report   ``thistle_dir_clock.rpt``    the block's clock report script, SS
+                                            and FF with OCV
+manifest       ``manifest.sha256``          SHA-256 of every other file
+=============  ===========================  =====================================
+
+The constraint files are the block's constraints of each mode as OpenSTA
+reads them once the clock tree is built, with propagated clocks. Times are in
+ps and loads in fF. Every input keeps the BUFx4_ASAP7_75t_L driving cell that
+the port budgets assume. Each input and output delay is given from the clock
+arrival at one register pin (``-reference_pin``), the one nearest the mean
+arrival of its clock at SS, so the budgets in the table above count from the
+clock as the block's registers see it rather than from the clock pin. These
+pins are names of the shipped netlist, so the files go with that netlist
+only. The timing models are written without the driving cell, because
+OpenSTA would add it to every arc from an input.
 
 The SRAM macros in the GDS are empty cells with the names and outlines of
 fakeram_256x64 and fakeram_256x128, since the kit has abstracts only for

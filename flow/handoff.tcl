@@ -1,4 +1,4 @@
-# Hand-off views of the final database: the timing model of one corner, and the abstract
+# Hand-off views: the constraints of one mode, or the timing model of one corner and the abstract
 set flow_dir [file dirname [file normalize [info script]]]
 set build $::env(FLOW_BUILD)
 set corner $::env(HANDOFF_CORNER)
@@ -38,11 +38,27 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 read_spef $::env(HANDOFF_SPEF)
 
-# Functional constraints after the tree
+# Constraints after the tree
+set ::clock_tree_built 1
+
+# Constraints of one mode
+# The package carries them as OpenSTA holds them after reading them on this layout. That is
+# plain SDC, with each port budget's clock reference resolved to a register pin of the
+# netlist, and with the driving cell of the inputs kept.
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+  read_sdc $flow_dir/constraints/$mode.sdc
+  write_sdc -no_timestamp $handoff/thistle_dir_$mode.sdc
+  puts [format "handoff: %s at %s worst slack %.1f ps setup, %.1f ps hold" $mode $corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts "handoff: $mode done"
+  exit
+}
+
+# Functional constraints for the views
 # The views are written without the inputs' driving cell, which write_timing_model would
 # add to every arc from an input, the clock port's too. The constraints as read are kept,
 # and a driving cell in them stops the run.
-set ::clock_tree_built 1
 set ::timing_views 1
 read_sdc $::env(HANDOFF_SDC)
 set constraints $build/reports/handoff_$corner.sdc

@@ -1,6 +1,7 @@
 """A damaged copy of the hand-off package, on which checks/handoff_match.py must fail: req_valid
-moved 5 um along the west edge in the LEF, and hsel left out of the fast Liberty. The manifest is
-written again, so that only those two faults are left to find.
+moved 5 um along the west edge in the LEF, hsel left out of the fast Liberty, and a functional SDC
+that sources another file and takes its clock reference from a register the netlist lacks. The
+manifest is written again, so that only those faults are left to find.
 
 Run as: python3 tests/cases/handoff_broken.py PACKAGE_DIR BROKEN_DIR
 """
@@ -38,6 +39,15 @@ for end in range(start, len(lines)):
     if depth == 0:
         break
 liberty.write_text("".join(lines[:start] + lines[end + 1:]))
+
+# Functional SDC sourcing a file, with one reference pin of an older netlist
+sdc = broken / "thistle_dir_func.sdc"
+text, sourced = re.subn(r"^current_design thistle_dir\n", r"\g<0>source common.sdc\n", sdc.read_text(),
+                        count=1, flags=re.M)
+text, stale = re.subn(r"get_pins \{([^}]+)/(\w+)\}", r"get_pins {\1_stale/\2}", text, count=1)
+if sourced + stale != 2:
+    sys.exit(f"{sdc} has no current_design line or no reference pin to damage")
+sdc.write_text(text)
 
 # Manifest of the damaged files
 with open(broken / "manifest.sha256", "w") as manifest:
