@@ -169,6 +169,77 @@ foreach inst $padding { remove_clock_buffer $inst }
 foreach gate $gates { $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL] }
 puts "cts: [llength $padding] delay and gate root buffers removed, [llength $gates] gates upsized"
 
+# Leaf clusters
+# The tree builder clusters a gate's registers by the buffer's load alone, so a leaf buffer
+# can drive registers up to 65 um away, and the latest of them arrive 40 ps after the
+# rest. Such a leaf is cut in two along its longer side until no register of a part lies
+# more than 20 um from the part's centre, and each part gets its own buffer there. Every
+# leaf buffer moves to the centre of its registers, since the legalizer had left some
+# across a macro from them.
+set leaf_radius [ord::microns_to_dbu 20]
+proc leaf_spread {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set spread 0
+  foreach sink $sinks {
+    set spread [expr {max($spread, abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y))}]
+  }
+  return [list $x $y $spread]
+}
+
+proc leaf_parts {sinks} {
+  global leaf_radius
+  lassign [leaf_spread $sinks] x y spread
+  if {$spread <= $leaf_radius || [llength $sinks] < 2} { return [list $sinks] }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [leaf_parts [lrange $sinks 0 [expr {$half - 1}]]] [leaf_parts [lrange $sinks $half end]]]
+}
+
+set leaf_clones 0
+set split_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set leaf_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set registers_only 0; break }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {!$registers_only || [llength $sinks] < 2} continue
+  set parts [leaf_parts $sinks]
+  lassign [leaf_spread [lindex $parts 0]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  if {[llength $parts] < 2} continue
+  incr split_leaves
+  set input_net [[$inst findITerm A] getNet]
+  foreach part [lrange $parts 1 end] {
+    incr leaf_clones
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_leaf_$leaf_clones]
+    set net [odb::dbNet_create $block clock_leaf_net_$leaf_clones]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $net
+    foreach sink $part {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [leaf_spread $part] x y
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "cts: $split_leaves leaf buffers split, $leaf_clones buffers added"
+
 # Clock pin buffer
 # The tree builder puts its root buffer at the centre of the registers, about 130 um from
 # the clock pin, and the port's BUFx4 driver took 60 ps over that wire. A BUFx16f at the

@@ -119,9 +119,12 @@ if {$step eq "global"} {
 } else {
 
   # Detailed route
+  # The rounds are capped at 8. Run 015 was down to 94 violations after round 5 and then
+  # took 3 more hours over 50 rounds for the last few, so what remains after round 8 is
+  # read from the report and cleared on the routed database.
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 8 -verbose 1
   check_antennas -report_file $build/reports/route_antennas.rpt
 
   set violations 0
