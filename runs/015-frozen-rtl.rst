@@ -3,8 +3,8 @@
 
 This run takes the frozen RTL of 5cc80f3 (the multicast index reset) through
 synthesis, floorplan, placement, the tree and global routing, with the
-scripts of run 014, in ``build/flow2``. Detailed routing was running at the
-last commit.
+scripts of run 014, in ``build/flow2``. Its detailed routing was stopped
+twice and never finished.
 
 ::
 
@@ -39,3 +39,9 @@ miss. Detailed routing on 11 threads took 22 minutes for its first round
 and was at 5 to 27 violations after about 59 rounds when the work stopped.
 Extraction, the GDS, the own checks on the final database and the whole
 sign-off run have not run on this database.
+
+Routed again from the same global route on 11 threads, the router repeated the
+first run's counts exactly (47,537, 11,616, 9,784, 633, 142 and 94
+violations after rounds 0 to 5). The first run's log puts rounds 6 to 58 at
+about 3 hours for the last 94, so this second run was stopped after round 5
+in favour of the tree of run 017.

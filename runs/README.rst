@@ -186,7 +186,7 @@ the macros and taps.
      - 5cc80f3
    * - 015
      - frozen-rtl
-     - global route, detailed route running
+     - global route, detailed route stopped
      - -21.4 ps
      - -191.5 ps
      - -10.4 ps (FF)
@@ -197,6 +197,32 @@ the macros and taps.
      - not read
      - 9.9%
      - 5cc80f3
+   * - 016
+     - leaf-split
+     - global route
+     - -0.3 ps
+     - -0.3 ps
+     - +5.0 ps (FF)
+     - 0
+     - not run
+     - 11,548 um2 cells
+     - not kept
+     - not read
+     - not kept
+     - 0749f9d (before the derates)
+   * - 017
+     - pin-layer-derate
+     - global route, detailed route running
+     - -14.4 ps
+     - -23.9 ps
+     - -0.3 ps (FF)
+     - 0
+     - not run
+     - 11,466 um2 cells
+     - 80,568 (tree stage)
+     - not read
+     - 10.0%
+     - 0749f9d
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
