@@ -17,7 +17,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/route_layers.t
 ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 FINAL_INPUTS        = $(FLOW_BUILD)/route.stamp flow/finish.tcl $(SDC_INPUTS)
 
-.PHONY: cts global-route route final
+.PHONY: cts global-route route final picture
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_BUILD)/cts.odb,\
@@ -49,3 +49,7 @@ final: route
 	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL_DIR)/thistle_dir.gds \
 	    -rd tech_file=$(FINAL_DIR)/thistle_dir.lyt -r $(FLOW_HOME)/util/def2stream.py)
 	@grep "^final:\|ERROR" $(FLOW_BUILD)/logs/final.log
+
+# Layout picture of the final GDS, the one in runs/ is a copy
+picture: final
+	$(PYTHON_EXE) flow/picture.py $(FINAL_DIR)/thistle_dir.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(FINAL_DIR)/thistle_dir.png
