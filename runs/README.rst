@@ -212,15 +212,15 @@ the macros and taps.
      - 0749f9d (before the derates)
    * - 017
      - pin-layer-derate
-     - global route, detailed route running
-     - -14.4 ps
-     - -23.9 ps
-     - -0.3 ps (FF)
+     - GDS, whole sign-off run
+     - -52.4 ps (extracted)
+     - -3,675 ps
+     - -11.4 ps (FF)
      - 0
-     - not run
+     - 35 (M6)
      - 11,466 um2 cells
-     - 80,568 (tree stage)
-     - not read
+     - 80,739 (final)
+     - 56%
      - 10.0%
      - 0749f9d
 
@@ -230,3 +230,8 @@ kept-way hold of 67b6abc. The layout after run 006 is
 shown below.
 
 .. image:: placed.png
+
+The routed layout of run 017, signal layers M2 to M7, made by ``make
+picture``:
+
+.. image:: routed.png
