@@ -127,4 +127,7 @@ and grid, routing, ir, drc, lvs, slack and electrical failing:
   70 um, in the power grid; the deck ran on 96 of the die's 480 windows.
 
 Power on the workload is 127.3 mW. Each miss is a row of signoff/pending.
+Run again with those rows (28 minutes, 12 cores), the verdict is SIGNOFF
+OPEN: 22 checks pass, record among them against ``signoff.csv``, and grid,
+routing, ir, drc, lvs, slack and electrical are open (``017/signoff_open.txt``).
 The layout picture (``routed.png``) is made by ``make picture``.

@@ -13,7 +13,8 @@ The design is **not signed off**. The RTL is frozen with its outline. The
 full-size block has been routed to a GDS (run 017) and has been through one
 whole sign-off run, which failed on setup and hold slack, clock-pin slew, 35
 router violations on M6, a cut-off VSS rail on the die's south edge and
-power-grid DRC markers. Each miss is a row of `signoff/pending`.
+power-grid DRC markers. Each miss is a row of `signoff/pending`, and with
+those rows the verdict is SIGNOFF OPEN (22 checks passing, 7 open).
 
 ![Routed layout of run 017, signal layers M2 to M7: 16 directory macros in facing pairs along the north and south edges, the pool pair east of them, the pending table in the east region](runs/routed.png)
 
