@@ -75,3 +75,9 @@ min = 0.75
 [[goal]]
 figure = "bench_response_latency_max"
 max = 8
+
+# Outline fixed at RTL freeze: 318.384 x 144.720 um, from 53% starting utilization on a
+# rectangle 2.2 times wider than tall
+[[goal]]
+figure = "die_area_um2"
+max = 46077
