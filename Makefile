@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken check-bumps clean check-docs
+.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken check-bumps clean check-docs \
+        unit-cells unit-cells-broken
 
 all: signoff
 
@@ -12,6 +13,7 @@ include flow/backend.mk
 include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
+include flow/pictures.mk
 
 # RTL checks
 lint:
@@ -52,6 +54,16 @@ own-checks-broken: check-clock-broken clock-report-broken check-layout-broken ch
 check-bumps: floorplan
 	openroad -python -exit flow/bumps.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/bumps.toml
 	cmp $(FLOW_BUILD)/bumps.toml signoff/thistle_dir.bumps.toml
+
+# Synthesized cells by RTL unit, against the synthesis report's count
+unit-cells: synth
+	python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat.txt
+
+# The count must fail against a report that gives one cell more
+unit-cells-broken: synth
+	awk '/cells$$/ && !done { $$1 = $$1 + 1; done = 1 } { print }' $(FLOW_BUILD)/synth/synth_stat.txt \
+	  > $(FLOW_BUILD)/synth/synth_stat_broken.txt
+	! python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat_broken.txt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -190,9 +190,9 @@ written.
 Units
 -----
 
-The figures are the planned estimates at a pending-table depth of 24. The
-first synthesis counts the cells, and the depth is then set within 16 to 30
-to come nearest 48,000 cells.
+The table gives the planned estimates at a pending-table depth of 24, made
+before the RTL was written. The first synthesis was to count the cells and
+set the depth within 16 to 30 to come nearest 48,000 cells.
 
 =========================  ==================================================  ======  ======
 unit                       work                                                flops   cells
@@ -216,11 +216,79 @@ AHB and registers          front end in ``hclk``, four-phase bridge,           6
 total                                                                          13,500  51,500
 =========================  ==================================================  ======  ======
 
-Each pending entry costs about 790 cells, so the depth is the knob that moves
-the size most. The write buffers hold 4 x 6 words of 75 bits (entry, set, way
-and valid), which is most of the directory array's flops. On these estimates
-a depth of 20 comes nearest 48,000 cells. The bench workload measures the
+The plan put each pending entry at about 790 cells, so the depth was the knob
+that moves the size most, and a depth of 20 came nearest 48,000 cells. The
+write buffers hold 4 x 6 words of 75 bits (entry, set, way and valid), which
+is most of the directory array's flops. The bench workload measures the
 sustained rate at the depth that synthesis sets as well as at 24.
+
+Measured size
+~~~~~~~~~~~~~
+
+The frozen RTL, synthesized by the flow's synthesis stage at PEND_DEPTH 16,
+has 72,274 cells, the 18 macros included. That is 1.5 times the 48,000 of
+the requirements, and the plan's own table gives about 45,200 at 16 entries
+(51,500 less eight entries of 790). Every allowed depth is above the
+estimate, so the depth is 16, the lowest allowed, and the cell count stays an
+open item. The design is kept as it is, with no function cut to reach the
+estimate.
+
+``checks/unit_cells.py`` splits that netlist by RTL unit. Flops, clock gates
+and macros keep their hierarchical names in the flat netlist, but synthesis
+renames the other 60,711 cells. The script gives each of them to the unit of
+the nearest named cell among its loads, or among its drivers when those are
+nearer, and a cell shared by several pending entries goes to the table
+itself. Turning the tie rule round moves about 1,200 cells (under 2%), so a
+unit's figure is good to a few hundred cells. The expand, update, count,
+pointer and encode modules have no flops of their own and are counted in the
+pipeline. The script fails when its total, or its count of any cell type,
+differs from the synthesis report.
+
+=================================  ========================  =======  ======  ======
+RTL instance                       planned unit              planned  flops   cells
+=================================  ========================  =======  ======  ======
+``issue``, ``pipeline``            input register and        17,000   2,460   19,561
+                                   issue, expand and
+                                   update, count and encode
+``pipeline.lookup``                lookup                    5,000    276     1,353
+``dir_array``                      directory array           6,000    2,076   10,666
+``pool``                           pool                      2,000    292     5,009
+``pending``                        pending table             12,700   5,892   33,625
+``ahb``, ``bridge``, ``regs``,     AHB and registers         2,500    482     2,040
+reset synchronizers
+constant outputs                                             0        0       20
+total                                                        45,200   11,478  72,274
+=================================  ========================  =======  ======  ======
+
+The planned pending row is the plan's 19,000 at 24 entries less eight entries
+of 790. The cells include the 16 directory macros and the 2 pool macros.
+
+The pending table explains most of the difference. Each of its 16 entries
+measures 1,584 to 1,636 cells, of which 334 are flops, and the table's own
+flops and logic add 8,038 more, so the table costs about 2,100 cells an entry
+against the planned 790. The outstanding mask is 256 flops an entry, and each
+of its bits needs its own load-or-clear multiplexer, an AND term in the ack
+read and another in the lookup read, and a term in the 16-way select of 256
+bits that loads the multicast register. Beyond the flops, the planned 790
+left under two logic cells for each mask bit, where the measured table has
+about seven. The first two synthesis runs, on an earlier RTL, agree with
+this, since going from 24 to 16 entries removed 15,000 to 17,000 cells.
+
+The other large differences come from three units.
+
+* The directory array is 4,700 cells over its plan, because the bypass at
+  issue picks a 64-bit word for each of the four ways from the 24
+  write-buffer slots by set and way, beside the drain select of a 74-bit slot
+  in every bank.
+* The pool is 3,000 cells over, because its free map keeps the two lowest
+  free vectors ready, which takes an eight-level tree over 256 candidates
+  that yields two indices, and a set and clear decode for each of the 256 map
+  bits.
+* The lookup is 3,600 cells under, because four 26-bit tag compares, four
+  64-bit parity checks and the choice among four ways need only about 1,100
+  logic cells.
+
+The request pipeline is 15% over its plan and the AHB path 18% under it.
 
 Clocks and resets
 -----------------
