@@ -15,12 +15,18 @@ from pathlib import Path
 DESIGN = "thistle_dir"
 CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 MODES = ["func", "shift"]
+VIEWS = [(mode, corner) for mode in MODES for corner in CORNERS]
 SDC_FILES = [f"{DESIGN}_{mode}.sdc" for mode in MODES]
 CLOCK_REPORT_CORNERS = ["SS", "FF"]
-PACKAGE_FILES = [f"{DESIGN}.gds", f"{DESIGN}.lef", *(f"{DESIGN}_{corner}.lib" for corner in CORNERS),
-                 f"{DESIGN}.v", f"{DESIGN}.spef", *SDC_FILES, "pin_order.txt", f"{DESIGN}_clock.rpt"]
+PACKAGE_FILES = [f"{DESIGN}.gds", f"{DESIGN}.lef", *(f"{DESIGN}_{mode}_{corner}.lib" for mode, corner in VIEWS),
+                 f"{DESIGN}.v", f"{DESIGN}_pg.v", f"{DESIGN}.spef", *SDC_FILES, "pin_order.txt",
+                 f"{DESIGN}_clock.rpt", f"{DESIGN}_power.txt"]
 MANIFEST = "manifest.sha256"
 PIN_SPAN_SLACK_UM = 2.0
+BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+MESH_LAYER = "M8"
+SUPPLY_PIN_LAYER = "M9"
+PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP")
 
 failures = []
 
@@ -74,12 +80,27 @@ def dump_database(odb_path):
         ports[bterm.getName()] = {"direction": bterm.getIoType(), "use": bterm.getSigType(), "shapes": shapes}
     macros = {inst.getName().replace("\\", ""): inst.getMaster().getName()
               for inst in block.getInsts() if inst.getMaster().isBlock()}
+    cells = {inst.getName().replace("\\", ""): inst.getMaster().getName()
+             for inst in block.getInsts() if inst.getMaster().getType() not in PHYSICAL_ONLY}
+    nets = [net.getName().replace("\\", "") for net in block.getNets()
+            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
+    straps = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == MESH_LAYER:
+                    straps.setdefault(net.getName(), []).append([box.xMin(), box.yMin(), box.xMax(), box.yMax()])
     print("DATABASE " + json.dumps({
         "name": block.getName(),
         "dbu": block.getDbUnitsPerMicron(),
         "die": [die.xMin(), die.yMin(), die.xMax(), die.yMax()],
         "ports": ports,
         "macros": macros,
+        "cells": cells,
+        "nets": nets,
+        "mesh": straps,
     }))
 
 
@@ -93,13 +114,17 @@ def read_database(odb_path):
 
 
 # Manifest
-def check_manifest(package):
+def check_manifest(package, database):
     manifest = package / MANIFEST
     if not check(manifest.is_file(), f"manifest {MANIFEST} present"):
         return
     listed = {}
+    stated = None
     for line in manifest.read_text().splitlines():
-        if not line.strip():
+        found = re.fullmatch(r"# database sha256 ([0-9a-f]{64})", line.strip())
+        if found:
+            stated = found.group(1)
+        if not line.strip() or line.startswith("#"):
             continue
         digest, name = line.split(maxsplit=1)
         listed[name.lstrip("*")] = digest
@@ -123,6 +148,7 @@ def check_manifest(package):
         if sha.hexdigest() != digest:
             wrong.append(name)
     check(not wrong, f"manifest hashes match the files{listing(wrong)}")
+    check(stated == database["digest"], f"manifest names the database's sha256 {database['digest'][:12]} ({(stated or 'none')[:12]})")
 
 
 # LEF
@@ -215,11 +241,36 @@ def check_lef(path, database):
     check(not layer, f"LEF pins on their ports' layers{listing(layer)}")
     check(not moved, f"LEF pin shapes within their ports' boxes in the database{listing(moved)}")
 
+    def relative(box):
+        return (box[0] - x0, box[1] - y0, box[2] - x0, box[3] - y0)
+
+    def scaled(box):
+        return tuple(round(value * dbu) for value in box)
+
+    # Supply pins on M9 only, exactly the ports' M9 shapes
     for name, port in sorted(supplies.items()):
         pin = pins.get(name)
-        check(pin is not None and pin["use"] == port["use"] and pin["shapes"],
-              f"supply pin {name} in the LEF with use {port['use']}")
-    check(bool(obstructions), f"LEF has obstructions on {len({shape[0] for shape in obstructions})} layers")
+        if not check(pin is not None and pin["use"] == port["use"] and pin["shapes"],
+                     f"supply pin {name} in the LEF with use {port['use']}"):
+            continue
+        written = sorted(scaled(box) for lef_layer, *box in pin["shapes"] if lef_layer == SUPPLY_PIN_LAYER)
+        stored = sorted(relative(box) for db_layer, *box in port["shapes"] if db_layer == SUPPLY_PIN_LAYER)
+        others = sorted({shape[0] for shape in pin["shapes"]} - {SUPPLY_PIN_LAYER})
+        check(written == stored and not others,
+              f"supply pin {name} is the database's {len(stored)} {SUPPLY_PIN_LAYER} shapes and nothing else "
+              f"({len(written)} on {SUPPLY_PIN_LAYER}{', also on ' + '+'.join(others) if others else ''})")
+
+    # Obstructions: the outline on M1 to M7, the mesh straps on M8, nothing above
+    outline = (0, 0, x1 - x0, y1 - y0)
+    open_layers = [name for name in BLOCKED_LAYERS
+                   if not any(lef_layer == name and inside(outline, scaled(box)) for lef_layer, *box in obstructions)]
+    check(not open_layers, f"LEF obstructions cover the outline on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}{listing(open_layers)}")
+    mesh = sorted(scaled(box) for lef_layer, *box in obstructions if lef_layer == MESH_LAYER)
+    straps = sorted(relative(box) for boxes in database["mesh"].values() for box in boxes)
+    others = {shape[0] for shape in obstructions} - set(BLOCKED_LAYERS) - {MESH_LAYER}
+    check(mesh == straps and not others,
+          f"LEF obstructions above {BLOCKED_LAYERS[-1]} are the database's {len(straps)} {MESH_LAYER} mesh straps only "
+          f"({len(mesh)}{', also on ' + '+'.join(sorted(others)) if others else ''})")
     return pins
 
 
@@ -363,15 +414,16 @@ def check_liberty(package, database):
                       if port["use"] not in ("POWER", "GROUND")})
     supplies = {name for name, port in database["ports"].items() if port["use"] in ("POWER", "GROUND")}
     delays = {}
-    for corner, (voltage, temperature) in CORNERS.items():
-        path = package / f"{DESIGN}_{corner}.lib"
+    for mode, corner in VIEWS:
+        voltage, temperature = CORNERS[corner]
+        path = package / f"{DESIGN}_{mode}_{corner}.lib"
         if not check(path.is_file(), f"Liberty {path.name} present"):
             continue
         library = parse_liberty(liberty_tokens(path.read_text()))
         cells = [node for node in (library or {}).get("groups", []) if node["kind"] == "cell" and node["args"] == [DESIGN]]
         if not check(library is not None and len(cells) == 1, f"{path.name} has one cell {DESIGN}"):
             continue
-        check(library["args"] == [f"{DESIGN}_{corner}"], f"{path.name} library name {library['args']}")
+        check(library["args"] == [f"{DESIGN}_{mode}_{corner}"], f"{path.name} library name {library['args']}")
         attrs = library["attrs"]
         check(abs(float(attrs.get("nom_voltage", "nan")) - voltage) < 1e-6 and
               abs(float(attrs.get("nom_temperature", "nan")) - temperature) < 1e-6,
@@ -396,13 +448,15 @@ def check_liberty(package, database):
         check(not wrong, f"{path.name} pin directions equal the ports'{listing(wrong)}")
         check(not ranges, f"{path.name} bus ranges equal the ports'{listing(ranges)}")
         check(not counts, f"{path.name} bus widths equal their pin counts{listing(counts)}")
-        delays[corner] = clock_to_output(cells[0])
+        delays[mode, corner] = clock_to_output(cells[0])
 
     # A view written with several corners loaded gets the slow corner's clock-to-output
-    if len(delays) == len(CORNERS):
-        check(None not in delays.values() and delays["SS"] > delays["TT"] > delays["FF"],
-              "latest clock-to-output falls from SS to TT to FF: "
-              + ", ".join(f"{corner} {delay} ps" for corner, delay in delays.items()))
+    for mode in MODES:
+        times = {corner: delays[mode, corner] for corner in CORNERS if (mode, corner) in delays}
+        if len(times) == len(CORNERS):
+            check(None not in times.values() and times["SS"] > times["TT"] > times["FF"],
+                  f"{mode} views: latest clock-to-output falls from SS to TT to FF: "
+                  + ", ".join(f"{corner} {delay} ps" for corner, delay in times.items()))
 
 
 # Netlist
@@ -434,31 +488,48 @@ def read_netlist(path):
     return declared, instances
 
 
-def check_netlist(netlist, database):
+def check_netlist(netlist, database, name, supplied):
+    """Ports and cells of one netlist against the database; the supplied one has the supply ports too."""
     if netlist is None:
         return
-    declared = netlist[0]
-    ports = {name: port["direction"] for name, port in database["ports"].items() if port["use"] not in ("POWER", "GROUND")}
+    declared, instances = netlist
+    ports = {port_name: port["direction"] for port_name, port in database["ports"].items()
+             if supplied or port["use"] not in ("POWER", "GROUND")}
     missing = set(ports) - set(declared)
     extra = set(declared) - set(ports)
-    wrong = [name for name in set(ports) & set(declared) if ports[name] != declared[name]]
-    check(not missing and not extra, f"netlist ports equal the database's {len(ports)} bits{listing(missing | extra)}")
-    check(not wrong, f"netlist port directions equal the database's{listing(wrong)}")
+    wrong = [port for port in set(ports) & set(declared) if ports[port] != declared[port]]
+    check(not missing and not extra, f"{name} ports equal the database's {len(ports)} bits{listing(missing | extra)}")
+    check(not wrong, f"{name} port directions equal the database's{listing(wrong)}")
+
+    cells = database["cells"]
+    absent = set(cells) - set(instances)
+    added = set(instances) - set(cells)
+    swapped = [instance for instance in set(cells) & set(instances) if instances[instance][0] != cells[instance]]
+    check(not absent and not added and not swapped,
+          f"{name} has the database's {len(cells)} cells, {len(instances)} written"
+          f"{listing(absent | added | set(swapped))}")
+    if supplied:
+        supplies = sorted(port for port, entry in database["ports"].items() if entry["use"] in ("POWER", "GROUND"))
+        unsupplied = [instance for instance, (_, pins) in instances.items() if not set(supplies) <= pins]
+        check(not unsupplied, f"{name} ties {' and '.join(supplies)} to every cell{listing(unsupplied)}")
 
 
 # Parasitics
 def check_spef(path, database):
     if not check(path.is_file(), f"SPEF {path.name} present"):
         return
-    design, names, declared = None, {}, {}
+    design, names, declared, nets = None, {}, {}, set()
     section = None
     with open(path) as stream:
         for line in stream:
-            words = line.split()
-            if not words:
+            if line.startswith("*D_NET"):
+                name = line.split()[1]
+                nets.add(names.get(name, name).replace("\\", ""))
+                section = "*D_NET"
                 continue
-            if words[0] == "*D_NET":
-                break
+            words = line.split()
+            if not words or section == "*D_NET":
+                continue
             if words[0] == "*DESIGN":
                 design = words[1].strip('"')
             elif words[0] in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS"):
@@ -477,6 +548,9 @@ def check_spef(path, database):
     wrong = [name for name in set(ports) & set(declared) if ports[name] != declared[name]]
     check(not missing, f"SPEF ports include the database's {len(ports)} signal ports{listing(missing)}")
     check(not wrong, f"SPEF port directions equal the database's{listing(wrong)}")
+    routed = set(database["nets"])
+    check(nets == routed, f"SPEF nets are the database's {len(routed)} routed signal nets, {len(nets)} written"
+          f"{listing(nets ^ routed)}")
 
 
 # Layout
@@ -610,6 +684,22 @@ def check_sdc(package, netlist):
     check(not undriven, f"every input of the netlist has a driving cell in each SDC file{listing(undriven)}")
 
 
+# Power summary
+def check_power(path, database):
+    if not check(path.is_file(), f"power summary {path.name} present"):
+        return
+    text = path.read_text()
+    stated = re.search(r"^database sha256 (\w+)$", text, re.M)
+    source = re.search(r"^source (.+)$", text, re.M)
+    rails = sorted(name for name, port in database["ports"].items() if port["use"] in ("POWER", "GROUND"))
+    missing = [rail for rail in rails if not re.search(rf"^{rail}\s+[\d.]+\s", text, re.M)]
+    check(stated is not None and stated.group(1) == database["digest"] and source is not None and not missing,
+          f"power summary is of the database (sha256 {stated.group(1)[:12] if stated else 'none'}), "
+          f"states its source and gives {' and '.join(rails)}{listing(missing)}")
+    if source:
+        print(f"INFO power summary from {source.group(1)}")
+
+
 # Clock report
 def check_clock_report(path, database):
     if not check(path.is_file(), f"clock report {path.name} present"):
@@ -636,19 +726,26 @@ def check_clock_report(path, database):
 def main(package, odb_path):
     package = Path(package)
     database = read_database(odb_path)
+    sha = hashlib.sha256()
+    with open(odb_path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(chunk)
+    database["digest"] = sha.hexdigest()
     check(database["name"] == DESIGN, f"database block {database['name']}")
     print(f"INFO database {odb_path}: die {[value / database['dbu'] for value in database['die']]} um, "
           f"{len(database['ports'])} ports, {len(database['macros'])} macros")
-    check_manifest(package)
+    check_manifest(package, database)
     pins = check_lef(package / f"{DESIGN}.lef", database)
     check_pin_order(package / "pin_order.txt", pins, database)
     check_liberty(package, database)
     netlist = read_netlist(package / f"{DESIGN}.v")
-    check_netlist(netlist, database)
+    check_netlist(netlist, database, f"{DESIGN}.v", False)
+    check_netlist(read_netlist(package / f"{DESIGN}_pg.v"), database, f"{DESIGN}_pg.v", True)
     check_spef(package / f"{DESIGN}.spef", database)
     check_gds(package / f"{DESIGN}.gds", database)
     check_sdc(package, netlist)
     check_clock_report(package / f"{DESIGN}_clock.rpt", database)
+    check_power(package / f"{DESIGN}_power.txt", database)
     print(f"{'FAIL' if failures else 'PASS'} hand-off package {package}: {len(failures)} failed")
     return 1 if failures else 0
 

@@ -8,12 +8,11 @@ returns acknowledgments on the east. The controller places 16 slices,
 interleaved by line address bits 3:0, and each slice must be told its number
 in ``CONTROL.slice``.
 
-The block is a flat hard macro, planned at 309 x 140 um with 18 SRAM macros
-inside. The outline is fixed at RTL freeze and these figures are planned
-until then. Signals use M1 to M7 inside, pins are on M4 to M6, and power is
-on M8 and M9 with the supply pins on M9. The controller routes nothing over
-the block, since M1 to M7 are full of its signals and M8 and M9 carry its
-power mesh.
+The block is a flat hard macro of 318.384 x 144.720 um with 18 SRAM macros
+inside, an outline that was fixed at RTL freeze. Signals use M1 to M7 inside,
+pins are on M4 to M6, and power is on M8 and M9 with the supply pins on M9.
+The controller routes nothing over the block, since M1 to M7 are full of its
+signals and M8 and M9 carry its power mesh.
 
 Field maps, the protocol, the registers and the port timing are given in the
 interface specification. These notes cover what the integrator must provide
@@ -55,6 +54,20 @@ Pins are placed by the block's pin order, which is part of the hand-off.
 
 Every output comes from a register at its edge, and every input is
 registered near its pins, so the block asks little of the wiring outside.
+The slices share no signal with each other, so the 16 can be stacked in a
+column with their west edges toward the coherence pipe and their east edges
+toward the fabric port. The AHB pins on the north edge and the clock, reset
+and scan pins on the south edge then face the neighbouring slices, so the
+column needs a routing channel between slices for them.
+
+Each budget below is the time that the neighbour may take outside the pin,
+counted from the clock edge as the block's own registers see it. A west
+request must leave a register of the coherence pipe and reach the pin within
+444 ps of that edge, driven no more weakly than by a BUFx4, and a response
+reaches the fabric's register with 500 ps of the cycle left. The budgets
+hold only while the neighbour's registers are clocked at the same arrival as
+the block's registers, so any difference between the two comes out of them.
+Every output is timed into 10 fF.
 
 =========================================  ============  ============
 ports                                      input delay   output delay
@@ -79,6 +92,11 @@ clock      frequency   notes
 scan       100 MHz     shift on both clock pins, 16 chains, chain 15 on
                        ``hclk``
 =========  ==========  ======================================================
+
+The two functional clocks have no phase relation, and the block needs none
+from the controller. Their only crossings are inside the register bridge. In
+scan shift both clock pins take the tester's 100 MHz clock, and no chain
+crosses between them.
 
 The Liberty model gives the insertion delay from each clock pin, so the
 controller's tree can balance the block against its neighbours. The clock
@@ -110,6 +128,35 @@ A reset of the core clears every pending entry, so the fabric should drop
 acknowledgments still on their way to the slice. Any that arrive are
 ignored.
 
+The two resets need no order between them. Either may be pulsed alone while
+the other side runs, and both may be pulsed together. After ``rst_n`` rises,
+the controller waits for ``req_ready``, then writes ``CONTROL`` and the
+present-node mask, and only then sends the first request, since a request
+whose slice field differs from ``CONTROL.slice`` is answered ERROR.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 14 hold 759 or 760 ``clk`` flops each and chain 15 holds the 80 ``hclk``
+flops. Every chain inverts, since the scan flops have only an inverting
+output. The macros are not on the chains.
+
+``test_mode`` is held high for the whole test. It takes the reset
+synchronizers out of the path, so that ``rst_n`` and ``hresetn`` act from
+the pins. A pattern runs in three steps:
+
+1. Shift: ``scan_en`` high, both clocks at up to 100 MHz for 760 cycles,
+   which loads every chain.
+2. Capture: ``scan_en`` low, then one clock pulse.
+3. Shift again with ``scan_en`` high, which unloads the result while the
+   next pattern goes in.
+
+``scan_en`` is timed to settle within one shift cycle (10 ns) of the pin
+and has no hold check, so it must change only between shift and capture,
+with the clocks quiet. The clock gates are held open by
+``scan_en`` in shift and work normally in capture.
+
 Obligations of the environment
 ------------------------------
 
@@ -136,6 +183,27 @@ coherence.
 - The home agent holds back a writable grant (``DATA_MOD`` or ``UPGRADE``
   with acks not 0, ``DATA_AFTER``, and ``WRITE_OK`` with acks not 0) until
   the named pending entry completes.
+
+What the slice does not check
+-----------------------------
+
+The slice takes the environment's word for what it cannot see. It counts an
+acknowledgment whose kind is allowed for the entry without knowing whether
+the data really moved, it cannot tell whether the home agent held back a
+writable grant or the fabric kept the order of a grant and a later
+multicast, and it does not know whether a node cleared from the present-node
+mask still holds a copy. It checks the slice field of a request against
+``CONTROL.slice``, but not that the controller gave each slice its own
+number.
+
+The block's testbench predicts every response, yet in three cases its model
+cannot know the slice's choice and accepts either outcome. A miss may take
+any way that is not busy, and the bench learns the way from the multicast. A
+write-back from an absent node of a recorded coarse group may get ``WB_OK``
+or ``ERROR``. A request one cycle behind an older request on the same line,
+where the line was coarse only before the older request changed it, may be
+retried or served. A test of the whole controller must allow the same
+freedom.
 
 Register programming
 --------------------
@@ -166,11 +234,128 @@ otherwise wait for them forever. Every other offset answers ERROR.
 Power
 -----
 
-The planned power is about 88 mW (58 mW in the macros and about 30 mW in the
-logic). The block expects one VDD and one VSS bump per 40 x 40 um above it,
-each on the M9 straps of the block. Its static IR drop of at most 2% per rail
-is measured from those bump points, so the drop in the package and the bumps
-adds to it and belongs to the chip's budget.
+The block has one supply, VDD at 0.63 to 0.77 V, and its ground VSS. Both
+come in as supply pins on M9: straps 1.6 um wide running the full height of
+the block, 10.8 um apart on each rail, with VDD and VSS alternating. The
+block expects one VDD and one VSS bump per 40 x 40 um above it, each landing
+on those straps. Its static IR drop of at most 2% per rail is measured from
+those bump points, so the drop in the package and the bumps adds to it and
+belongs to the chip's budget.
+
+The plan put the power at about 88 mW (58 mW in the macros and about 30 mW
+in the logic). The figures below are those of run 017, from its sign-off
+run on the bench workload at TT (0.70 V), and are replaced by those of the
+final run. The macro figure comes from the kit's generic memory
+views and is only an estimate.
+
+=====  ==========================================  ===============================
+rail   load                                        static IR drop
+=====  ==========================================  ===============================
+VDD    127.3 mW, 182 mA: macros 104.2 mW, clock    1.38% (9.65 mV), within 2%
+       7.8 mW, registers 6.0 mW, logic 9.3 mW
+VSS    the same 182 mA returned                    not measured in run 017, whose
+                                                   VSS rail of row 0 was cut off
+                                                   from the grid
+=====  ==========================================  ===============================
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 over the whole outline, gives each M8 strap of
+the mesh as an obstruction, and gives the M9 straps as the supply pins. The
+controller places no cell and routes no wire over the block, and lands only
+its bumps and their vias on the M9 straps. The block's rows reach its edges,
+since the die has no margin round the core, so the controller keeps its own
+cells back from the edges by what its placement rules need and leaves room
+along the west and east edges for the routes into the pins on M4 and M6.
+
+Known risks
+-----------
+
+The requirements name three risks of this block. ``make risks`` measures
+each of them on the final database with its extracted SPEF, at SS for setup
+and FF for hold, one corner a session, and writes
+``reports/risks.txt`` in the build. The figures below come from run 017 and
+are replaced by those of the final run. Slacks are in ps with OCV, places in
+um from the block's south-west corner.
+
+The pool vector path
+~~~~~~~~~~~~~~~~~~~~
+
+The 256-bit vector leaves the pool macros in the fetch stage, is expanded,
+updated and counted, and is written to the pending masks at commit. Each
+stage is measured from the registers that hold the vector and into the
+registers that the stage loads from anywhere, since the worst path into a
+stage need not carry the vector.
+
+======  =====  ==============  ==============  ============  ============
+stage   cycle  setup from the  setup into the  hold from at  hold into at
+               vector, SS      stage, SS       FF            FF
+======  =====  ==============  ==============  ============  ============
+fetch   c+4    627.4           164.7           148.6         5.9
+update  c+5    121.8           -52.4           10.0          -1.3
+count   c+6    606.1           606.1           10.7          -1.7
+commit  c+7    107.9                           -1.7
+======  =====  ==============  ==============  ============  ============
+
+The vector itself has room at SS in every stage. The worst setup path into
+the update registers, at -52.4 ps, starts at the commit registers of an
+older request that the update forwards (``pipeline.state7``). It is
+launched at 330.9 ps and captured at 277.3 ps, so the skew between the two
+registers takes the slack. At FF, hold misses by up to 1.7 ps into the
+update and count registers and out of the commit registers.
+
+The pool pair stands at x 193.8 to 247.2. The fetch logic (1,024 cells) lies
+at x 176 to 229 and the update logic (4,393 cells) at x 168 to 236, both in
+the pool band, and the count logic (9,693 cells) spreads from x 157 to 278.
+The vector crosses toward the east edge at commit (c+7): of the 4,373
+registers that the commit registers load, 4,104 lie east of the pool pair,
+most of them the pending masks. The read data of the pool runs on 256 nets
+with 12,140 um of wire (longest 119.8 um), the update stage's input on
+979 um, the count stage's 592 nets on 13,974 um (longest 135.6 um), and the
+commit stage's 512 nets on 9,148 um (longest 85.8 um).
+
+The way select
+~~~~~~~~~~~~~~
+
+The 16 directory macros are read through the bank mux and the tag compare
+into the select registers of the lookup, whose way choice feeds the fetch
+stage.
+
+==============================================  =============  ============
+paths                                           setup, SS      hold, FF
+==============================================  =============  ============
+directory macros into the select registers      380.1          159.3
+anything into the select registers              205.7          7.7
+out of the select registers                     148.4          9.0
+out of the directory macros                     380.1          159.3
+==============================================  =============  ============
+
+The macros span x 14.0 to 192.3. The bank mux and compare (1,164 cells) are
+placed in a column at x 118 to 135 that runs from y 0 to 120, the 264 select registers at x 119 to 156 and y 62 to 98, and the
+way choice (761 cells) at x 119 to 185. The read pins of the 16 macros lie
+30.1 to 171.4 um (Manhattan) from the middle of the select registers, so the
+westmost pair pays the longest wire, yet the read path keeps 380 ps.
+
+The macro clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The macro clock report in the package gives each macro's clock arrival and
+its worst setup and hold slack into and out of it at SS and FF. In run 017
+the registers of ``clk`` are clocked at 297.0 to 349.3 ps at SS.
+
+======  ====================  ====================  ==========================
+corner  directory macros,     pool macros,          worst slack of the 18
+        early to late         early to late         macros
+======  ====================  ====================  ==========================
+SS      218.1 to 269.6 ps     208.4 to 237.0 ps     setup into 19.4 (pool),
+                                                    out of 380.1
+FF      153.7 to 193.9 ps     147.7 to 166.8 ps     hold into 9.7 (pool), out
+                                                    of 148.6
+======  ====================  ====================  ==========================
+
+No slack into or out of a macro is negative at either corner. The pool pair
+has the least slack into it at both corners.
 
 Hand-off package
 ----------------
@@ -179,33 +364,54 @@ Hand-off package
 ``handoff`` folder of the build (``build/flow/handoff`` by default), and
 ``make check-handoff`` holds every file of it to that database. The check
 fails when a file is missing or outside the list below, when a hash in the
-manifest is wrong, or when the ports, pins or macros of a view differ from
-the database. It also fails when a constraint file is not plain SDC on the
+manifest is wrong, or when the manifest or the power summary names another
+database. It fails when the ports, pins, supply pins, obstructions, cells or
+macros of a view differ from the database, when the SPEF holds other nets
+than the routed ones, and when a constraint file is not plain SDC on the
 netlist's own port and pin names.
 
-=============  ===========================  =====================================
-view           file                         written by
-=============  ===========================  =====================================
-layout         ``thistle_dir.gds``          KLayout, from the routed DEF and the
-                                            ASAP7 cell layouts
-abstract       ``thistle_dir.lef``          OpenROAD, from the routed block,
-                                            with every layer that the block uses
-                                            blocked over the outline
-timing model   ``thistle_dir_SS.lib``,      OpenSTA, from the routed netlist and
-               ``thistle_dir_TT.lib``,      SPEF with the functional constraints,
-               ``thistle_dir_FF.lib``       one session a corner
-netlist        ``thistle_dir.v``            OpenROAD, routed, with scan, without
-                                            fill and tap cells
-parasitics     ``thistle_dir.spef``         OpenRCX on the routed block
-constraints    ``thistle_dir_func.sdc``,    OpenSTA, from the block's own
-               ``thistle_dir_shift.sdc``    constraints of each mode read on the
-                                            routed block at SS
-pin order      ``pin_order.txt``            the block's written pin order, which
-                                            the pin placement reads
-clock report   ``thistle_dir_clock.rpt``    the block's clock report script, SS
-                                            and FF with OCV
-manifest       ``manifest.sha256``          SHA-256 of every other file
-=============  ===========================  =====================================
+=============  ================================  =====================================
+view           file                              written by
+=============  ================================  =====================================
+layout         ``thistle_dir.gds``               KLayout, from the routed DEF and the
+                                                 ASAP7 cell layouts
+abstract       ``thistle_dir.lef``               OpenROAD, from the routed block, with
+                                                 the obstructions and supply pins of
+                                                 the keep-outs above
+timing model   ``thistle_dir_func_SS.lib``,      OpenSTA, from the routed netlist and
+               ``_TT``, ``_FF`` and              SPEF with the constraints of each
+               ``thistle_dir_shift_SS.lib``,     mode, one session for each mode and
+               ``_TT``, ``_FF``                  corner
+netlist        ``thistle_dir.v``                 OpenROAD, routed, with scan, without
+                                                 fill and tap cells
+supply         ``thistle_dir_pg.v``              the same netlist with the VDD and VSS
+netlist                                          ports and every cell's supply pins
+parasitics     ``thistle_dir.spef``              OpenRCX on the routed block
+constraints    ``thistle_dir_func.sdc``,         OpenSTA, from the block's own
+               ``thistle_dir_shift.sdc``         constraints of each mode read on the
+                                                 routed block at SS
+pin order      ``pin_order.txt``                 the block's written pin order, which
+                                                 the pin placement reads
+clock report   ``thistle_dir_clock.rpt``         the block's clock report script, SS
+                                                 and FF with OCV
+power          ``thistle_dir_power.txt``         power by group and rail and the static
+                                                 IR drop, from the sign-off run of the
+                                                 same database
+manifest       ``manifest.sha256``               SHA-256 of every other file, under a
+                                                 header that names the database
+=============  ================================  =====================================
+
+There is one SPEF, not one a corner. The kit's extraction rules have a single
+corner, so the final stage extracts once and every corner is timed on the
+same parasitics, in the sign-off run as well as in these views. The manifest
+says so in its header.
+
+The power summary is taken from the sign-off run when that run's record
+names the same database (by its SHA-256), since it has the bench workload's
+activity and the IR analysis. Without such a record the summary comes from
+OpenSTA's ``report_power`` at TT with an activity of 0.1 on the inputs and as
+the global default, and gives no IR drop. The summary and the manifest state
+which source was used.
 
 The constraint files are the block's constraints of each mode as OpenSTA
 reads them once the clock tree is built, with propagated clocks. Times are in
