@@ -496,10 +496,21 @@ notes.
 Power grid and IR drop
 ----------------------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails under the standard
-cells, straps below M8 only where the macros' M4 supply pins and the rails
-need them, and a mesh of wide straps on M8 and M9, which carry no signals.
-The block's supply pins are on M9.
+Signals route on M2 to M7, and M1 carries only the cells' own pins. The
+supplies are a mesh of 1.6 um straps on M8 and M9, 10.8 um apart for each
+net, which carry no signals, and the block's supply pins are on M9. The mesh
+reaches the M1 and M2 rails of the rows through a pair of 0.12 um M5 straps
+(VDD and VSS) every 5.4 um across the whole die, which also land on the
+macros' M4 supply bars. So the power is on M8 and M9 as planned, but not only
+there. The M5 pairs take about 8 of the 112 M5 tracks in every 5.4 um (7%),
+and where an M5 strap crosses an M8 strap of its net a via stack with six
+cuts a layer leaves pads 0.44 um tall on M6 and M7, which take about 8 M6
+tracks at each crossing. Pins and routing are planned with those tracks
+gone.
+
+The rail of row 0 lies on the die's south edge, half of it outside the core,
+and the grid generator drops every via onto it. The grid script copies the
+north edge's vias, where the same rail keeps them, onto the south rail.
 
 The power estimate is 16 x 3 + 2 x 5 = 58 mW in the macros and about 30 mW
 in the logic, about 88 mW in all, or about 130 mA at 0.7 V. The limit of 2%

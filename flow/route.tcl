@@ -28,6 +28,18 @@ foreach {corner tag} {slow SS fast FF} {
 }
 source $platform/setRC.tcl
 
+# Layer capacitance fitted to run 017's extracted wires
+# Extraction gave the long signal nets 6 to 9% more capacitance than the platform's values,
+# most of it coupling on M3, M5 and M7, and that cost 38 ps of setup at SS after routing.
+# Resistance stays at the platform's values, which the same fit matched within 15% on M3
+# to M7.
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.1784
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.1785
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.1968
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.1929
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.1812
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.2008
+
 # Constraints after the tree
 set ::scan_ports_free 1
 set ::clock_tree_built 1
@@ -58,15 +70,19 @@ if {$step eq "global"} {
   report_corners global
 
   # Repair on the routed estimate, then the moved cells are routed again
-  repair_design
+  # Run 017's extracted layout had 109 pins over the 320 ps slew limit at SS, up to 389 ps,
+  # where this estimate had none, so the repair keeps 15% of slew and 10% of load in hand.
+  repair_design -slew_margin 15 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
-  # The tree stage repaired hold with a 10 ps margin, and 5 ps are kept here.
+  # Run 017's extracted layout read 38 ps worse in setup at SS and 10 ps worse in hold at
+  # FF than this estimate, so 15 ps of setup and 12 ps of hold are kept in hand here; the
+  # rest is left to the repair on the extracted layout (eco.tcl).
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 12 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
