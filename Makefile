@@ -46,9 +46,10 @@ signoff: final
 	exit $$status
 
 # Our own scripts on the final database and netlist, and each one on a damaged input
-own-checks: check-bumps check-clock clock-report check-layout check-scan check-four-state handoff check-handoff
+own-checks: check-bumps check-clock clock-report check-layout check-scan check-four-state handoff check-handoff \
+            risks unit-cells
 own-checks-broken: check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
-                   check-four-state-broken check-handoff-broken
+                   check-four-state-broken check-handoff-broken unit-cells-broken
 
 # The bump points that sign-off's IR check feeds are written from the floorplan's grid
 check-bumps: floorplan
