@@ -1,5 +1,5 @@
-# Back end stages after placement: clock tree, global and detailed routing, the timing ECO on
-# the routed block, fill and the GDS.
+# Back end stages after placement: clock tree, global and detailed routing, fill and the GDS,
+# and the timing ECO on the routed block beside them.
 # Included beside flow.mk, whose stamps and stage macro they share.
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -17,7 +17,7 @@ CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/route_layers.t
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/route_layers.tcl $(SDC_INPUTS)
-FINAL_INPUTS        = $(FLOW_BUILD)/eco.stamp flow/finish.tcl $(SDC_INPUTS)
+FINAL_INPUTS        = $(FLOW_BUILD)/route.stamp flow/finish.tcl $(SDC_INPUTS)
 
 .PHONY: cts global-route route eco final picture
 
@@ -40,8 +40,10 @@ route: global-route
 	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl)
 	@grep "^route:" $(FLOW_BUILD)/logs/route.log
 
-# Repairs on extracted parasitics, then the changes and the route stage's last violations
-# routed on the same threads as that stage, so that a rerun gives the same database
+# Repairs on extracted parasitics, then the changes routed on the same threads as the route
+# stage, so that a rerun gives the same database. The final stage does not read its result
+# yet: in run 018 its route step took up every net again from the guides, beside the wires
+# already there, and was stopped in round 0 at 1.6 million violations.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,\
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=repair $(OPENROAD) flow/eco.tcl && \
@@ -50,7 +52,7 @@ eco: route
 
 # The stream reads the DEF, whose LEF paths in the KLayout technology count from the DEF's
 # folder. The macros have no layout and stay empty cells.
-final: eco
+final: route
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/thistle_dir.gds,\
 	  FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) flow/finish.tcl && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -182,6 +182,8 @@ if {$step eq "repair"} {
   # Detailed route
   # The router keeps the wires it finds and routes only the nets without them. It also takes
   # up the route stage's last violations again, so they need no step of their own here.
+  # Its rounds are capped at 20, since run 015's last few violations took over 3 minutes a
+  # round for 50 rounds.
   # A pin of an untouched net can be left without an access point next to the new cells
   # (DRT-1231), which stops the router. The wires of the nets named are then taken up as
   # well and the route is tried again, at most twice.
@@ -189,7 +191,7 @@ if {$step eq "repair"} {
   while 1 {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+      detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} break

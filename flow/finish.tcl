@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set final $build/final
 
-read_db $build/eco.odb
+read_db $build/route.odb
 set block [ord::get_db_block]
 
 # Libraries at SS and FF
