@@ -103,6 +103,10 @@ controller's tree can balance the block against its neighbours. The clock
 report lists the arrival at every macro and the worst setup and hold slack
 into and out of it at SS and FF.
 
+Run 018 meets the skew limit of both clocks but misses the insertion delay
+limit of ``clk`` at SS. Its clock figures are given with the macro clock pins
+under known risks.
+
 Resets
 ------
 
@@ -243,20 +247,18 @@ those bump points, so the drop in the package and the bumps adds to it and
 belongs to the chip's budget.
 
 The plan put the power at about 88 mW (58 mW in the macros and about 30 mW
-in the logic). The figures below are those of run 017, from its sign-off
-run on the bench workload at TT (0.70 V), and are replaced by those of the
-final run. The macro figure comes from the kit's generic memory
-views and is only an estimate.
+in the logic). The figures below are those of run 018, from its sign-off
+run on the bench workload at TT (0.70 V). The macros' share comes from the
+kit's generic memory views, so the total is only an estimate.
 
-=====  ==========================================  ===============================
-rail   load                                        static IR drop
-=====  ==========================================  ===============================
-VDD    127.3 mW, 182 mA: macros 104.2 mW, clock    1.38% (9.65 mV), within 2%
-       7.8 mW, registers 6.0 mW, logic 9.3 mW
-VSS    the same 182 mA returned                    not measured in run 017, whose
-                                                   VSS rail of row 0 was cut off
-                                                   from the grid
-=====  ==========================================  ===============================
+=====  =========================  ==================================================
+rail   load                       static IR drop
+=====  =========================  ==================================================
+VDD    127.7 mW, 182 mA           1.67% (11.7 mV), within 2%, worst at directory
+                                  macro bank 1 way 0 (67.3, 122.7 um)
+VSS    the same 182 mA returned   1.65% (11.5 mV), within 2%, worst on the south
+                                  edge (167.3, 1.1 um)
+=====  =========================  ==================================================
 
 Keep-outs
 ---------
@@ -275,9 +277,14 @@ Known risks
 The requirements name three risks of this block. ``make risks`` measures
 each of them on the final database with its extracted SPEF, at SS for setup
 and FF for hold, one corner a session, and writes
-``reports/risks.txt`` in the build. The figures below come from run 017 and
-are replaced by those of the final run. Slacks are in ps with OCV, places in
-um from the block's south-west corner.
+``reports/risks.txt`` in the build, with the macro clock report as its third
+section. The figures below are those of run 018. Slacks are in ps with OCV, places in um from the block's
+south-west corner.
+
+Outside these paths, the sign-off run of run 018 misses hold at every corner
+on one scan input, from ``scan_in[11]`` into the SI pin of a pending mask
+flop (-11.9 ps at FF, -6.8 ps at TT and -3.1 ps at SS). It also finds 124
+pins over the 320 ps slew limit at SS.
 
 The pool vector path
 ~~~~~~~~~~~~~~~~~~~~
@@ -292,28 +299,32 @@ stage need not carry the vector.
 stage   cycle  setup from the  setup into the  hold from at  hold into at
                vector, SS      stage, SS       FF            FF
 ======  =====  ==============  ==============  ============  ============
-fetch   c+4    627.4           164.7           148.6         5.9
-update  c+5    121.8           -52.4           10.0          -1.3
-count   c+6    606.1           606.1           10.7          -1.7
-commit  c+7    107.9                           -1.7
+fetch   c+4    596.3           217.4           180.0         11.6
+update  c+5    160.6           -21.6           21.3          4.7
+count   c+6    657.3           657.3           8.0           2.9
+commit  c+7    83.5                            5.2
 ======  =====  ==============  ==============  ============  ============
 
-The vector itself has room at SS in every stage. The worst setup path into
-the update registers, at -52.4 ps, starts at the commit registers of an
-older request that the update forwards (``pipeline.state7``). It is
-launched at 330.9 ps and captured at 277.3 ps, so the skew between the two
-registers takes the slack. At FF, hold misses by up to 1.7 ps into the
-update and count registers and out of the commit registers.
+The vector itself has room at SS in every stage, but run 018 misses the
+setup target into the update registers (``pipeline.vector6``) by 21.6 ps at
+SS. The sign-off run finds 77 endpoints that miss setup at SS, and this path
+is the worst of them. It starts at the update stage's forwarding select
+(``pipeline.vector_source5``), which picks the vector of an older request,
+so it does not carry the vector itself. It is launched at 344.6 ps and
+captured at 318.5 ps, and common path pessimism removal gives back 12.5 ps
+of that difference. Its data arrives 1,062 ps after the launching edge
+reaches the register. At FF the vector path keeps its hold slack, the
+least being 2.9 ps into the count registers.
 
 The pool pair stands at x 193.8 to 247.2. The fetch logic (1,024 cells) lies
-at x 176 to 229 and the update logic (4,393 cells) at x 168 to 236, both in
-the pool band, and the count logic (9,693 cells) spreads from x 157 to 278.
-The vector crosses toward the east edge at commit (c+7): of the 4,373
+at x 177 to 229 and the update logic (4,604 cells) at x 158 to 237, both in
+the pool band, and the count logic (9,874 cells) spreads from x 157 to 279.
+The vector crosses toward the east edge at commit (c+7). Of the 4,373
 registers that the commit registers load, 4,104 lie east of the pool pair,
 most of them the pending masks. The read data of the pool runs on 256 nets
-with 12,140 um of wire (longest 119.8 um), the update stage's input on
-979 um, the count stage's 592 nets on 13,974 um (longest 135.6 um), and the
-commit stage's 512 nets on 9,148 um (longest 85.8 um).
+with 10,979 um of wire (longest 115.9 um), the update stage's input on
+875 um, the count stage's 592 nets on 11,311 um (longest 100.8 um), and the
+commit stage's 512 nets on 8,802 um (longest 70.6 um).
 
 The way select
 ~~~~~~~~~~~~~~
@@ -325,36 +336,56 @@ stage.
 ==============================================  =============  ============
 paths                                           setup, SS      hold, FF
 ==============================================  =============  ============
-directory macros into the select registers      380.1          159.3
-anything into the select registers              205.7          7.7
-out of the select registers                     148.4          9.0
-out of the directory macros                     380.1          159.3
+directory macros into the select registers      345.2          177.8
+anything into the select registers              262.8          10.2
+out of the select registers                     183.6          1.3
+out of the directory macros                     345.2          177.8
 ==============================================  =============  ============
 
-The macros span x 14.0 to 192.3. The bank mux and compare (1,164 cells) are
-placed in a column at x 118 to 135 that runs from y 0 to 120, the 264 select registers at x 119 to 156 and y 62 to 98, and the
-way choice (761 cells) at x 119 to 185. The read pins of the 16 macros lie
-30.1 to 171.4 um (Manhattan) from the middle of the select registers, so the
-westmost pair pays the longest wire, yet the read path keeps 380 ps.
+The macros span x 14.0 to 192.3. The bank mux and compare (1,165 cells) are
+placed in a column at x 116 to 134 that runs from y 0 to 120, the 264 select
+registers at x 117 to 156 and y 61 to 96, and the way choice (810 cells) at
+x 117 to 189. The read pins of the 16 macros lie 33.1 to 168.3 um
+(Manhattan) from the middle of the select registers, so the westmost pair
+pays the longest wire, yet the read path keeps 345 ps. The least hold slack
+is 1.3 ps at FF, out of the select registers.
 
 The macro clock pins
 ~~~~~~~~~~~~~~~~~~~~
 
+The block's own clock check on the extracted layout of run 018 gives these
+figures:
+
+=========  ======  ==============  ======================================
+clock      corner  skew at flops   insertion delay
+=========  ======  ==============  ======================================
+``clk``    SS      53.7 ps         353.3 ps, over the 350 ps limit
+``clk``    TT      48.1 ps         286.2 ps
+``hclk``   SS      3.2 ps          117.1 ps
+=========  ======  ==============  ======================================
+
+Run 018 misses the insertion delay target of ``clk`` at SS. Its registers
+are clocked at 299.6 to 353.3 ps, and the latest of them
+(``pipeline.vector6[179]``) lies 3.3 ps beyond the limit. The macros are
+clocked 36.3 ps before the mean register at SS. Skew is within its limit on
+both clocks.
+
 The macro clock report in the package gives each macro's clock arrival and
-its worst setup and hold slack into and out of it at SS and FF. In run 017
-the registers of ``clk`` are clocked at 297.0 to 349.3 ps at SS.
+its worst setup and hold slack into and out of it at SS and FF. Its arrivals
+carry the derates of the SDC (5% on cells and nets, 10% on the macros), so
+they spread wider than those of the clock check. In run 018 they are:
 
 ======  ====================  ====================  ==========================
 corner  directory macros,     pool macros,          worst slack of the 18
         early to late         early to late         macros
 ======  ====================  ====================  ==========================
-SS      218.1 to 269.6 ps     208.4 to 237.0 ps     setup into 19.4 (pool),
-                                                    out of 380.1
-FF      153.7 to 193.9 ps     147.7 to 166.8 ps     hold into 9.7 (pool), out
-                                                    of 148.6
+SS      258.4 to 313.1 ps     251.7 to 286.4 ps     setup into 43.0 (pool),
+                                                    out of 345.2
+FF      176.9 to 218.7 ps     174.1 to 196.6 ps     hold into 15.7 (pool), out
+                                                    of 177.8
 ======  ====================  ====================  ==========================
 
-No slack into or out of a macro is negative at either corner. The pool pair
+No slack into or out of a macro is negative at either corner. A pool macro
 has the least slack into it at both corners.
 
 Hand-off package

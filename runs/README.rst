@@ -223,6 +223,19 @@ the macros and taps.
      - 56%
      - 10.0%
      - 0749f9d
+   * - 018
+     - grid-stacks
+     - GDS, whole sign-off run
+     - -21.6 ps (extracted)
+     - -649 ps
+     - -11.9 ps (FF)
+     - 0
+     - 0
+     - 11,741 um2 cells
+     - 84,206 (final)
+     - 56%
+     - 10.1%
+     - b3fbecd
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
@@ -231,7 +244,11 @@ shown below.
 
 .. image:: placed.png
 
-The routed layout of run 017, signal layers M2 to M7, made by ``make
-picture``:
+The floorplan, the placement density and the routed layout of run 018, made
+by ``make pictures``:
+
+.. image:: floorplan.png
+
+.. image:: density.png
 
 .. image:: routed.png

@@ -9,44 +9,53 @@ acknowledgments it counts in a pending table. Its registers sit behind an
 AHB-Lite port. The block is one flat level in ASAP7, aimed at 900 MHz at the
 SS corner (0.63 V, 100 C).
 
-The design is **not signed off**. The RTL is frozen with its outline. The
-full-size block has been routed to a GDS (run 017) and has been through one
-whole sign-off run, which failed on setup and hold slack, clock-pin slew, 35
-router violations on M6, a cut-off VSS rail on the die's south edge and
-power-grid DRC markers. Each miss is a row of `signoff/pending`, and with
-those rows the verdict is SIGNOFF OPEN (22 checks passing, 7 open).
+The design is **not signed off**. The RTL is frozen with its outline. Run 018
+routed the full-size block to a GDS with no router violation, and its whole
+sign-off run passes grid, routing, IR drop, DRC and LVS. It misses setup by
+21.6 ps at SS and hold by up to 11.9 ps at FF, and 124 pins are over the
+slew limit at SS. The clock's insertion delay is 3.3 ps over its target at
+SS. A timing ECO repairs all three on the extracted layout, but its routing
+step does not work yet, so no repaired layout exists. Each miss is a row of
+`signoff/pending`, and with those rows the verdict is SIGNOFF OPEN. Release
+1.0 is not tagged, since the release bars allow no open item.
 
-![Routed layout of run 017, signal layers M2 to M7: 16 directory macros in facing pairs along the north and south edges, the pool pair east of them, the pending table in the east region](runs/routed.png)
+![Routed layout of run 018: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
+
+![Floorplan: macros named, keep-outs, pins by edge, M5 straps and the M8 and M9 mesh](runs/floorplan.png)
+
+![Placement density of run 018's final database, 5 x 5 um bins](runs/density.png)
 
 ## Targets
 
 Figures come from commit 4297382 for the bench, coverage and mutants, and from
-run 017 for the layout: the frozen RTL of 5cc80f3 built with the flow scripts
-of 0749f9d, extracted, and judged by the whole sign-off run and our own checks
-at 24fa791. Times are at SS with OCV and 33 ps of uncertainty unless stated.
+run 018 for the layout: the frozen RTL of 5cc80f3 built with the flow of
+b3fbecd, extracted, and judged by the whole sign-off
+run and our own checks. Times are at SS with OCV and 33 ps of uncertainty
+unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 900 MHz (1,111 ps) | setup -52.4 ps, 175 endpoints, TNS -3.68 ns (signoff slack, extracted), **missed** | runs/017 |
-| hold | not negative at every corner | -11.4 ps at FF, -3.8 ps at TT (signoff slack), **missed** | runs/017 |
+| clock at SS | 900 MHz (1,111 ps) | setup -21.6 ps, 77 endpoints, TNS -0.65 ns (signoff slack, extracted), **missed** | runs/018 |
+| hold | not negative at every corner | -11.9 ps at FF, -6.8 ps at TT, -3.1 ps at SS, scan_in[11] to a scan input (signoff slack), **missed** | runs/018 |
 | hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | bench workload |
 | response latency | 8 cycles | every response at exactly 8, max 8 | every bench run |
 | coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20) | signoff mutants |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
-| cells | about 48,000 | 72,274 synthesized at PEND_DEPTH 16, the lowest allowed; 80,739 in the final database | runs/017 |
-| starting utilization, aspect | 53%, 2.2:1 | 53.0%, 2.200 (core 318.384 x 144.720 um, frozen) | check-layout |
-| SLVT share | at most 28% | 10.0% | check-layout |
-| skew, insertion delay | 80 ps, 350 ps at SS | clk 49.8 ps and 332.6 ps at SS, 47.6 ps and 238.9 ps at FF, extracted, no derates | check-clock |
-| hold buffers | under 10% of cell area | 4.1% | check-layout |
-| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; 35 M6 violations left after 8 router rounds, **missed** | runs/017 |
+| cells | about 48,000 (the plan's unit table gives 45,200 at 16 entries) | 72,274 synthesized at PEND_DEPTH 16, the lowest allowed: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, not 790), directory array 10,666, pool 5,009; 84,206 in the final database, **missed** | unit-cells, runs/018 |
+| die area | at most 46,077 um2 | 46,076.5 um2 (318.384 x 144.720 um, frozen) | signoff goals |
+| starting utilization, aspect | 53%, 2.2:1 | 53.0%, 2.200 | check-layout |
+| SLVT share | at most 28% | 10.1% | check-layout |
+| skew, insertion delay | 80 ps, 350 ps | clk 53.7 ps and **353.3 ps at SS, missed**; 48.1 and 286.2 ps at TT; 49.7 and 251.1 ps at FF, extracted, no derates | check-clock |
+| hold buffers | under 10% of cell area | 5.9% | check-layout |
+| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, 0 violations after 7 router rounds; power on the M8 and M9 mesh, brought to the rails by M5 straps every 5.4 um | runs/018, signoff routing |
 | pins | M4 to M6, sides by the pin order | 612 pins on their sides and layers | check-layout |
 | scan | 16 chains, 15 on clk and 1 on hclk | shift simulation through all 16 chains on the final netlist: 759 or 760 flops on chains 0 to 14, 80 on 15 | check-scan |
-| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/017 |
-| slew | within Liberty's limits | 109 pins over 320 ps at SS, worst 389 ps, **missed** | runs/017 |
-| static IR drop | 2% a rail | not measured: VSS is not in one piece (row 0 rail cut off) | runs/017 |
-| DRC, LVS | clean | 342 M6.W.2 and 45 V7.M7.EN.1 markers in the grid, 4 M6.AUX.3; 6 shorts and the VSS open, **missed** | runs/017 |
-| power | recorded | 127.3 mW on the workload | runs/017 |
+| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/018 |
+| slew | within Liberty's limits | 124 pins over 320 ps at SS, worst 378 ps, **missed** | runs/018 |
+| static IR drop | 2% a rail | VDD 1.67%, VSS 1.65% | signoff ir, runs/018 |
+| DRC, LVS | clean | no marker outside the stock rules, no short or open | signoff drc and lvs, runs/018 |
+| power | recorded | 127.7 mW on the workload | signoff power, runs/018 |
 
 ## Layout of the repository
 
@@ -86,10 +95,13 @@ that it must reject, and `make check-docs`. Other targets:
 | `make model` | both Murphi models, each under five minutes |
 | `make lint` | Verilator lint of the RTL |
 | `make final` | clock tree, global and detailed routing, fill, extraction and the GDS |
+| `make eco` | repair of slew, setup and hold on the extracted routed layout, then routing of the changes (its routing step does not work yet, and `make final` does not use it) |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report |
 | `make signoff` | every stage to GDS, the whole sign-off run, then our own checks (outside CI, hours) |
-| `make picture` | the layout picture of the final GDS, signal layers M2 to M7 |
-| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off |
+| `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
+| `make risks` | the known-risk figures of the integration notes, from the final database |
+| `make unit-cells` | the synthesized cells by RTL unit |
+| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit |
 
 Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
@@ -97,11 +109,16 @@ the content of its inputs changes.
 ## Open items
 
 Everything not yet met is listed in `signoff/pending`, with its figure and
-cause. Besides the cell count, which is above the planned 48,000 at the lowest
-allowed pending-table depth, they are the misses of run 017's sign-off run
-above. The next steps are a timing and slew repair on the extracted layout, a
-router cleanup pass for the M6 violations over the pool pair, and the power
-grid's row-0 VSS rail and east-region M6/M7 straps.
+cause: setup, hold and slew on the extracted layout, the clock's insertion
+delay at SS, and the cell count, which is above the planned 48,000 at the
+lowest allowed pending-table depth. The next step is the ECO stage's routing:
+run in a session of its own on the saved database, the detailed router took
+up every net again from its guides instead of only the 224 that the repair
+changed. The release run (`signoff run signoff/thistle_dir.toml --release`)
+has not been run, since these items are open, and `make signoff` has not been
+run end to end from a clean checkout. Run 018 ran its stages through `make`
+in a new build folder, into which only the synthesis result of run 017 was
+copied, since its inputs had not changed.
 
 The signoff command's own `record` figures are in `runs/signoff.csv`, written
-by the run of 24fa791.
+by the whole run of run 018.
