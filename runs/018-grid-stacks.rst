@@ -240,4 +240,11 @@ Failing were slack and electrical:
 
 Power on the workload is 127.7 mW. The pending list now holds only these,
 with the cell count and the clock insertion, and the run was repeated with it
-(``018/signoff_open.txt``).
+(``018/signoff_open.txt``, notes left out): SIGNOFF OPEN, 27 checks passing,
+record among them against ``signoff.csv``, and slack and electrical open.
+
+DRC on other windows was started with seeds 11 to 14 (``--only drc --seed``,
+one core each) and had not finished when work stopped, so only the default
+draw of 96 windows has been checked. A metal-free swap of threshold voltage
+for setup on the final database was started as an experiment outside the flow
+and had not finished either.
