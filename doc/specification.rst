@@ -399,8 +399,9 @@ Clock tree
 ----------
 
 ``clk`` enters at the middle of the south edge, where a BUFx16f drives the
-wire to the root of the register tree and the root of the macro branch. The
-register tree is built by the tree builder on BUFx12 in SLVT, with the 18
+wires to the two roots of the register tree, and a chain of delay cells from
+the port drives the BUFx16f root of the macro branch. The register tree is
+built by the tree builder on BUFx12 in SLVT, with the 18
 macro clock pins taken off while it is built. Clock gates with more than 200
 registers are split into clones, each placed at the centre of its own
 registers, and every gate drives its leaf buffers itself as an ICGx4.

@@ -1,5 +1,5 @@
-# Back end stages after placement: clock tree, global and detailed routing, fill and the GDS,
-# and the timing ECO on the routed block beside them.
+# Back end stages after placement: clock tree, global and detailed routing, the timing ECO on
+# the routed block, fill and the GDS.
 # Included beside flow.mk, whose stamps and stage macro they share.
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -16,8 +16,8 @@ SDC_INPUTS          = flow/constraints/func.sdc flow/constraints/common.sdc
 CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/route_layers.tcl $(SDC_INPUTS)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
-ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/route_layers.tcl $(SDC_INPUTS)
-FINAL_INPUTS        = $(FLOW_BUILD)/route.stamp flow/finish.tcl $(SDC_INPUTS)
+ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/extract.tcl flow/route_layers.tcl $(SDC_INPUTS)
+FINAL_INPUTS        = $(FLOW_BUILD)/eco.stamp flow/finish.tcl $(SDC_INPUTS)
 
 .PHONY: cts global-route route eco final picture
 
@@ -40,19 +40,21 @@ route: global-route
 	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl)
 	@grep "^route:" $(FLOW_BUILD)/logs/route.log
 
-# Repairs on extracted parasitics, then the changes routed on the same threads as the route
-# stage, so that a rerun gives the same database. The final stage does not read its result
-# yet: in run 018 its route step took up every net again from the guides, beside the wires
-# already there, and was stopped in round 0 at 1.6 million violations.
+# Repairs on extracted parasitics, one corner a session (SS setup, FF hold, TT hold), then
+# the changes routed on the same threads as the route stage, so that a rerun gives the
+# same database, then setup again at SS on the routed result by threshold-voltage swaps.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,\
-	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=repair $(OPENROAD) flow/eco.tcl && \
-	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl)
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=setup $(OPENROAD) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_FF $(OPENROAD) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_TT $(OPENROAD) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(FLOW_BUILD)/logs/eco.log
 
 # The stream reads the DEF, whose LEF paths in the KLayout technology count from the DEF's
 # folder. The macros have no layout and stay empty cells.
-final: route
+final: eco
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_DIR)/thistle_dir.gds,\
 	  FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) flow/finish.tcl && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -1,71 +1,131 @@
-# Timing ECO on the routed block: repair on extracted parasitics, then route the changes
-# (ECO_STEP repair or route)
+# Timing ECO on the routed block
+# ECO_STEP names the session:
+#   setup    SS: slew, capacitance, setup and hold
+#   hold_FF  FF: hold
+#   hold_TT  TT: hold
+#   route    the router on what the three sessions changed
+#   vt       SS: setup again on the routed result, by threshold-voltage swaps alone
+# Each repair session loads one corner only. With several corners loaded, the port budgets'
+# reference register is chosen for all corners at once, while sign-off chooses it at each
+# corner alone, and the fast corner's hold misses from the scan inputs were hidden that way
+# (run 018: the flow read -4.7 ps at FF, sign-off -11.9 ps).
 set flow_dir [file dirname [file normalize [info script]]]
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set step $::env(ECO_STEP)
+file mkdir $build/eco $build/reports
 
-# The router runs in a session of its own, without timing data or parasitics loaded, since
-# a detailed route of this block on top of them outgrew the machine's memory.
-if {$step eq "repair"} {
+# The database each session reads and writes
+set sessions {
+  setup   {SS route.odb      eco_setup.odb}
+  hold_FF {FF eco_setup.odb  eco_hold_FF.odb}
+  hold_TT {TT eco_hold_FF.odb eco_repair.odb}
+  vt      {SS eco_routed.odb eco.odb}
+}
 
-  read_db $build/route.odb
+# Guides of the routed database
+# Global route's incremental mode writes new guides for nets that the repairs did not
+# touch as well (run 018: 9,868 nets, most with a pin gcell added). The router then routes
+# those nets again beside their kept wires, and its first round stood at 1.59 million
+# violations at 40%. Every net that keeps its wires therefore gets its routed guides back.
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return [lsort $guides]
+}
+
+proc save_guides {file} {
+  set out [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    puts $out [list [$net getName] [guide_list $net]]
+  }
+  close $out
+}
+
+proc restore_guides {file} {
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set restored 0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    lassign $line name guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[guide_list $net] eq $guides} continue
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via x0 y0 x1 y1 congested jumper term
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  close $report
+  puts "eco: routed guides given back to $restored nets that keep their wires"
+}
 
-  # Libraries at SS, TT and FF
+# Liberty of one corner; the macros have a typical view only, which serves every corner
+proc read_corner {corner} {
+  global platform
   set lib_dir $platform/lib/NLDM
   suppress_message STA 1212
-  define_corners slow typical fast
-  foreach {corner tag} {slow SS typical TT fast FF} {
-    foreach vt {LVT SLVT} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram_256x128.lib
+}
+
+if {[dict exists $sessions $step]} {
+  lassign [dict get $sessions $step] corner input output
+  read_db $build/$input
+  set block [ord::get_db_block]
+  if {$step eq "setup"} { save_guides $build/eco/route_guides.txt }
+
+  read_corner $corner
   source $platform/setRC.tcl
   source $flow_dir/route_layers.tcl
 
-  # Constraints after the tree
+  # The nets that the repairs change are estimated from their global routes with the layer
+  # capacitance that the route stage fitted to run 017's extracted wires (route.tcl).
+  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.1784
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.1785
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.1968
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.1929
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.1812
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.2008
+
+  # Constraints after the tree, scan controls free as in the other stages
   set ::scan_ports_free 1
   set ::clock_tree_built 1
   read_sdc $flow_dir/constraints/func.sdc
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-  # Extracted parasitics
-  # The global-route estimate is set up first, from the guides kept in the database, so that
-  # the nets the repairs create or change are estimated from their new global routes. Every
-  # other net keeps its extracted parasitics from the SPEF read over it.
-  file mkdir $build/eco $build/reports
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco/route.spef
-  estimate_parasitics -global_routing
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/eco/route.spef
-  }
-
-  proc report_corners {stage} {
-    global build
-    foreach corner {slow typical fast} {
-      set scene [sta::find_scene $corner]
-      foreach side {max min} {
-        puts [format "eco: %s %s %s worst slack %.1f ps, total %.1f ps" $stage $corner $side \
-          [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-      }
+  proc report_state {stage} {
+    global build corner step
+    foreach side {max min} {
+      puts [format "eco: %s %s %s worst slack %.1f ps, total %.1f ps" $stage $corner $side \
+        [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
     }
-    report_check_types -max_slew -violators -scenes slow > $build/reports/eco_slew_$stage.rpt
-    set report [open $build/reports/eco_slew_$stage.rpt]
+    report_check_types -max_slew -violators > $build/reports/eco_slew_${step}_$stage.rpt
+    set report [open $build/reports/eco_slew_${step}_$stage.rpt]
     set count [regexp -all {\(VIOLATED\)} [read $report]]
     close $report
-    puts "eco: $stage $count pins over the slew limit at SS"
-  }
-
-  proc report_hold_buffers {stage} {
+    puts "eco: $stage $count pins over the slew limit at $corner"
     set cell_area 0.0
     set hold_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -79,8 +139,19 @@ if {$step eq "repair"} {
       [expr {100.0 * $hold_area / $cell_area}]]
   }
 
-  report_corners routed
-  report_hold_buffers routed
+  # The clock's earliest, mean and latest register, with the SDC's derates on the late
+  # arrival, so later than the project's clock check reads them
+  proc report_clock {stage} {
+    global corner
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+    puts [format "eco: %s clk sinks at %s %.1f to %.1f ps, mean %.1f ps, latest %s" $stage $corner \
+      [lindex $arrivals 0 0] [lindex $arrivals end 0] $mean [lindex $arrivals end 1]]
+  }
 
   # Cells and net pins before the repairs
   # A net is known by its pins, not their count, because a pin swap moves two nets to other
@@ -106,14 +177,51 @@ if {$step eq "repair"} {
     dict set pins_before [$net getName] [net_pins $net]
   }
 
-  # Repairs
-  # Margins are small here, since these are the parasitics that sign-off reads. The hold
-  # repair sees TT as well as FF, because sign-off checks hold at both.
-  repair_design -slew_margin 10 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-  report_corners repaired
-  report_hold_buffers repaired
+  # Parasitics
+  # Nets with wires are extracted in a session of their own (extract.tcl). The SPEF leaves
+  # out the nets without wires: those that an earlier session changed keep the estimate
+  # from their global routes, as do the nets that the changes here create or change.
+  set ::env(EXTRACT_DB) $build/$input
+  set ::env(EXTRACT_SPEF) $build/eco/$step.spef
+  exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/extract.tcl > $build/logs/eco_extract_$step.log 2>@1
+  estimate_parasitics -global_routing
+  read_spef $build/eco/$step.spef
+  set wired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+  }
+  puts "eco: $step at $corner, $wired nets extracted, [expr {[llength [$block getNets]] - $wired}] estimated or special"
+
+  report_state start
+  report_clock start
+
+  # Global route follows every change from here on
+  global_route -start_incremental
+
+  if {$step eq "vt"} {
+    # Threshold-voltage swaps
+    # A cell and its twin in the other threshold voltage have the same LEF but for the
+    # implant layers, so a swap keeps every wire. In run 019 the setup repair read +15.0 ps
+    # and the routed result -38.4 ps: the nets of the resized and moved cells came back
+    # from the router longer than their estimate (place9721, a BUFx5 made a BUFx6f and
+    # moved a row, drives 16 pins over 44.7 fF). Setup is repaired here on the routed
+    # result's own parasitics with swaps alone.
+    repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -verbose
+  } elseif {$step eq "setup"} {
+
+    # Repairs
+    # Every net that keeps its wires is timed on the parasitics that sign-off reads, so the
+    # margins cover only the changed nets' estimate. In run 019's first try, with 8 ps of
+    # setup margin, the extracted setup came out at -27.6 ps where the repair had read
+    # +8.1 ps, partly from the clock repeaters that were then dropped.
+    repair_design -slew_margin 10 -cap_margin 5
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 8 -verbose
+  } else {
+    repair_timing -hold -hold_margin 8 -verbose
+  }
+  report_state repaired
+  report_clock repaired
 
   # Legalize only the new and resized cells
   # Every cell that kept its master is locked while they are placed, so that the routing
@@ -133,8 +241,26 @@ if {$step eq "repair"} {
     }
   }
   set removed_cells [expr {[dict size $cells_before] + $new_cells - [llength [$block getInsts]]}]
-
-  global_route -start_incremental
+  if {$step eq "vt"} {
+    # Every change must be a swap in place
+    set swaps 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      lassign [dict get $cells_before $name] master location orient
+      set now [[$inst getMaster] getName]
+      if {$now eq $master} continue
+      if {[regsub {_ASAP7_75t_S?L$} $now {}] ne [regsub {_ASAP7_75t_S?L$} $master {}] || \
+          [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        error "eco: $name went from $master to $now, not a swap in place"
+      }
+      incr swaps
+    }
+    if {$new_cells || $removed_cells} { error "eco: the swaps added $new_cells and removed $removed_cells cells" }
+    puts "eco: vt: $swaps cells swapped in place, no net routed again"
+    global_route -end_incremental
+    write_db $build/$output
+    exit
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -161,29 +287,43 @@ if {$step eq "repair"} {
       dict set reroute $name $net
     }
   }
-
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: $new_cells new, $resized_cells resized and $removed_cells removed cells"
-  puts "eco: [dict size $reroute] nets routed again"
+  puts "eco: $step: $new_cells new, $resized_cells resized and $removed_cells removed cells"
+  puts "eco: $step: [dict size $reroute] nets routed again"
   global_connect
   global_route -end_incremental
-  write_db $build/eco_repair.odb
+  restore_guides $build/eco/route_guides.txt
 
-} else {
+  # Every net that the router is to route has guides
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unguided [$net getName]
+  }
+  if {[llength $unguided] > 0} { error "eco: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]" }
+  write_db $build/$output
+
+} elseif {$step eq "route"} {
 
   read_db $build/eco_repair.odb
   set block [ord::get_db_block]
   source $flow_dir/route_layers.tcl
-  file mkdir $build/reports
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
 
   # Detailed route
-  # The router keeps the wires it finds and routes only the nets without them. It also takes
-  # up the route stage's last violations again, so they need no step of their own here.
-  # Its rounds are capped at 20, since run 015's last few violations took over 3 minutes a
-  # round for 50 rounds.
+  # The router keeps the wires it finds and routes the nets without them. Its rounds are
+  # capped at 20, since run 015's last few violations took over 3 minutes a round.
   # A pin of an untouched net can be left without an access point next to the new cells
   # (DRT-1231), which stops the router. The wires of the nets named are then taken up as
   # well and the route is tried again, at most twice.
@@ -196,7 +336,7 @@ if {$step eq "repair"} {
     set log [utl::teeStringEnd]
     if {!$failed} break
     incr attempt
-    if {$message ne "DRT-1231" || $attempt > 2} { error $message }
+    if {![string match "*DRT-1231*" $log] || $attempt > 2} { error $message }
     set access_nets {}
     foreach line [split $log \n] {
       if {![string match "*DRT-1231*" $line]} continue
@@ -231,5 +371,8 @@ if {$step eq "repair"} {
   puts "eco: $violations violations after detailed route"
 
   report_design_area
-  write_db $build/eco.odb
+  write_db $build/eco_routed.odb
+
+} else {
+  error "eco: ECO_STEP is $step, not setup, hold_FF, hold_TT, route or vt"
 }

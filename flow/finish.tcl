@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set final $build/final
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # Libraries at SS and FF
@@ -39,6 +39,10 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final/thistle_dir.v
 # Extracted parasitics, read for each corner
 # The SDC is read first, as sign-off reads it, with scan held off, and the SPEF is read
 # after it, since the port loads are timed wrongly until the parasitics are read again.
+# The cut layers get the platform's via resistances (setRC.tcl), which their LEF lacks.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/thistle_dir.spef
 set ::clock_tree_built 1

@@ -1,0 +1,150 @@
+019 eco-route
+=============
+
+This run puts the timing ECO between the routed database of run 018 and the
+final stage, in ``build/flow3``. Synthesis to detailed routing are run 018's
+databases, whose inputs are unchanged (every stage up to ``route`` reported
+"inputs unchanged"). It had two tries: the first added repeaters on the clock
+root and was dropped; the second is the ECO that the flow now runs.
+
+Why the ECO's router took up every net
+--------------------------------------
+
+In run 018 the ECO's route step, a session of its own on the saved database,
+was stopped in round 0 at 1,587,865 violations. Two probes on that layout,
+each the router alone on 4 or 8 threads, found the cause:
+
+=====================================================  ==========================
+database given to the router                           round 0 at 30%
+=====================================================  ==========================
+run 018's ECO database, as saved                       1,587,865 violations
+the same, with the routed guides of 9,868 nets back    1,587,865 violations
+run 018's routed database, extracted in the session    1,602,096 violations
+that then wrote it, and nothing else changed
+=====================================================  ==========================
+
+The guides were a real difference but not the cause. Global route's
+incremental mode, with timing loaded, gives new guides to nets it finds
+critical (9,868 of them here, most with one pin gcell more), and the ECO
+now gives every net that keeps its wires its routed guides back. The cause
+is the extraction: ``extract_parasitics`` changes the wires of the database in
+memory (the final stage's comment already said that it drops the router's
+patches), and a database written after it is no longer the routed one. The
+ECO now extracts in a session of its own (``flow/extract.tcl``) and never
+writes a database that was extracted. The final stage and the ECO give the
+cut layers the platform's via resistances (17.2, 11.8, 8.2 and 6.3 ohms),
+which the technology LEF lacks and sign-off's extraction sets.
+
+The sessions are now one corner each, since the port budgets' reference
+register is chosen for all loaded corners at once: with three corners loaded
+the ECO read -4.7 ps of hold at FF where sign-off read -11.9 ps. ``setup``
+repairs slew, capacitance, setup and hold at SS, ``hold_FF`` and ``hold_TT``
+repair hold, and ``route`` routes what they changed.
+
+First try: clock root repeaters
+-------------------------------
+
+run 018's latest register was 3.3 ps over the 350 ps insertion target. At SS
+the pin buffer reached the root buffer of 10,809 registers 73.7 ps after its
+own output, over a 125 um wire, so the first try put a BUFx16f halfway along
+each wire from the pin buffer longer than 60 um (two of them) before the
+repairs. It made the clock later, not earlier:
+
+::
+
+  final: slow max worst slack -27.6 ps, total -634.4 ps
+  final: fast min worst slack -4.1 ps, total -22.5 ps
+  final: clk registers 325.4 to 381.9 ps at SS, macros 286.7 to 313.6 ps
+  (run 018: clk registers 314.6 to 371.0 ps at SS, derates included)
+
+Global route's incremental mode had routed the repeaters' new nets as
+signals: 29 um of the wire to the root buffer was on M3. Narrowing the layers
+in that session put it on M5 to M7, but the wire itself does not need a
+repeater: 125 um of M4 and M5 at about 20 ohm/um and 0.19 fF/um has an Elmore
+delay of about 29 ps, and halving it saves about 14 ps, which the repeater's
+own delay takes back. The repeaters were dropped, and the clock insertion
+stays open.
+
+Its router run showed that the ECO's route works: 373 nets to route, 2,964
+violations after round 0, 636, 576 and 0 after round 3, in 1 h 0 min on 11
+threads, 36.6 GB at most, and no antenna violation. The repair's setup figure
+of +8.1 ps became -27.6 ps once extracted, at pending.ack_data_q[5] to
+pending.cmp_queue[14][3], launched 40 ps after capture.
+
+Second try
+----------
+
+Without the repeaters, with the route stage's fitted layer capacitance for
+the changed nets' estimate, and with 15 ps of setup margin and 8 ps of hold
+margin, the sessions read:
+
+::
+
+  eco: start SS max worst slack -21.6 ps, total -648.5 ps
+  eco: start SS min worst slack -11.2 ps, total -16.4 ps
+  eco: start 124 pins over the slew limit at SS
+  eco: repaired SS max worst slack 15.0 ps, total 0.0 ps
+  eco: repaired SS min worst slack 12.4 ps, total 0.0 ps
+  eco: repaired 0 pins over the slew limit at SS
+  eco: setup: 31 new, 129 resized and 0 removed cells
+  eco: setup: 403 nets routed again
+  eco: start FF min worst slack -1.7 ps, total -3.6 ps
+  eco: repaired FF min worst slack 8.0 ps, total 0.0 ps
+  eco: hold_FF: 176 new, 0 resized and 0 removed cells
+  eco: hold_FF: 352 nets routed again
+  eco: start TT min worst slack 14.9 ps, total 0.0 ps
+  eco: hold_TT: 0 new, 0 resized and 0 removed cells
+
+Each session took 2 to 4 minutes. The router had 763 nets to route and ended
+with no violation after round 3, in 53 minutes on 11 threads (36.0 GB at
+most):
+
+=====  ===========  ============  ============
+round  run 018      run 019, 1st  run 019, 2nd
+       (full route) (373 nets)    (763 nets)
+=====  ===========  ============  ============
+0      37,795       2,964         5,421
+1      7,307        636           806
+2      6,439        576           649
+3      184          0             0
+=====  ===========  ============  ============
+
+Each round still visits the whole die (18, 17, 7 and 6 minutes), so the
+ECO's route costs about as much as the last half of a full one.
+
+Extracted, the routed result read -38.4 ps of setup at SS (TNS -0.309 ns),
+where the repair had read +15.0 ps. The worst path, pipeline.lookup_node[2]
+to pipeline.node7[3], runs through place9721, which the repair had made a
+BUFx6f from a BUFx5 and the legalizer had moved a row: the router gave its
+16-pin net 44.7 fF, and the next stage took 115.6 ps. The estimate of a
+rerouted net among kept wires is the weak part of the ECO, so its last
+session, ``vt``, repairs setup on the routed result's own extraction with
+threshold-voltage swaps alone. A cell and its twin in the other threshold
+voltage have the same LEF but for the implant layers, so a swap keeps every
+wire, and the session stops with an error on any other change:
+
+::
+
+  eco: vt at SS, 85866 nets extracted, 3 estimated or special
+  eco: start SS max worst slack -38.4 ps, total -308.8 ps
+  eco: repaired SS max worst slack 10.7 ps, total 0.0 ps
+  eco: repaired SS min worst slack 11.8 ps, total 0.0 ps
+  eco: vt: 34 cells swapped in place, no net routed again
+
+The final stage on that database:
+
+::
+
+  final: slow max worst slack 11.6 ps, total 0.0 ps
+  final: slow min worst slack 16.6 ps, total 0.0 ps
+  final: fast min worst slack -2.2 ps, total -2.2 ps
+  final: clk registers 315.3 to 371.6 ps at SS, macros 286.8 to 313.8 ps
+
+The final stage loads SS and FF in one session, so its FF hold figure is
+only a first look; the sign-off run and the project's checks time one corner
+at a time.
+
+The sessions of the second try were run one by one with the commands of the
+``eco`` recipe in ``flow/backend.mk``, the ``vt`` session written after the
+others had run; the stage's log is their logs joined, and its stamp is the
+hash that the recipe computes from the committed files.
