@@ -49,7 +49,8 @@ eco: route
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_FF $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_TT $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl && \
-	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt $(OPENROAD) flow/eco.tcl)
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt $(OPENROAD) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt_apply $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(FLOW_BUILD)/logs/eco.log
 
 # The stream reads the DEF, whose LEF paths in the KLayout technology count from the DEF's

@@ -5,6 +5,7 @@
 #   hold_TT  TT: hold
 #   route    the router on what the three sessions changed
 #   vt       SS: setup again on the routed result, by threshold-voltage swaps alone
+#   vt_apply the swaps made on the routed database
 # Each repair session loads one corner only. With several corners loaded, the port budgets'
 # reference register is chosen for all corners at once, while sign-off chooses it at each
 # corner alone, and the fast corner's hold misses from the scan inputs were hidden that way
@@ -20,7 +21,7 @@ set sessions {
   setup   {SS route.odb      eco_setup.odb}
   hold_FF {FF eco_setup.odb  eco_hold_FF.odb}
   hold_TT {TT eco_hold_FF.odb eco_repair.odb}
-  vt      {SS eco_routed.odb eco.odb}
+  vt      {SS eco_routed.odb -}
 }
 
 # Guides of the routed database
@@ -206,7 +207,18 @@ if {[dict exists $sessions $step]} {
     # from the router longer than their estimate (place9721, a BUFx5 made a BUFx6f and
     # moved a row, drives 16 pins over 44.7 fF). Setup is repaired here on the routed
     # result's own parasitics with swaps alone.
+    # The repair re-estimates the nets of the cells that it swaps from their global routes,
+    # which read faster than their wires (run 019: +10.7 ps on the repair's view, -16.2 ps
+    # extracted). The wires do not change, so the extracted SPEF is read again after each
+    # pass, and the repair goes on until the extracted slack keeps its margin.
     repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -verbose
+    for {set pass 1} {$pass <= 6} {incr pass} {
+      read_spef $build/eco/$step.spef
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      puts [format "eco: vt pass %d, extracted SS max worst slack %.1f ps" $pass $worst]
+      if {$worst >= 5.0} break
+      repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100
+    }
   } elseif {$step eq "setup"} {
 
     # Repairs
@@ -256,9 +268,16 @@ if {[dict exists $sessions $step]} {
       incr swaps
     }
     if {$new_cells || $removed_cells} { error "eco: the swaps added $new_cells and removed $removed_cells cells" }
-    puts "eco: vt: $swaps cells swapped in place, no net routed again"
-    global_route -end_incremental
-    write_db $build/$output
+    # The swaps are written out and made on the routed database in a session of its own
+    # (vt_apply): global route's incremental mode, which the repair runs under, had taken
+    # the wires off the 104 nets of the swapped cells (run 019).
+    set out [open $build/eco/vt_swaps.txt w]
+    foreach inst [$block getInsts] {
+      set master [lindex [dict get $cells_before [$inst getName]] 0]
+      if {[[$inst getMaster] getName] ne $master} { puts $out [list [$inst getName] $master [[$inst getMaster] getName]] }
+    }
+    close $out
+    puts "eco: vt: $swaps cells to swap in place"
     exit
   }
   detailed_placement
@@ -306,6 +325,33 @@ if {[dict exists $sessions $step]} {
   }
   if {[llength $unguided] > 0} { error "eco: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]" }
   write_db $build/$output
+
+} elseif {$step eq "vt_apply"} {
+
+  # The threshold-voltage swaps on the routed database, by odb alone
+  read_db $build/eco_routed.odb
+  set block [ord::get_db_block]
+  set wired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+  }
+  set swaps 0
+  set report [open $build/eco/vt_swaps.txt]
+  while {[gets $report line] >= 0} {
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} { error "eco: $name is not a $from" }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr swaps
+  }
+  close $report
+  set still 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr still }
+  }
+  if {$still != $wired} { error "eco: $wired nets had wires before the swaps and $still after" }
+  puts "eco: vt_apply: $swaps cells swapped, $still nets keep their wires"
+  write_db $build/eco.odb
 
 } elseif {$step eq "route"} {
 
@@ -374,5 +420,5 @@ if {[dict exists $sessions $step]} {
   write_db $build/eco_routed.odb
 
 } else {
-  error "eco: ECO_STEP is $step, not setup, hold_FF, hold_TT, route or vt"
+  error "eco: ECO_STEP is $step, not setup, hold_FF, hold_TT, route, vt or vt_apply"
 }

@@ -118,33 +118,57 @@ to pipeline.node7[3], runs through place9721, which the repair had made a
 BUFx6f from a BUFx5 and the legalizer had moved a row: the router gave its
 16-pin net 44.7 fF, and the next stage took 115.6 ps. The estimate of a
 rerouted net among kept wires is the weak part of the ECO, so its last
-session, ``vt``, repairs setup on the routed result's own extraction with
+sessions repair setup on the routed result's own extraction with
 threshold-voltage swaps alone. A cell and its twin in the other threshold
 voltage have the same LEF but for the implant layers, so a swap keeps every
-wire, and the session stops with an error on any other change:
+wire. ``vt`` finds the swaps and stops with an error on any other change,
+and ``vt_apply`` makes them on the routed database by odb and checks that
+every net keeps its wires.
+
+That took three tries within the session:
+
+- The swaps made under the repair's session, with global route's incremental
+  mode on, took the wires off the 104 nets of the 34 swapped cells. The
+  final stage then read +11.6 ps, and sign-off's lvs and parasitics checks
+  found the 104 nets open. That database was dropped.
+- The same 34 swaps made by odb alone kept every wire, but the final stage
+  read -16.2 ps: the repair had timed the swapped cells' nets on their
+  global-route estimate, not their extraction.
+- The repair now reads the extracted SPEF again after each pass and goes on
+  until the extracted slack keeps 5 ps:
 
 ::
 
   eco: vt at SS, 85866 nets extracted, 3 estimated or special
   eco: start SS max worst slack -38.4 ps, total -308.8 ps
-  eco: repaired SS max worst slack 10.7 ps, total 0.0 ps
-  eco: repaired SS min worst slack 11.8 ps, total 0.0 ps
-  eco: vt: 34 cells swapped in place, no net routed again
+  eco: vt pass 1, extracted SS max worst slack -16.2 ps
+  eco: vt pass 2, extracted SS max worst slack -10.1 ps
+  eco: vt pass 3, extracted SS max worst slack -7.0 ps
+  eco: vt pass 4, extracted SS max worst slack -0.1 ps
+  eco: vt pass 5, extracted SS max worst slack 7.6 ps
+  eco: vt: 52 cells to swap in place
+  eco: vt_apply: 52 cells swapped, 85866 nets keep their wires
 
 The final stage on that database:
 
 ::
 
-  final: slow max worst slack 11.6 ps, total 0.0 ps
-  final: slow min worst slack 16.6 ps, total 0.0 ps
+  final: slow max worst slack 7.6 ps, total 0.0 ps
+  final: slow min worst slack 16.5 ps, total 0.0 ps
   final: fast min worst slack -2.2 ps, total -2.2 ps
   final: clk registers 315.3 to 371.6 ps at SS, macros 286.8 to 313.8 ps
 
-The final stage loads SS and FF in one session, so its FF hold figure is
-only a first look; the sign-off run and the project's checks time one corner
-at a time.
+The one FF hold miss is pipeline.request5[60] to pipeline.request6[60],
+through a hold buffer that the FF session added (hold23674) and one
+inverter, both in LVT already: the FF session had read +8.0 ps on its
+estimate of the buffer's nets. A threshold-voltage swap cannot slow it
+further, since the flow uses LVT and SLVT only, and a buffer more needs
+another routing round.
 
 The sessions of the second try were run one by one with the commands of the
-``eco`` recipe in ``flow/backend.mk``, the ``vt`` session written after the
-others had run; the stage's log is their logs joined, and its stamp is the
-hash that the recipe computes from the committed files.
+``eco`` recipe in ``flow/backend.mk``. The ``vt`` and ``vt_apply`` sessions
+were written after the others had run; since then the others' code changed
+only in the name of the route session's database (``eco_routed.odb``, which
+the first four wrote as ``eco.odb`` and was renamed); the stage's log is the sessions' logs joined, and its stamp is the
+hash that the recipe computes from the committed files. A rebuild runs the
+whole recipe at once.
