@@ -99,15 +99,15 @@ Each session took 2 to 4 minutes. The router had 763 nets to route and ended
 with no violation after round 3, in 53 minutes on 11 threads (36.0 GB at
 most):
 
-=====  ===========  ============  ============
-round  run 018      run 019, 1st  run 019, 2nd
-       (full route) (373 nets)    (763 nets)
-=====  ===========  ============  ============
-0      37,795       2,964         5,421
-1      7,307        636           806
-2      6,439        576           649
-3      184          0             0
-=====  ===========  ============  ============
+=====  ============  =============  =============
+round  run 018       run 019, 1st   run 019, 2nd
+       (full route)  (373 nets)     (763 nets)
+=====  ============  =============  =============
+0      37,795        2,964          5,421
+1      7,307         636            806
+2      6,439         576            649
+3      184           0              0
+=====  ============  =============  =============
 
 Each round still visits the whole die (18, 17, 7 and 6 minutes), so the
 ECO's route costs about as much as the last half of a full one.
@@ -172,3 +172,86 @@ only in the name of the route session's database (``eco_routed.odb``, which
 the first four wrote as ``eco.odb`` and was renamed); the stage's log is the sessions' logs joined, and its stamp is the
 hash that the recipe computes from the committed files. A rebuild runs the
 whole recipe at once.
+
+Own checks
+----------
+
+``make -k own-checks own-checks-broken`` on the final database: every check
+passed but the clock insertion at SS. The clock check on the extracted
+layout (``019/clock_tree_*.txt``):
+
+======  ==============  ====================  ================================
+corner  clk skew        clk insertion         macros before the mean register
+======  ==============  ====================  ================================
+SS      53.7 ps         353.9 ps, **over**    36.9 ps
+TT      48.0 ps         286.8 ps              25.9 ps
+FF      49.7 ps         251.8 ps              20.9 ps
+======  ==============  ====================  ================================
+
+The tree is run 018's, and the latest register is again
+pipeline.vector6[179]; the ECO changed no clock net. Insertion reads 0.6 ps
+more than in run 018, where the extraction had no via resistance. hclk has
+3.2 ps of skew and 117.2 ps of insertion at SS. Hold buffers are 6.0% of
+cell area and SLVT 10.3% of cells (8,656 of 84,413). The scan shift through
+all 16 chains and the four-state run passed on the final netlist, and the
+hand-off package's match check passed.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/thistle_dir.toml -j 8 -D build=build/flow3 --record``
+took 28 minutes (``019/signoff.txt``). It ended SIGNOFF FAIL with 26 checks
+passing, because six pending rows had nothing left under them: setup at SS,
+hold at SS and TT, and slew at SS, TT and FF. The rows were removed. Of what
+run 018 failed:
+
+- setup: +7.6 ps at SS (pipeline.lookup_node[2] to pipeline.node7[3]),
+  +165.0 ps at TT, +225.9 ps at FF in func; +242.5 ps and more in shift;
+- hold: +16.5 ps at SS, +12.9 ps at TT, and -2.2 ps at FF on one endpoint in
+  both modes, pipeline.request5[60] to pipeline.request6[60];
+- slew: 0 pins over 320 ps at any corner, worst 295.8 ps at SS; capacitance
+  at most 19.1 of 23.0 fF.
+
+grid, routing (0 violations, shorts or opens of 85,867 signal nets), lvs
+(0 opens of 85,869 nets, 0 shorts), parasitics, drc and ir pass. IR drop is
+VDD 1.67% (11.7 mV at directory macro bank 1 way 0, 67.3, 122.7 um) and VSS
+1.53% (10.7 mV at 167.3, 1.1 um). Power on the workload is 127.8 mW.
+``runs/signoff.csv`` holds the run's record.
+
+The run was repeated with the pending list as it now stands
+(``019/signoff_open.txt``, notes left out): SIGNOFF OPEN, 28 checks passing,
+record among them against ``signoff.csv``, and slack open on the one FF hold
+endpoint.
+
+DRC on other windows
+--------------------
+
+The deck checks 96 of the die's 480 windows of 10 um a run. Besides the
+whole run's default draw, ``--only drc --seed S`` ran on the same final GDS
+with seeds 11 to 14 (2 and 3 cores each, 20 to 31 minutes each,
+``019/drc_seeds.txt``):
+
+=============  =======  ====================================
+draw           result   markers in rules that stock blocks
+                        break too, not judged
+=============  =======  ====================================
+default        pass     45,086 in 14 rules
+seed 11        pass     46,788 in 15 rules
+seed 12        pass     47,448 in 15 rules
+seed 13        pass     45,806 in 14 rules
+seed 14        pass     45,128 in 14 rules
+=============  =======  ====================================
+
+No draw found a marker outside the stock rules. The runs do not say which
+windows they drew, so how many of the 480 the five draws covered together is
+not known.
+
+What is still open
+------------------
+
+- Hold at FF: -2.2 ps on pipeline.request5[60] to pipeline.request6[60]. The
+  path has a hold buffer that the FF session added and one inverter, both
+  LVT already; a buffer more needs another routing round of the ECO.
+- Clock insertion at SS: 353.9 ps against 350 ps. The tree's balance target
+  moves between runs of the tree stage; the fix belongs there.
+- The cell count against the planned 48,000, as before.

@@ -236,6 +236,19 @@ the macros and taps.
      - 56%
      - 10.1%
      - b3fbecd
+   * - 019
+     - eco-route
+     - ECO on run 018's routed block, GDS, whole sign-off run
+     - +7.6 ps (extracted)
+     - 0
+     - -2.2 ps (FF)
+     - 0
+     - 0
+     - 11,762 um2 cells
+     - 84,413 (final)
+     - 56%
+     - 10.3%
+     - 72584a3
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
@@ -244,8 +257,8 @@ shown below.
 
 .. image:: placed.png
 
-The floorplan, the placement density and the routed layout of run 018, made
-by ``make pictures``:
+The floorplan of run 018, and the placement density and the routed layout of
+run 019, made by ``make pictures``:
 
 .. image:: floorplan.png
 

@@ -9,53 +9,53 @@ acknowledgments it counts in a pending table. Its registers sit behind an
 AHB-Lite port. The block is one flat level in ASAP7, aimed at 900 MHz at the
 SS corner (0.63 V, 100 C).
 
-The design is **not signed off**. The RTL is frozen with its outline. Run 018
-routed the full-size block to a GDS with no router violation, and its whole
-sign-off run passes grid, routing, IR drop, DRC and LVS. It misses setup by
-21.6 ps at SS and hold by up to 11.9 ps at FF, and 124 pins are over the
-slew limit at SS. The clock's insertion delay is 3.3 ps over its target at
-SS. A timing ECO repairs all three on the extracted layout, but its routing
-step does not work yet, so no repaired layout exists. Each miss is a row of
-`signoff/pending`, and with those rows the verdict is SIGNOFF OPEN. Release
-1.0 is not tagged, since the release bars allow no open item.
+The design is **not signed off**. The RTL is frozen with its outline. Run 019
+took run 018's routed block through the timing ECO stage, which repairs it on
+its extracted parasitics and routes the changes, to a GDS that passes setup at
+every corner, the slew limit, routing, grid, LVS and IR drop in the whole
+sign-off run. Two items are still open: hold misses by 2.2 ps on one endpoint
+at FF, and the clock's insertion delay is 3.9 ps over its target at SS. The
+cell count is also open, against the plan's estimate. Each is a row of
+`signoff/pending`. Release 1.0 is not tagged, since the release bars allow no
+open item.
 
-![Routed layout of run 018: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
+![Routed layout of run 019: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
 
 ![Floorplan: macros named, keep-outs, pins by edge, M5 straps and the M8 and M9 mesh](runs/floorplan.png)
 
-![Placement density of run 018's final database, 5 x 5 um bins](runs/density.png)
+![Placement density of run 019's final database, 5 x 5 um bins](runs/density.png)
 
 ## Targets
 
 Figures come from commit 4297382 for the bench, coverage and mutants, and from
-run 018 for the layout: the frozen RTL of 5cc80f3 built with the flow of
-b3fbecd, extracted, and judged by the whole sign-off
-run and our own checks. Times are at SS with OCV and 33 ps of uncertainty
+run 019 for the layout: the frozen RTL of 5cc80f3, routed by run 018 with the
+flow of b3fbecd, then repaired by the ECO stage of 72584a3, extracted, and
+judged by the whole sign-off run and our own checks. Times are at SS with OCV and 33 ps of uncertainty
 unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 900 MHz (1,111 ps) | setup -21.6 ps, 77 endpoints, TNS -0.65 ns (signoff slack, extracted), **missed** | runs/018 |
-| hold | not negative at every corner | -11.9 ps at FF, -6.8 ps at TT, -3.1 ps at SS, scan_in[11] to a scan input (signoff slack), **missed** | runs/018 |
+| clock at SS | 900 MHz (1,111 ps) | setup +7.6 ps at SS, no endpoint missing, and met in both modes at SS, TT and FF (signoff slack, extracted) | runs/019 |
+| hold | not negative at every corner | +16.5 ps at SS, +12.9 ps at TT, **-2.2 ps at FF** on 1 of 24,514 endpoints, pipeline.request5[60] to request6[60] (signoff slack), **missed** | runs/019 |
 | hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | bench workload |
 | response latency | 8 cycles | every response at exactly 8, max 8 | every bench run |
 | coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | signoff coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20) | signoff mutants |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
-| cells | about 48,000 (the plan's unit table gives 45,200 at 16 entries) | 72,274 synthesized at PEND_DEPTH 16, the lowest allowed: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, not 790), directory array 10,666, pool 5,009; 84,206 in the final database, **missed** | unit-cells, runs/018 |
+| cells | about 48,000 (the plan's unit table gives 45,200 at 16 entries) | 72,274 synthesized at PEND_DEPTH 16, the lowest allowed: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, not 790), directory array 10,666, pool 5,009; 84,413 in the final database, **missed** | unit-cells, runs/019 |
 | die area | at most 46,077 um2 | 46,076.5 um2 (318.384 x 144.720 um, frozen) | signoff goals |
 | starting utilization, aspect | 53%, 2.2:1 | 53.0%, 2.200 | check-layout |
-| SLVT share | at most 28% | 10.1% | check-layout |
-| skew, insertion delay | 80 ps, 350 ps | clk 53.7 ps and **353.3 ps at SS, missed**; 48.1 and 286.2 ps at TT; 49.7 and 251.1 ps at FF, extracted, no derates | check-clock |
-| hold buffers | under 10% of cell area | 5.9% | check-layout |
-| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, 0 violations after 7 router rounds; power on the M8 and M9 mesh, brought to the rails by M5 straps every 5.4 um | runs/018, signoff routing |
+| SLVT share | at most 28% | 10.3% | check-layout |
+| skew, insertion delay | 80 ps, 350 ps | clk 53.7 ps and **353.9 ps at SS, missed**; 48.0 and 286.8 ps at TT; 49.7 and 251.8 ps at FF, extracted, no derates | check-clock |
+| hold buffers | under 10% of cell area | 6.0% | check-layout |
+| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, 0 violations (route stage after 7 rounds, ECO route of 763 nets after 4); power on the M8 and M9 mesh, brought to the rails by M5 straps every 5.4 um | runs/019, signoff routing |
 | pins | M4 to M6, sides by the pin order | 612 pins on their sides and layers | check-layout |
 | scan | 16 chains, 15 on clk and 1 on hclk | shift simulation through all 16 chains on the final netlist: 759 or 760 flops on chains 0 to 14, 80 on 15 | check-scan |
-| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/018 |
-| slew | within Liberty's limits | 124 pins over 320 ps at SS, worst 378 ps, **missed** | runs/018 |
-| static IR drop | 2% a rail | VDD 1.67%, VSS 1.65% | signoff ir, runs/018 |
-| DRC, LVS | clean | no marker outside the stock rules, no short or open | signoff drc and lvs, runs/018 |
-| power | recorded | 127.7 mW on the workload | signoff power, runs/018 |
+| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/019 |
+| slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 295.8 ps at SS | runs/019 |
+| static IR drop | 2% a rail | VDD 1.67%, VSS 1.53% | signoff ir, runs/019 |
+| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows (seeds: see runs/019), no short or open | signoff drc and lvs, runs/019 |
+| power | recorded | 127.8 mW on the workload | signoff power, runs/019 |
 
 ## Layout of the repository
 
@@ -94,8 +94,8 @@ that it must reject, and `make check-docs`. Other targets:
 | `make bench` | signoff lock, design and bench checks only |
 | `make model` | both Murphi models, each under five minutes |
 | `make lint` | Verilator lint of the RTL |
-| `make final` | clock tree, global and detailed routing, fill, extraction and the GDS |
-| `make eco` | repair of slew, setup and hold on the extracted routed layout, then routing of the changes (its routing step does not work yet, and `make final` does not use it) |
+| `make eco` | clock tree, global and detailed routing, then the timing ECO: slew, setup and hold repaired on the extracted layout one corner a session, the changes routed, and setup again by threshold-voltage swaps on the routed result |
+| `make final` | everything to the ECO, then fill, extraction and the GDS |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report |
 | `make signoff` | every stage to GDS, the whole sign-off run, then our own checks (outside CI, hours) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
@@ -109,16 +109,13 @@ the content of its inputs changes.
 ## Open items
 
 Everything not yet met is listed in `signoff/pending`, with its figure and
-cause: setup, hold and slew on the extracted layout, the clock's insertion
-delay at SS, and the cell count, which is above the planned 48,000 at the
-lowest allowed pending-table depth. The next step is the ECO stage's routing:
-run in a session of its own on the saved database, the detailed router took
-up every net again from its guides instead of only the 224 that the repair
-changed. The release run (`signoff run signoff/thistle_dir.toml --release`)
-has not been run, since these items are open, and `make signoff` has not been
-run end to end from a clean checkout. Run 018 ran its stages through `make`
-in a new build folder, into which only the synthesis result of run 017 was
-copied, since its inputs had not changed.
+cause: hold at FF on one endpoint, the clock's insertion delay at SS, and the
+cell count, which is above the planned 48,000 at the lowest allowed
+pending-table depth. The release run (`signoff run signoff/thistle_dir.toml
+--release`) has not been run, since these items are open, and `make signoff`
+has not been run end to end from a clean checkout. Run 019 ran the ECO stage's
+sessions by hand with the commands of its recipe, on run 018's routed
+database, whose stages `make` found unchanged; its run record says how.
 
 The signoff command's own `record` figures are in `runs/signoff.csv`, written
-by the whole run of run 018.
+by the whole run of run 019.
