@@ -218,6 +218,11 @@ VDD 1.67% (11.7 mV at directory macro bank 1 way 0, 67.3, 122.7 um) and VSS
 1.53% (10.7 mV at 167.3, 1.1 um). Power on the workload is 127.8 mW.
 ``runs/signoff.csv`` holds the run's record.
 
+After this run, ``make handoff check-handoff`` was run again, so that the
+package's power summary comes from the sign-off run's record of the same
+database (by its SHA-256) rather than from OpenSTA; the match check passed
+with 0 failures.
+
 The run was repeated with the pending list as it now stands
 (``019/signoff_open.txt``, notes left out): SIGNOFF OPEN, 28 checks passing,
 record among them against ``signoff.csv``, and slack open on the one FF hold
@@ -228,7 +233,7 @@ DRC on other windows
 
 The deck checks 96 of the die's 480 windows of 10 um a run. Besides the
 whole run's default draw, ``--only drc --seed S`` ran on the same final GDS
-with seeds 11 to 14 (2 and 3 cores each, 20 to 31 minutes each,
+with seeds 11 to 15 (2 to 5 cores each, 13 to 31 minutes each,
 ``019/drc_seeds.txt``):
 
 =============  =======  ====================================
@@ -240,10 +245,11 @@ seed 11        pass     46,788 in 15 rules
 seed 12        pass     47,448 in 15 rules
 seed 13        pass     45,806 in 14 rules
 seed 14        pass     45,128 in 14 rules
+seed 15        pass     46,729 in 14 rules
 =============  =======  ====================================
 
 No draw found a marker outside the stock rules. The runs do not say which
-windows they drew, so how many of the 480 the five draws covered together is
+windows they drew, so how many of the 480 the six draws covered together is
 not known.
 
 What is still open

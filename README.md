@@ -54,7 +54,7 @@ unless stated.
 | port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/019 |
 | slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 295.8 ps at SS | runs/019 |
 | static IR drop | 2% a rail | VDD 1.67%, VSS 1.53% | signoff ir, runs/019 |
-| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows (seeds: see runs/019), no short or open | signoff drc and lvs, runs/019 |
+| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows and on seeds 11 to 15, no short or open | signoff drc and lvs, runs/019 |
 | power | recorded | 127.8 mW on the workload | signoff power, runs/019 |
 
 ## Layout of the repository
