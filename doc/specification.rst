@@ -400,7 +400,11 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge, where a BUFx16f drives the
 wires to the two roots of the register tree, and a chain of delay cells from
-the port drives the BUFx16f root of the macro branch. The register tree is
+the port drives the BUFx16f root of the macro branch. The wire from that
+BUFx16f runs 125 um up the die on M6 and M7: the route stage took it on M5,
+whose resistance gave the register tree's root a 103.5 ps slew and made
+every register about 12 ps later, so the timing ECO routes it again on the
+upper pair (run 019's extracted layout at SS, and run 020). The register tree is
 built by the tree builder on BUFx12 in SLVT, with the 18
 macro clock pins taken off while it is built. Clock gates with more than 200
 registers are split into clones, each placed at the centre of its own

@@ -40,15 +40,21 @@ route: global-route
 	  FLOW_BUILD=$(FLOW_BUILD) ROUTE_STEP=detail openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl)
 	@grep "^route:" $(FLOW_BUILD)/logs/route.log
 
-# Repairs on extracted parasitics, one corner a session (SS setup, FF hold, TT hold), then
-# the changes routed on the same threads as the route stage, so that a rerun gives the
-# same database, then setup again at SS on the routed result by threshold-voltage swaps.
+# Repairs on extracted parasitics, one corner a session (SS setup, FF hold, TT hold), the
+# clock's root net guided again on M6 and M7, then the changes routed on the same threads
+# as the route stage, so that a rerun gives the same database, then setup again at SS on
+# the routed result by threshold-voltage swaps. The route session ends with status 3 when
+# the router stops on a pin without access (DRT-1231), and is run again, at most twice.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,\
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=setup $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_FF $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_TT $(OPENROAD) flow/eco.tcl && \
-	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl && \
+	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=clock_root $(OPENROAD) flow/eco.tcl && \
+	  for try in 1 2 3; do \
+	    FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl; \
+	    status=$$?; [ $$status -eq 3 ] || break; \
+	  done && [ $$status -eq 0 ] && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=vt_apply $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(FLOW_BUILD)/logs/eco.log

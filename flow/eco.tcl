@@ -3,7 +3,8 @@
 #   setup    SS: slew, capacitance, setup and hold
 #   hold_FF  FF: hold
 #   hold_TT  TT: hold
-#   route    the router on what the three sessions changed
+#   clock_root  the clock's root net given new guides on M6 and M7
+#   route    the router on what the four sessions changed
 #   vt       SS: setup again on the routed result, by threshold-voltage swaps alone
 #   vt_apply the swaps made on the routed database
 # Each repair session loads one corner only. With several corners loaded, the port budgets'
@@ -14,6 +15,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set step $::env(ECO_STEP)
+# The net from the buffer at the clock pin to the register tree's root (cts.tcl names it)
+set root_net_name clock_pin_buffer_net_1
 file mkdir $build/eco $build/reports
 
 # The database each session reads and writes
@@ -21,6 +24,7 @@ set sessions {
   setup   {SS route.odb      eco_setup.odb}
   hold_FF {FF eco_setup.odb  eco_hold_FF.odb}
   hold_TT {TT eco_hold_FF.odb eco_repair.odb}
+  clock_root {SS eco_repair.odb eco_clock.odb}
   vt      {SS eco_routed.odb -}
 }
 
@@ -95,7 +99,10 @@ if {[dict exists $sessions $step]} {
   lassign [dict get $sessions $step] corner input output
   read_db $build/$input
   set block [ord::get_db_block]
-  if {$step eq "setup"} { save_guides $build/eco/route_guides.txt }
+  if {$step eq "setup"} {
+    save_guides $build/eco/route_guides.txt
+    file delete $build/eco/access_nets.txt
+  }
 
   read_corner $corner
   source $platform/setRC.tcl
@@ -229,6 +236,27 @@ if {[dict exists $sessions $step]} {
     repair_design -slew_margin 10 -cap_margin 5
     repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 8 -verbose
+  } elseif {$step eq "clock_root"} {
+
+    # The clock's root net on M6 and M7
+    # The root net runs 125 um from the buffer at the clock pin on the south edge to the
+    # register tree's root at the die's centre. The route stage took it up the die on M5
+    # (73 um), whose resistance is about 1.5 times that of M6 and M7, and it reached the
+    # tree's root buffer with a 103.5 ps slew (run 019, SS, extracted). Every register sink
+    # lies behind it, and the latest of them, at 353.9 ps, made the insertion delay miss its
+    # 350 ps target. With the net's resistance scaled to 0.68 in run 019's SPEF, which is
+    # what M6 and M7 give, every register sink came 12 ps earlier (341.9 ps) and the skew
+    # stayed at 53.7 ps. Only this net is taken up, and its guides are lifted below.
+    set root_net [$block findNet $root_net_name]
+    if {$root_net eq "NULL" || [$root_net getSigType] ne "CLOCK"} {
+      error "eco: no clock net $root_net_name"
+    }
+    odb::dbWire_destroy [$root_net getWire]
+  } elseif {$corner eq "FF"} {
+    # Run 019's FF session repaired to 8 ps on its estimate, and one rerouted net then came
+    # out at -2.2 ps at sign-off (pipeline.request5[60] to request6[60], +8.0 ps on the
+    # estimate): the margin is that error with 2 ps to spare.
+    repair_timing -hold -hold_margin 12 -verbose
   } else {
     repair_timing -hold -hold_margin 8 -verbose
   }
@@ -306,6 +334,9 @@ if {[dict exists $sessions $step]} {
       dict set reroute $name $net
     }
   }
+  if {$step eq "clock_root"} {
+    dict set reroute $root_net_name $root_net
+  }
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -315,6 +346,67 @@ if {[dict exists $sessions $step]} {
   global_connect
   global_route -end_incremental
   restore_guides $build/eco/route_guides.txt
+
+  if {$step eq "clock_root"} {
+    # Global route's incremental mode gave the net its old guides back (run 019's repair
+    # database): with the clock layers narrowed to M6 and M7 or not, and with the net named
+    # to it for routing or not, since it routes again only nets whose cells changed. The
+    # guides are therefore lifted here: each guide longer than 5 um on M4 (horizontal) goes
+    # to M6, and on M5 (vertical) to M7, the next layer of the same direction, with a
+    # one-gcell guide on its own layer and the layer between at each of its ends, where it
+    # met the pins' vias and the other guides.
+    set tech [ord::get_db_tech]
+    set lifted 0
+    set guides {}
+    foreach guide [$root_net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set span [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
+      if {$layer ni {M4 M5} || $span <= 5.0} {
+        lappend guides [list $layer [$via getName] $x0 $y0 $x1 $y1 \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        continue
+      }
+      lassign [dict get {M4 {M5 M6} M5 {M6 M7}} $layer] between up
+      lappend guides [list $up $up $x0 $y0 $x1 $y1 0 0 0]
+      if {[$box dx] > [$box dy]} {
+        set ends [list [list $x0 $y0 [expr {$x0 + [$box dy]}] $y1] [list [expr {$x1 - [$box dy]}] $y0 $x1 $y1]]
+      } else {
+        set ends [list [list $x0 $y0 $x1 [expr {$y0 + [$box dx]}]] [list $x0 [expr {$y1 - [$box dx]}] $x1 $y1]]
+      }
+      # A via guide names the layer above as its via layer, as global route writes them
+      foreach end $ends {
+        lappend guides [list $layer $between {*}$end 0 0 0] [list $between $up {*}$end 0 0 0]
+      }
+      incr lifted
+    }
+    $root_net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $root_net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    puts "eco: clock_root: $lifted guides of $root_net_name lifted"
+
+    set layers {}
+    set along {}
+    foreach guide [$root_net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set span [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
+      dict lappend layers $layer $span
+      if {$layer in {M4 M5} && $span > 5.0} { lappend along "$layer $span um" }
+    }
+    foreach layer [lsort [dict keys $layers]] {
+      puts [format "eco: clock_root: %s guides on %s, %.1f um" $root_net_name $layer \
+        [tcl::mathop::+ {*}[dict get $layers $layer]]]
+    }
+    if {[llength $along]} { error "eco: $root_net_name still guided along [join $along {, }]" }
+  }
 
   # Every net that the router is to route has guides
   set unguided {}
@@ -355,7 +447,7 @@ if {[dict exists $sessions $step]} {
 
 } elseif {$step eq "route"} {
 
-  read_db $build/eco_repair.odb
+  read_db $build/eco_clock.odb
   set block [ord::get_db_block]
   source $flow_dir/route_layers.tcl
 
@@ -371,18 +463,31 @@ if {[dict exists $sessions $step]} {
   # The router keeps the wires it finds and routes the nets without them. Its rounds are
   # capped at 20, since run 015's last few violations took over 3 minutes a round.
   # A pin of an untouched net can be left without an access point next to the new cells
-  # (DRT-1231), which stops the router. The wires of the nets named are then taken up as
-  # well and the route is tried again, at most twice.
-  set attempt 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    incr attempt
-    if {![string match "*DRT-1231*" $log] || $attempt > 2} { error $message }
+  # (DRT-1231), which stops the router. The nets named are then written to a list, and the
+  # session ends with status 3 without writing a database; the recipe runs it again, at
+  # most twice, in a fresh session that takes up their wires as well before it routes. A
+  # second try in the same session (run 020) started from what the stopped router had left
+  # in memory and ended with 808 violations that no later round moved.
+  set access_list $build/eco/access_nets.txt
+  if {[file exists $access_list]} {
+    set report [open $access_list]
+    set names [split [string trim [read $report]] \n]
+    close $report
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: $name, named by DRT-1231, is not a net" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [llength $names] nets named by DRT-1231 in an earlier try routed again"
+  }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![string match "*DRT-1231*" $log]} { error $message }
     set access_nets {}
     foreach line [split $log \n] {
       if {![string match "*DRT-1231*" $line]} continue
@@ -396,15 +501,15 @@ if {[dict exists $sessions $step]} {
           set bterm [$block findBTerm $pin]
           if {$bterm ne "NULL"} { set net [$bterm getNet] }
         }
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set access_nets [$net getName] $net }
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set access_nets [$net getName] 1 }
       }
     }
     if {[dict size $access_nets] == 0} { error "eco: DRT-1231 names no net that could be routed again" }
-    dict for {name net} $access_nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: DRT-1231, [dict size $access_nets] more nets routed again, attempt [expr {$attempt + 1}]"
+    set report [open $access_list a]
+    foreach name [dict keys $access_nets] { puts $report $name }
+    close $report
+    puts "eco: DRT-1231 on [dict size $access_nets] nets, listed for the next try"
+    exit 3
   }
   check_antennas -report_file $build/reports/eco_antennas.rpt
 
@@ -420,5 +525,5 @@ if {[dict exists $sessions $step]} {
   write_db $build/eco_routed.odb
 
 } else {
-  error "eco: ECO_STEP is $step, not setup, hold_FF, hold_TT, route, vt or vt_apply"
+  error "eco: ECO_STEP is $step, not setup, hold_FF, hold_TT, clock_root, route, vt or vt_apply"
 }

@@ -94,7 +94,7 @@ that it must reject, and `make check-docs`. Other targets:
 | `make bench` | signoff lock, design and bench checks only |
 | `make model` | both Murphi models, each under five minutes |
 | `make lint` | Verilator lint of the RTL |
-| `make eco` | clock tree, global and detailed routing, then the timing ECO: slew, setup and hold repaired on the extracted layout one corner a session, the changes routed, and setup again by threshold-voltage swaps on the routed result |
+| `make eco` | clock tree, global and detailed routing, then the timing ECO: slew, setup and hold repaired on the extracted layout one corner a session, the clock's root wire lifted to M6 and M7, the changes routed, and setup again by threshold-voltage swaps on the routed result |
 | `make final` | everything to the ECO, then fill, extraction and the GDS |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report |
 | `make signoff` | every stage to GDS, the whole sign-off run, then our own checks (outside CI, hours) |
