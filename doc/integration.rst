@@ -103,9 +103,9 @@ controller's tree can balance the block against its neighbours. The clock
 report lists the arrival at every macro and the worst setup and hold slack
 into and out of it at SS and FF.
 
-Run 019 meets the skew limit of both clocks but misses the insertion delay
-limit of ``clk`` at SS. Its clock figures are given with the macro clock pins
-under known risks.
+Run 020 meets the skew and insertion delay limits of both clocks at SS, TT
+and FF. Its clock figures are given with the macro clock pins under known
+risks.
 
 Resets
 ------
@@ -247,7 +247,7 @@ those bump points, so the drop in the package and the bumps adds to it and
 belongs to the chip's budget.
 
 The plan put the power at about 88 mW (58 mW in the macros and about 30 mW
-in the logic). The figures below are those of run 019, from its sign-off
+in the logic). The figures below are those of run 020, from its sign-off
 run on the bench workload at TT (0.70 V). The macros' share comes from the
 kit's generic memory views, so the total is only an estimate.
 
@@ -256,7 +256,7 @@ rail   load                       static IR drop
 =====  =========================  ==================================================
 VDD    127.8 mW, 183 mA           1.67% (11.7 mV), within 2%, worst at directory
                                   macro bank 1 way 0 (67.3, 122.7 um)
-VSS    the same 183 mA returned   1.53% (10.7 mV), within 2%, worst on the south
+VSS    the same 183 mA returned   1.52% (10.6 mV), within 2%, worst on the south
                                   edge (167.3, 1.1 um)
 =====  =========================  ==================================================
 
@@ -278,13 +278,13 @@ The requirements name three risks of this block. ``make risks`` measures
 each of them on the final database with its extracted SPEF, at SS for setup
 and FF for hold, one corner a session, and writes
 ``reports/risks.txt`` in the build, with the macro clock report as its third
-section. The figures below are those of run 019. Slacks are in ps with OCV,
+section. The figures below are those of run 020. Slacks are in ps with OCV,
 places in um from the block's south-west corner.
 
-Outside these paths, the sign-off run of run 019 misses hold at FF on one
-endpoint, from ``pipeline.request5[60]`` to ``pipeline.request6[60]``
-(-2.2 ps in both modes). Setup passes at every corner and no pin is over the
-320 ps slew limit.
+Outside these paths, the sign-off run of run 020 passes setup and hold at
+every corner in both modes; the least hold slack is 3.1 ps at FF, from
+``pipeline.request5[57]`` to ``pipeline.request6[57]``, and no pin is over
+the 320 ps slew limit.
 
 The pool vector path
 ~~~~~~~~~~~~~~~~~~~~
@@ -299,29 +299,29 @@ stage need not carry the vector.
 stage   cycle  setup from the  setup into the  hold from at  hold into at
                vector, SS      stage, SS       FF            FF
 ======  =====  ==============  ==============  ============  ============
-fetch   c+4    596.7           216.9           179.8         11.6
-update  c+5    168.1           19.5            21.2          7.9
-count   c+6    657.9           657.9           7.7           7.7
-commit  c+7    77.5                            9.1
+fetch   c+4    586.4           216.7           191.0         12.1
+update  c+5    168.0           19.3            21.2          12.3
+count   c+6    657.4           657.4           9.0           9.0
+commit  c+7    77.6                            6.0
 ======  =====  ==============  ==============  ============  ============
 
-The vector has room at SS in every stage. The least setup slack, 19.5 ps,
+The vector has room at SS in every stage. The least setup slack, 19.3 ps,
 is into the update registers (``pipeline.vector6``). Run 018 missed it by
 21.6 ps on the paths from the update stage's forwarding select
 (``pipeline.vector_source5``), which picks the vector of an older request and
 does not carry the vector itself; they were launched 26.1 ps after their
 capture. The ECO stage repaired them on the extracted layout. At FF the
-vector path keeps its hold slack, the least being 7.7 ps into the count
+vector path keeps its hold slack, the least being 6.0 ps out of the commit
 registers.
 
 The pool pair stands at x 193.8 to 247.2. The fetch logic (1,024 cells) lies
-at x 177 to 229 and the update logic (4,604 cells) at x 158 to 237, both in
-the pool band, and the count logic (9,876 cells) spreads from x 157 to 279.
+at x 177 to 229 and the update logic (4,606 cells) at x 158 to 237, both in
+the pool band, and the count logic (9,900 cells) spreads from x 157 to 279.
 The vector crosses toward the east edge at commit (c+7). Of the 4,373
 registers that the commit registers load, 4,104 lie east of the pool pair,
 most of them the pending masks. The read data of the pool runs on 256 nets
 with 10,979 um of wire (longest 115.9 um), the update stage's input on
-875 um, the count stage's 592 nets on 11,236 um (longest 94.6 um), and the
+874 um, the count stage's 592 nets on 11,229 um (longest 94.6 um), and the
 commit stage's 512 nets on 8,802 um (longest 70.6 um).
 
 The way select
@@ -334,55 +334,58 @@ stage.
 ==============================================  =============  ============
 paths                                           setup, SS      hold, FF
 ==============================================  =============  ============
-directory macros into the select registers      345.9          177.4
-anything into the select registers              262.5          10.3
-out of the select registers                     183.0          10.3
-out of the directory macros                     345.9          177.4
+directory macros into the select registers      335.2          188.7
+anything into the select registers              262.4          12.0
+out of the select registers                     194.2          11.0
+out of the directory macros                     335.2          188.7
 ==============================================  =============  ============
 
 The macros span x 14.0 to 192.3. The bank mux and compare (1,165 cells) are
 placed in a column at x 116 to 134 that runs from y 0 to 120, the 264 select
-registers at x 117 to 156 and y 61 to 96, and the way choice (811 cells) at
+registers at x 117 to 156 and y 61 to 96, and the way choice (827 cells) at
 x 117 to 189. The read pins of the 16 macros lie 33.1 to 168.3 um
 (Manhattan) from the middle of the select registers, so the westmost pair
-pays the longest wire, yet the read path keeps 346 ps. The least hold slack
-is 10.3 ps at FF, into and out of the select registers.
+pays the longest wire, yet the read path keeps 335 ps. The least hold slack
+is 11.0 ps at FF, out of the select registers.
 
 The macro clock pins
 ~~~~~~~~~~~~~~~~~~~~
 
-The block's own clock check on the extracted layout of run 019 gives these
+The block's own clock check on the extracted layout of run 020 gives these
 figures:
 
 =========  ======  ==============  ======================================
 clock      corner  skew at flops   insertion delay
 =========  ======  ==============  ======================================
-``clk``    SS      53.7 ps         353.9 ps, over the 350 ps limit
-``clk``    TT      48.0 ps         286.8 ps
+``clk``    SS      53.7 ps         342.0 ps
+``clk``    TT      48.0 ps         275.3 ps
+``clk``    FF      49.7 ps         240.5 ps
 ``hclk``   SS      3.2 ps          117.2 ps
 =========  ======  ==============  ======================================
 
-Run 019 misses the insertion delay target of ``clk`` at SS. Its registers
-are clocked at 300.3 to 353.9 ps, and the latest of them
-(``pipeline.vector6[179]``) lies 3.9 ps beyond the limit. The macros are
-clocked 36.9 ps before the mean register at SS, where the plan asked for
-50 ps. Skew is within its limit on both clocks. The tree is run 018's: its
-routed balance aimed at 387.4 ps where run 017's, from the same scripts,
-aimed at 348.2 ps, and run 017 met the target at 332.6 ps.
+Run 020 meets the insertion delay target of ``clk`` at SS. Its registers
+are clocked at 288.2 to 342.0 ps, the latest of them
+``pipeline.vector6[179]``. The tree is run 018's, whose routed balance aimed
+at 387.4 ps where run 017's, from the same scripts, aimed at 348.2 ps; the
+ECO stage then routed the wire from the clock pin buffer to the register
+tree's root on M6 and M7 instead of M5, which brought every register 12 ps
+earlier (353.9 ps in run 019). The macros, on their own branch from the
+port, did not move, so they are clocked 25.5 ps before the mean register at
+SS, where the plan asked for 50 ps. Skew is within its limit on both clocks.
 
 The macro clock report in the package gives each macro's clock arrival and
 its worst setup and hold slack into and out of it at SS and FF. Its arrivals
 carry the derates of the SDC (5% on cells and nets, 10% on the macros), so
-they spread wider than those of the clock check. In run 019 they are:
+they spread wider than those of the clock check. In run 020 they are:
 
 ======  ====================  ====================  ==========================
 corner  directory macros,     pool macros,          worst slack of the 18
         early to late         early to late         macros
 ======  ====================  ====================  ==========================
-SS      258.3 to 313.8 ps     252.4 to 287.1 ps     setup into 29.9 (pool),
-                                                    out of 345.9
-FF      176.9 to 219.0 ps     174.4 to 197.0 ps     hold into 15.9 (pool), out
-                                                    of 177.4
+SS      257.8 to 312.8 ps     251.5 to 286.1 ps     setup into 42.1 (pool),
+                                                    out of 335.2
+FF      176.5 to 218.3 ps     173.7 to 196.2 ps     hold into 6.0 (pool), out
+                                                    of 188.7
 ======  ====================  ====================  ==========================
 
 No slack into or out of a macro is negative at either corner. A pool macro

@@ -249,6 +249,19 @@ the macros and taps.
      - 56%
      - 10.3%
      - 72584a3
+   * - 020
+     - clock-root
+     - ECO again on run 018's routed block: root wire on M6 and M7, FF hold margin 12 ps; GDS, whole sign-off run
+     - +8.4 ps (extracted)
+     - 0
+     - +3.1 ps (FF)
+     - 0
+     - 0
+     - 11,801 um2 cells
+     - 84,948 (final)
+     - 56%
+     - 10.2%
+     - 6de33f1
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
@@ -258,7 +271,7 @@ shown below.
 .. image:: placed.png
 
 The floorplan of run 018, and the placement density and the routed layout of
-run 019, made by ``make pictures``:
+run 020, made by ``make pictures``:
 
 .. image:: floorplan.png
 
