@@ -207,7 +207,28 @@ It ended **SIGNOFF PASS**, 28 checks passing:
 ``runs/signoff.csv`` holds the run's record. The cell count stays a row of
 the pending list: it is the project's own, which sign-off does not judge.
 
-DRCSEEDS
+DRC on other windows
+--------------------
+
+Besides the whole run's default draw, ``--only drc --seed S`` ran on the
+same final GDS with seeds 11 to 15 (2 cores each, 30 to 33 minutes each,
+``020/drc_seeds.txt``):
+
+=============  =======  ====================================
+draw           result   markers in rules that stock blocks
+                        break too, not judged
+=============  =======  ====================================
+default        pass     45,048 in 14 rules
+seed 11        pass     46,818 in 15 rules
+seed 12        pass     47,460 in 15 rules
+seed 13        pass     45,816 in 14 rules
+seed 14        pass     45,170 in 14 rules
+seed 15        pass     46,725 in 14 rules
+=============  =======  ====================================
+
+No draw found a marker outside the stock rules. Each draw covers 96 of the
+480 windows; the runs do not say which, so how many the six draws covered
+together is not known.
 
 What is still open
 ------------------

@@ -9,16 +9,17 @@ acknowledgments it counts in a pending table. Its registers sit behind an
 AHB-Lite port. The block is one flat level in ASAP7, aimed at 900 MHz at the
 SS corner (0.63 V, 100 C).
 
-Run 020 is signed off: the whole sign-off run on its final database ended
-SIGNOFF_VERDICT. Run 020 took run 018's routed block through the timing ECO
-stage of 6de33f1, which repairs it on its extracted parasitics one corner a
-session, lifts the clock's root wire from M5 to M6 and M7, routes the changes
-and swaps threshold voltages for the last setup misses. Setup and hold pass at
-SS, TT and FF in both modes, and the project's own checks pass, the clock's
-insertion delay among them (342.0 ps at SS against 350 ps). Release 1.0 is
-not tagged: `make signoff` has not yet been run end to end from a clean
-checkout, the release run has not been run, and the cell count stays above
-the plan's estimate, a row of `signoff/pending`.
+Run 020's final database passed the whole sign-off run: SIGNOFF PASS, with
+28 checks passing. Run 020 took run 018's routed block through the timing
+ECO stage of 6de33f1, which repairs it on its extracted parasitics one
+corner a session, lifts the clock's root wire from M5 to M6 and M7, routes
+the changes and swaps threshold voltages for the last setup misses. Setup
+and hold pass at SS, TT and FF in both modes, and the project's own checks
+pass, the clock's insertion delay among them (342.0 ps at SS against
+350 ps). That database was built stage by stage in one build folder, not
+by one `make signoff` from a clean checkout, which has not yet been run.
+Release 1.0 is not tagged: the release run has not been run, and the cell
+count stays above the plan's estimate, a row of `signoff/pending`.
 
 ![Routed layout of run 020: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
 
@@ -56,7 +57,7 @@ unless stated.
 | port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/020 |
 | slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 292.2 ps at SS | runs/020 |
 | static IR drop | 2% a rail | VDD 1.67%, VSS 1.52% | signoff ir, runs/020 |
-| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows and on seeds 11 to 15, no short or open | signoff drc and lvs, runs/019 |
+| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows and on seeds 11 to 15, no short or open | signoff drc and lvs, runs/020 |
 | power | recorded | 127.8 mW on the workload | signoff power, runs/020 |
 
 ## Layout of the repository
