@@ -209,6 +209,20 @@ where the line was coarse only before the older request changed it, may be
 retried or served. A test of the whole controller must allow the same
 freedom.
 
+Two mutants of the sign-off's mutation draw survive the bench. Holding the
+read enable of the upper pool macro at 1 changes nothing at the ports, since
+the pool's read data is used only in the cycle after a real read; it costs
+power only, and the bench does not look inside the block. Holding the reset
+term of one write-buffer slot's valid at 0 lets a commit fill that slot in
+the first reset cycle, but the next reset cycle clears it again, and every
+legal reset lasts at least 18 ``clk`` cycles. Two more points were found by
+reading the RTL and have not been simulated. A miss that is later answered
+``RETRY`` still advances its bank's victim pointer, which the interface
+specification does not allow. In the first cycle of the synchronized reset a
+buffered word can still be written to a directory macro and an issued read
+can still enable one, although the specification says that the macro enables
+are held off during reset. Neither can be seen at the ports.
+
 Register programming
 --------------------
 

@@ -301,8 +301,9 @@ kind is ``INVALIDATE_WB`` for EC, EM and SM victims and ``INVALIDATE`` for SC
 victims. The multicast's requester field is the requester of the miss, and
 its line field is the victim's line address. The response carries the
 victim flag and the victim's pending entry; its acks field is the victim's
-destination count. Which valid way is taken is free among the ways that are
-not busy, so a bench learns it from the multicast. A way that an older request
+destination count. Since busy ways are skipped, the way taken depends on the
+requests in flight, so a bench that does not model them learns the way from
+the multicast. A way that an older request
 still in flight has found or chosen is busy for a younger miss on the same
 set, whatever the older request's answer turns out to be, since that answer
 is known only at its commit.

@@ -635,8 +635,10 @@ banks       one request a cycle on alternating banks, same-set requests back
             to back
 formats     every format and transition, runs of pool writers and their
             acceptance pattern, pool exhaustion, ack counts for 5, 128 and 256
-            sharers, the pool-writer flag
-victims     victims beside busy ways, a miss with all four ways busy
+            sharers, the pool-writer flag, three spills back to back onto the
+            last three free vectors
+victims     victims beside busy ways, a miss with all four ways busy, each
+            bank's victim pointer over ten misses with no way busy
 retry       a line busy under invalidation, a full pending table, a full write
             buffer with retried requests on one bank
 coarse      absent nodes in coarse groups, upgrades and invalidations of

@@ -1048,6 +1048,43 @@ module thistle_tb;
     expect_result(OP_WRI, 8'd250, line, R_WRITE_OK, 4);
     settle();
     check_register(A_POOL);
+
+    // spills back to back onto the last free vectors
+    // After a core reset the pool is empty, so the k-th spill takes vector k. We fill the pool,
+    // free vectors 160 to 162 and spill three lines in successive cycles, so that the free map
+    // offers its second vector again while the first is still being allocated.
+    #(0.3);
+    core_reset(20.0);
+    wait_sweep();
+    pool_lines.delete();
+    spilled.delete();
+    for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h3000 + k, k / 4, k % 4));
+    for (int k = 0; k < 3; k++) spilled.push_back(line_of(32'h3400 + k, 100, k));
+    begin
+      bit [39:0] four_sharers [$];
+      four_sharers = {pool_lines, spilled};
+      make_spilled_lines(four_sharers, 8'd1, 4);
+    end
+    settle();
+    foreach (pool_lines[k]) expect_result(OP_RDS, 8'd5, pool_lines[k], R_DATA_SHARED);
+    settle();
+    check_register(A_POOL, "with the pool filled in order");
+    for (int k = 160; k < 163; k++) expect_result(OP_RDO, 8'd9, pool_lines[k], R_DATA_MOD, 5);
+    settle();
+    check_register(A_POOL, "with vectors 160 to 162 free");
+    ids.delete();
+    foreach (spilled[k]) ids.push_back(issue(OP_RDS, 8'd5, spilled[k], 1'b0));
+    wait_responses();
+    if (accept_edge[ids[2]] - accept_edge[ids[0]] != 2)
+      tb_fail($sformatf("three requests on three banks taken in %0d cycles, expected 3", accept_edge[ids[2]] - accept_edge[ids[0]] + 1));
+    foreach (ids[k])
+      if (final_result[ids[k]] != R_DATA_SHARED)
+        tb_fail($sformatf("fifth sharer of line %h answered %s", spilled[k], result_name(final_result[ids[k]])));
+    settle();
+    check_register(A_POOL, "after three spills back to back onto the last three free vectors");
+    foreach (spilled[k]) expect_result(OP_RDO, 8'd9, spilled[k], R_DATA_MOD, 5);
+    settle();
+    check_register(A_POOL, "after the three lines were invalidated");
     $display("formats: pointers, spilled, coarse, spilled back to pointers, %0d spills, %0d coarse encodings, %0d vectors freed, pool peak %0d",
              sb.spills, sb.coarse_made, sb.unspills, sb.pool_peak);
   endtask
@@ -1149,6 +1186,41 @@ module thistle_tb;
     end
     wait_responses();
     settle();
+
+    // victim pointer of each bank
+    // With every way valid and none busy, a miss takes the way that its bank's pointer names, and
+    // only a victim of that bank moves the pointer. The pointer is learned from a bank's first
+    // victim here, since earlier victims of the run have moved it.
+    begin
+      int bank_order [10] = '{3, 0, 3, 1, 1, 2, 2, 3, 0, 1};
+      int next_way [4];
+      bit pointer_known [4] = '{default: 0};
+      int fresh [4] = '{default: 0};
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++) expect_result(OP_RDS, 8'(1 + k), line_of(32'h800 + 16 * b + k, 40, b), R_DATA_EXCL);
+      settle();
+      foreach (bank_order[i]) begin
+        int b;
+        int way;
+        bit [39:0] resident [4];
+        b = bank_order[i];
+        for (int w = 0; w < 4; w++) resident[w] = sb.directory[b][40][w].line;
+        request(OP_RDS, 8'(20 + i), line_of(32'h880 + 16 * b + fresh[b], 40, b), response);
+        fresh[b]++;
+        settle();
+        way = -1;
+        for (int w = 0; w < 4; w++) if (resident[w] == last_multicast[295:256]) way = w;
+        if (response[19:16] != R_DATA_EXCL || !response[42] || way < 0) begin
+          tb_fail($sformatf("miss in full set 40 of bank %0d answered %s with victim flag %0d and victim line %h",
+                            b, result_name(response[19:16]), response[42], last_multicast[295:256]));
+          continue;
+        end
+        if (pointer_known[b] && way != next_way[b])
+          tb_fail($sformatf("victim of bank %0d taken from way %0d, the bank's victim pointer names way %0d", b, way, next_way[b]));
+        pointer_known[b] = 1;
+        next_way[b] = (way + 1) % 4;
+      end
+    end
     $display("victims: %0d victims checked, %0d RETRY", sb.victims, sb.retries);
   endtask
 
