@@ -468,7 +468,29 @@ if {[dict exists $sessions $step]} {
   # most twice, in a fresh session that takes up their wires as well before it routes. A
   # second try in the same session (run 020) started from what the stopped router had left
   # in memory and ended with 808 violations that no later round moved.
+  # The clean rebuild's route (run 021) stopped so in round 0 of each of three tries, on
+  # the SE pins of flops beside the hold buffers, a different pin each time. Pin access is
+  # therefore worked out here first, on the changed placement, and every net that keeps
+  # its wires but has a pin left without a preferred access point is routed again from the
+  # start. A net that DRT-1231 names later brings every net of the named pin's cell with
+  # it, and the recipe allows seven tries after the first.
   set access_list $build/eco/access_nets.txt
+  pin_access
+  set no_access {}
+  set no_access_pins 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        incr no_access_pins
+        dict set no_access [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $no_access {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $no_access_pins pins without a preferred access point, on [dict size $no_access] wired nets, routed again"
   if {[file exists $access_list]} {
     set report [open $access_list]
     set names [split [string trim [read $report]] \n]
@@ -496,6 +518,17 @@ if {[dict exists $sessions $step]} {
         if {$net eq "NULL"} {
           set iterm [$block findITerm $token]
           if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        }
+        # The named pin's cell, its name written plain or with its brackets escaped
+        if {[regexp {^(.+)/([^/]+)$} $token -> cell_name]} {
+          set cell [$block findInst $cell_name]
+          if {$cell eq "NULL"} { set cell [$block findInst [string map {[ \\[ ] \\]} $cell_name]] }
+          if {$cell ne "NULL"} {
+            foreach cell_iterm [$cell getITerms] {
+              set cell_net [$cell_iterm getNet]
+              if {$cell_net ne "NULL" && ![$cell_net isSpecial]} { dict set access_nets [$cell_net getName] 1 }
+            }
+          }
         }
         if {$net eq "NULL" && [regexp {^PIN/(.+)$} $token -> pin]} {
           set bterm [$block findBTerm $pin]
