@@ -468,11 +468,13 @@ if {[dict exists $sessions $step]} {
   # most twice, in a fresh session that takes up their wires as well before it routes. A
   # second try in the same session (run 020) started from what the stopped router had left
   # in memory and ended with 808 violations that no later round moved.
-  # The clean rebuild's route (run 021) stopped so in round 0 of each of three tries, on
-  # the SE pins of flops beside the hold buffers, a different pin each time. Pin access is
+  # The clean rebuild's route (run 021) stopped so in round 0 of its first two tries, on
+  # the SE pins of two flops on nets that the ECO had not touched. Pin access is
   # therefore worked out here first, on the changed placement, and every net that keeps
   # its wires but has a pin left without a preferred access point is routed again from the
-  # start. A net that DRT-1231 names later brings every net of the named pin's cell with
+  # start. The macros' pins are left out: pin access gives them access points but no
+  # preferred one (2,758 pins of the placed database, every macro signal pin, and no cell
+  # pin). A net that DRT-1231 names later brings every net of the named pin's cell with
   # it, and the recipe allows seven tries after the first.
   set access_list $build/eco/access_nets.txt
   pin_access
@@ -481,6 +483,7 @@ if {[dict exists $sessions $step]} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
       if {[llength [$iterm getPrefAccessPoints]] == 0} {
         incr no_access_pins
         dict set no_access [$net getName] $net
