@@ -44,14 +44,15 @@ route: global-route
 # clock's root net guided again on M6 and M7, then the changes routed on the same threads
 # as the route stage, so that a rerun gives the same database, then setup again at SS on
 # the routed result by threshold-voltage swaps. The route session ends with status 3 when
-# the router stops on a pin without access (DRT-1231), and is run again, at most seven times.
+# the router stops on a pin without access (DRT-1231); the second try routes every signal
+# net again from its guides.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,\
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=setup $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_FF $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_TT $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=clock_root $(OPENROAD) flow/eco.tcl && \
-	  for try in 1 2 3 4 5 6 7 8; do \
+	  for try in 1 2; do \
 	    FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl; \
 	    status=$$?; [ $$status -eq 3 ] || break; \
 	  done && [ $$status -eq 0 ] && \

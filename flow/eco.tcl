@@ -101,7 +101,7 @@ if {[dict exists $sessions $step]} {
   set block [ord::get_db_block]
   if {$step eq "setup"} {
     save_guides $build/eco/route_guides.txt
-    file delete $build/eco/access_nets.txt
+    file delete $build/eco/route_all
   }
 
   read_corner $corner
@@ -462,49 +462,34 @@ if {[dict exists $sessions $step]} {
   # Detailed route
   # The router keeps the wires it finds and routes the nets without them. Its rounds are
   # capped at 20, since run 015's last few violations took over 3 minutes a round.
-  # A pin of an untouched net can be left without an access point next to the new cells
-  # (DRT-1231), which stops the router. The nets named are then written to a list, and the
-  # session ends with status 3 without writing a database; the recipe runs it again, at
-  # most twice, in a fresh session that takes up their wires as well before it routes. A
-  # second try in the same session (run 020) started from what the stopped router had left
-  # in memory and ended with 808 violations that no later round moved.
-  # The clean rebuild's route (run 021) stopped so in round 0 of its first two tries, on
-  # the SE pins of two flops on nets that the ECO had not touched. Pin access is
-  # therefore worked out here first, on the changed placement, and every net that keeps
-  # its wires but has a pin left without a preferred access point is routed again from the
-  # start. The macros' pins are left out: pin access gives them access points but no
-  # preferred one (2,758 pins of the placed database, every macro signal pin, and no cell
-  # pin). A net that DRT-1231 names later brings every net of the named pin's cell with
-  # it, and the recipe allows seven tries after the first.
-  set access_list $build/eco/access_nets.txt
-  pin_access
-  set no_access {}
-  set no_access_pins 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      if {[llength [$iterm getPrefAccessPoints]] == 0} {
-        incr no_access_pins
-        dict set no_access [$net getName] $net
+  # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net
+  # that the ECO did not touch and that keeps its wires. The clean rebuilds met it on one
+  # pin a try: runs 021 and 022 on the SE pins of dir_array.bypass_word[227] and
+  # dir_array.bank[0].slot[2].word_q[16] in round 0, then run 022 on the SE pin of
+  # pending.entry[12].slot.requester[2] and the D pin of
+  # dir_array.bank[1].slot[3].word_q[8] in round 2. Taking up the named nets' wires
+  # cleared each pin but cost up to 40 minutes a try, and pin access itself had left no
+  # cell pin without a preferred access point. Each pin ran 20 to 40 nm past the edge of a
+  # routing worker, with its access point on the other side. Of the pins on nets that
+  # keep their wires, 52,255 have a piece under 50 nm past a gcell edge without their
+  # access point, so the few that stop the router cannot be picked out beforehand.
+  # The route stage, which routes every net from its guides in one session, never met
+  # it. So when the first try stops with DRT-1231, the session ends with status 3 and
+  # leaves a mark, and the second try, in a fresh session, takes up the wires of every
+  # signal net and routes them all from their guides: the routed guides of the nets that
+  # the ECO did not touch and the new guides of those it did. A stop in that try fails.
+  set reroute_mark $build/eco/route_all
+  if {[file exists $reroute_mark]} {
+    set taken 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
       }
     }
-  }
-  dict for {name net} $no_access {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: $no_access_pins pins without a preferred access point, on [dict size $no_access] wired nets, routed again"
-  if {[file exists $access_list]} {
-    set report [open $access_list]
-    set names [split [string trim [read $report]] \n]
-    close $report
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "eco: $name, named by DRT-1231, is not a net" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [llength $names] nets named by DRT-1231 in an earlier try routed again"
+    puts "eco: second try, the wires of all $taken routed signal nets taken up, every net routed from its guides"
   }
   utl::teeStringBegin
   set failed [catch {
@@ -512,39 +497,11 @@ if {[dict exists $sessions $step]} {
   } message]
   set log [utl::teeStringEnd]
   if {$failed} {
-    if {![string match "*DRT-1231*" $log]} { error $message }
-    set access_nets {}
+    if {![string match "*DRT-1231*" $log] || [file exists $reroute_mark]} { error $message }
     foreach line [split $log \n] {
-      if {![string match "*DRT-1231*" $line]} continue
-      foreach token [regexp -all -inline {[^\s()]+} $line] {
-        set net [$block findNet $token]
-        if {$net eq "NULL"} {
-          set iterm [$block findITerm $token]
-          if {$iterm ne "NULL"} { set net [$iterm getNet] }
-        }
-        # The named pin's cell, its name written plain or with its brackets escaped
-        if {[regexp {^(.+)/([^/]+)$} $token -> cell_name]} {
-          set cell [$block findInst $cell_name]
-          if {$cell eq "NULL"} { set cell [$block findInst [string map {[ \\[ ] \\]} $cell_name]] }
-          if {$cell ne "NULL"} {
-            foreach cell_iterm [$cell getITerms] {
-              set cell_net [$cell_iterm getNet]
-              if {$cell_net ne "NULL" && ![$cell_net isSpecial]} { dict set access_nets [$cell_net getName] 1 }
-            }
-          }
-        }
-        if {$net eq "NULL" && [regexp {^PIN/(.+)$} $token -> pin]} {
-          set bterm [$block findBTerm $pin]
-          if {$bterm ne "NULL"} { set net [$bterm getNet] }
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set access_nets [$net getName] 1 }
-      }
+      if {[string match "*DRT-1231*" $line]} { puts "eco: first try stopped: $line" }
     }
-    if {[dict size $access_nets] == 0} { error "eco: DRT-1231 names no net that could be routed again" }
-    set report [open $access_list a]
-    foreach name [dict keys $access_nets] { puts $report $name }
-    close $report
-    puts "eco: DRT-1231 on [dict size $access_nets] nets, listed for the next try"
+    close [open $reroute_mark w]
     exit 3
   }
   check_antennas -report_file $build/reports/eco_antennas.rpt

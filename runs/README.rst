@@ -262,6 +262,32 @@ the macros and taps.
      - 56%
      - 10.2%
      - 6de33f1
+   * - 021
+     - clean-attempt
+     - ``make signoff`` from a clean checkout; stopped in the ECO route by DRT-1231, then by the machine
+     - +5.1 ps (global route, repaired)
+     - 0
+     - +10.8 ps (FF, global route)
+     - 0
+     - 0 (route stage)
+     - 11,702 um2 cells (global route)
+     - 72,140 (placed)
+     - not kept
+     - 7.8% (placed)
+     - d71fa4c
+   * - 022
+     - clean-rebuild
+     - ``make signoff`` from a clean checkout; the ECO route stopped by DRT-1231 in four tries, then by hand
+     - +5.1 ps (global route, repaired)
+     - 0
+     - +10.8 ps (FF, global route)
+     - 0
+     - 0 (route stage)
+     - 11,752 um2 cells (ECO, before its route)
+     - 72,140 (placed)
+     - not kept
+     - 7.8% (placed)
+     - ae9cece
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

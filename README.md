@@ -17,9 +17,12 @@ the changes and swaps threshold voltages for the last setup misses. Setup
 and hold pass at SS, TT and FF in both modes, and the project's own checks
 pass, the clock's insertion delay among them (342.0 ps at SS against
 350 ps). That database was built stage by stage in one build folder, not
-by one `make signoff` from a clean checkout, which has not yet been run.
-Release 1.0 is not tagged: the release run has not been run, and the cell
-count stays above the plan's estimate, a row of `signoff/pending`.
+by one `make signoff` from a clean checkout. Two clean runs of
+`make signoff` have been started since (runs 021 and 022): both rebuilt
+every stage to the routed block with the same figures, and both were
+stopped in the ECO's route session by the router's DRT-1231 on pins of
+nets that the ECO had not touched; neither reached the GDS. Release 1.0 is not tagged: the release bars
+are to be judged on the database of a clean run, which does not exist yet.
 
 ![Routed layout of run 020: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
 
@@ -29,12 +32,13 @@ count stays above the plan's estimate, a row of `signoff/pending`.
 
 ## Targets
 
-Figures come from commit 4297382 for the bench, coverage and mutants, and from
-run 020 for the layout: the frozen RTL of 5cc80f3, routed by run 018 with the
-flow of b3fbecd, then repaired by the ECO stage of 6de33f1, extracted, and
-judged by the whole sign-off run and our own checks; its records were
-committed after 6de33f1, and the flow is that commit's. Times are at SS with OCV and 33 ps of uncertainty
-unless stated.
+Figures come from commit 55d8380 for the bench, coverage and mutants (its
+`make function`, run by `.ci/run` on a clean clone on this machine), and from run 020 for the
+layout: the frozen RTL of 5cc80f3, routed by run 018 with the flow of
+b3fbecd, then repaired by the ECO stage of 6de33f1, extracted, and judged by
+the whole sign-off run and our own checks; its records were committed
+after 6de33f1, and the flow is that commit's. Times are at SS with OCV and
+33 ps of uncertainty unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -43,7 +47,7 @@ unless stated.
 | hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | bench workload |
 | response latency | 8 cycles | every response at exactly 8, max 8 | every bench run |
 | coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80% (16 of 20) | signoff mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
 | cells | about 48,000 (the plan's unit table gives 45,200 at 16 entries) | 72,274 synthesized at PEND_DEPTH 16, the lowest allowed: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, not 790), directory array 10,666, pool 5,009; 84,948 in the final database, **missed** | unit-cells, runs/020 |
 | die area | at most 46,077 um2 | 46,076.5 um2 (318.384 x 144.720 um, frozen) | signoff goals |
@@ -114,13 +118,25 @@ the content of its inputs changes.
 `signoff/pending` lists what is not yet met, with its figure and cause: the
 cell count, which is above the planned 48,000 at the lowest allowed
 pending-table depth. It is the project's own row, which sign-off does not
-judge. `make signoff` has not been run end to end from a clean checkout, and
-the release run (`signoff run signoff/thistle_dir.toml --release`) has not
-been run, so release 1.0 is not tagged. Run 020 ran `make eco` on run 018's
+judge.
+
+`make signoff` has not yet run end to end from a clean checkout. Run 021
+(d71fa4c) and run 022 (ae9cece) each rebuilt every stage to the routed
+block, in 2 h 19 min and 2 h 31 min, with the same figures, and each was stopped in
+the ECO's route session: the router ends with DRT-1231 on a pin of a flop
+on a net that the ECO did not touch, one pin a try (four in run 022, two of
+them in round 2, 40 minutes in). The route session now routes every signal
+net again from its guides when its first try stops so, as the route stage
+does; that second try has been run only in part (runs/022). The release run
+(`signoff run signoff/thistle_dir.toml --release`) is therefore still to be
+run on a clean run's database, and release 1.0 is not tagged. Run 020's
+database passed the release bars when they were tried on it (SIGNOFF PASS,
+29 checks; that run's report was not kept), but it was not built by one
+clean run, so it is not the release. Run 020 ran `make eco` on run 018's
 routed database, whose stages `make` found unchanged; its first route was
 stopped by DRT-1231 and tried again in the same session, which left 808
 violations, and the route and the sessions after it were then run by hand
-with the recipe's commands as they now stand. Its run record says how.
+with the recipe's commands as they stood in 6de33f1. Its run record says how.
 
 The signoff command's own `record` figures are in `runs/signoff.csv`, written
 by the whole run of run 020.
