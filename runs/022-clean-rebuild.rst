@@ -120,6 +120,9 @@ block's signed-off figures are still those of run 020.
 Second try, by hand
 -------------------
 
-At 00:11 UTC, 9 minutes in, the second try stood at 50% of round 0 with
-8,231 violations and no stop, past the points at which tries 1 and 2 had
-stopped. It has not been run to its end.
+The second try ended round 0 after 19 min 52 s on 11 threads (31.8 GB at
+most) with 37,351 violations and no stop, past the points at which tries 1
+and 2 had stopped. The route stage's round 0 had ended at 37,169. At
+00:31 UTC the second try was 20% into round 1, also with no stop. It was
+not run to its end, since the session ended, so rounds 1 and later, the
+time it takes and its timing are still to be seen, in the next clean run.
