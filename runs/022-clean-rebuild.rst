@@ -107,7 +107,7 @@ guides for the changed ones.
 That second try was started by hand on a copy of this run's
 ``eco_clock.odb`` in a folder of its own: it took up the wires of 84,335
 nets. At 00:05 UTC it had passed 10% of round 0 without a stop;
-how far it went before the session ended is given in the closing lines of
+how far it went before it was stopped is given in the closing lines of
 this record.
 
 Results
@@ -124,5 +124,5 @@ The second try ended round 0 after 19 min 52 s on 11 threads (31.8 GB at
 most) with 37,351 violations and no stop, past the points at which tries 1
 and 2 had stopped. The route stage's round 0 had ended at 37,169. At
 00:31 UTC the second try was 20% into round 1, also with no stop. It was
-not run to its end, since the session ended, so rounds 1 and later, the
-time it takes and its timing are still to be seen, in the next clean run.
+stopped there and not run to its end, so rounds 1 and later, the time it
+takes and the timing it leaves are still to be seen, in the next clean run.
