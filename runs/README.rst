@@ -288,6 +288,19 @@ the macros and taps.
      - not kept
      - 7.8% (placed)
      - ae9cece
+   * - 023
+     - clean-release
+     - ``make signoff`` from a clean checkout, end to end: GDS, whole sign-off run, own checks; then the ``--record`` and ``--release`` runs on its database
+     - +8.6 ps (extracted)
+     - 0
+     - +6.0 ps (FF)
+     - 0
+     - 0
+     - 11,800 um2 cells
+     - 84,940 (final)
+     - 56.5%
+     - 10.2%
+     - c6561e0
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
@@ -296,8 +309,9 @@ shown below.
 
 .. image:: placed.png
 
-The floorplan of run 018, and the placement density and the routed layout of
-run 020, made by ``make pictures``:
+The floorplan, the placement density and the routed layout of run 023, made
+by ``make pictures`` in its build folder (the floorplan picture is the same
+file as run 018's):
 
 .. image:: floorplan.png
 
