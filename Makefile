@@ -76,3 +76,4 @@ check-docs:
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
 	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
 	python3 -m docutils --halt=warning doc/models.rst /dev/null
+	python3 -m docutils --halt=warning doc/release_notes.rst /dev/null

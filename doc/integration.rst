@@ -103,7 +103,7 @@ controller's tree can balance the block against its neighbours. The clock
 report lists the arrival at every macro and the worst setup and hold slack
 into and out of it at SS and FF.
 
-Run 020 meets the skew and insertion delay limits of both clocks at SS, TT
+Run 023 meets the skew and insertion delay limits of both clocks at SS, TT
 and FF. Its clock figures are given with the macro clock pins under known
 risks.
 
@@ -261,7 +261,7 @@ those bump points, so the drop in the package and the bumps adds to it and
 belongs to the chip's budget.
 
 The plan put the power at about 88 mW (58 mW in the macros and about 30 mW
-in the logic). The figures below are those of run 020, from its sign-off
+in the logic). The figures below are those of run 023, from its sign-off
 run on the bench workload at TT (0.70 V). The macros' share comes from the
 kit's generic memory views, so the total is only an estimate.
 
@@ -270,7 +270,7 @@ rail   load                       static IR drop
 =====  =========================  ==================================================
 VDD    127.8 mW, 183 mA           1.67% (11.7 mV), within 2%, worst at directory
                                   macro bank 1 way 0 (67.3, 122.7 um)
-VSS    the same 183 mA returned   1.52% (10.6 mV), within 2%, worst on the south
+VSS    the same 183 mA returned   1.53% (10.7 mV), within 2%, worst on the south
                                   edge (167.3, 1.1 um)
 =====  =========================  ==================================================
 
@@ -292,13 +292,13 @@ The requirements name three risks of this block. ``make risks`` measures
 each of them on the final database with its extracted SPEF, at SS for setup
 and FF for hold, one corner a session, and writes
 ``reports/risks.txt`` in the build, with the macro clock report as its third
-section. The figures below are those of run 020. Slacks are in ps with OCV,
-places in um from the block's south-west corner.
+section. The figures below are those of run 023 (``runs/023/risks.txt``).
+Slacks are in ps with OCV, places in um from the block's south-west corner.
 
-Outside these paths, the sign-off run of run 020 passes setup and hold at
-every corner in both modes; the least hold slack is 3.1 ps at FF, from
-``pipeline.request5[57]`` to ``pipeline.request6[57]``, and no pin is over
-the 320 ps slew limit.
+Outside these paths, the sign-off run of run 023 passes setup and hold at
+every corner in both modes; the least hold slack is 6.0 ps at FF, from
+``pending.cmp_data[10]`` to the scan input of ``pending.cmp_data[7]``, and
+no pin is over the 320 ps slew limit.
 
 The pool vector path
 ~~~~~~~~~~~~~~~~~~~~
@@ -313,30 +313,29 @@ stage need not carry the vector.
 stage   cycle  setup from the  setup into the  hold from at  hold into at
                vector, SS      stage, SS       FF            FF
 ======  =====  ==============  ==============  ============  ============
-fetch   c+4    586.4           216.7           191.0         12.1
-update  c+5    168.0           19.3            21.2          12.3
-count   c+6    657.4           657.4           9.0           9.0
-commit  c+7    77.6                            6.0
+fetch   c+4    587.7           219.7           189.5         12.1
+update  c+5    171.7           11.9            20.7          11.9
+count   c+6    657.5           657.5           9.3           9.3
+commit  c+7    84.5                            7.1
 ======  =====  ==============  ==============  ============  ============
 
-The vector has room at SS in every stage. The least setup slack, 19.3 ps,
-is into the update registers (``pipeline.vector6``). Run 018 missed it by
-21.6 ps on the paths from the update stage's forwarding select
-(``pipeline.vector_source5``), which picks the vector of an older request and
-does not carry the vector itself; they were launched 26.1 ps after their
-capture. The ECO stage repaired them on the extracted layout. At FF the
-vector path keeps its hold slack, the least being 6.0 ps out of the commit
-registers.
+The vector has room at SS in every stage. The least setup slack, 11.9 ps,
+is into the update registers (``pipeline.vector6``), on the forwarding paths
+from the update stage's select (``pipeline.vector_source5``), which picks
+the vector of an older request and does not carry the vector itself. Run 018
+missed these paths by 21.6 ps; the ECO stage repairs them on the extracted
+layout. At FF the vector path keeps its hold slack, the
+least being 7.1 ps out of the commit registers.
 
 The pool pair stands at x 193.8 to 247.2. The fetch logic (1,024 cells) lies
-at x 177 to 229 and the update logic (4,606 cells) at x 158 to 237, both in
-the pool band, and the count logic (9,900 cells) spreads from x 157 to 279.
+at x 177 to 229 and the update logic (4,607 cells) at x 158 to 237, both in
+the pool band, and the count logic (9,905 cells) spreads from x 157 to 279.
 The vector crosses toward the east edge at commit (c+7). Of the 4,373
 registers that the commit registers load, 4,104 lie east of the pool pair,
 most of them the pending masks. The read data of the pool runs on 256 nets
-with 10,979 um of wire (longest 115.9 um), the update stage's input on
-874 um, the count stage's 592 nets on 11,229 um (longest 94.6 um), and the
-commit stage's 512 nets on 8,802 um (longest 70.6 um).
+with 10,974 um of wire (longest 116.6 um), the update stage's input on
+876 um, the count stage's 592 nets on 11,241 um (longest 95.0 um), and the
+commit stage's 512 nets on 8,800 um (longest 70.0 um).
 
 The way select
 ~~~~~~~~~~~~~~
@@ -348,58 +347,60 @@ stage.
 ==============================================  =============  ============
 paths                                           setup, SS      hold, FF
 ==============================================  =============  ============
-directory macros into the select registers      335.2          188.7
-anything into the select registers              262.4          12.0
-out of the select registers                     194.2          11.0
-out of the directory macros                     335.2          188.7
+directory macros into the select registers      338.0          187.6
+anything into the select registers              260.4          12.2
+out of the select registers                     197.0          11.3
+out of the directory macros                     338.0          187.6
 ==============================================  =============  ============
 
 The macros span x 14.0 to 192.3. The bank mux and compare (1,165 cells) are
 placed in a column at x 116 to 134 that runs from y 0 to 120, the 264 select
-registers at x 117 to 156 and y 61 to 96, and the way choice (827 cells) at
+registers at x 117 to 156 and y 61 to 96, and the way choice (823 cells) at
 x 117 to 189. The read pins of the 16 macros lie 33.1 to 168.3 um
 (Manhattan) from the middle of the select registers, so the westmost pair
-pays the longest wire, yet the read path keeps 335 ps. The least hold slack
-is 11.0 ps at FF, out of the select registers.
+pays the longest wire, yet the read path keeps 338 ps. The least hold slack
+is 11.3 ps at FF, out of the select registers.
 
 The macro clock pins
 ~~~~~~~~~~~~~~~~~~~~
 
-The block's own clock check on the extracted layout of run 020 gives these
+The block's own clock check on the extracted layout of run 023 gives these
 figures:
 
 =========  ======  ==============  ======================================
 clock      corner  skew at flops   insertion delay
 =========  ======  ==============  ======================================
-``clk``    SS      53.7 ps         342.0 ps
-``clk``    TT      48.0 ps         275.3 ps
-``clk``    FF      49.7 ps         240.5 ps
-``hclk``   SS      3.2 ps          117.2 ps
+``clk``    SS      52.6 ps         342.5 ps
+``clk``    TT      46.2 ps         275.5 ps
+``clk``    FF      47.9 ps         240.6 ps
+``hclk``   SS      3.1 ps          116.5 ps
 =========  ======  ==============  ======================================
 
-Run 020 meets the insertion delay target of ``clk`` at SS. Its registers
-are clocked at 288.2 to 342.0 ps, the latest of them
-``pipeline.vector6[179]``. The tree is run 018's, whose routed balance aimed
-at 387.4 ps where run 017's, from the same scripts, aimed at 348.2 ps; the
-ECO stage then routed the wire from the clock pin buffer to the register
-tree's root on M6 and M7 instead of M5, which brought every register 12 ps
-earlier (353.9 ps in run 019). The macros, on their own branch from the
-port, did not move, so they are clocked 25.5 ps before the mean register at
-SS, where the plan asked for 50 ps. Skew is within its limit on both clocks.
+Run 023 meets the insertion delay target of ``clk`` at SS. Its registers
+are clocked at 289.9 to 342.5 ps, the latest of them
+``pipeline.vector6[179]``. The tree is built by the clock tree stage, whose
+routed balance aims at 387.4 ps on its own estimate; the ECO stage then
+routes the wire from the clock pin buffer to the register tree's root on M6
+and M7 instead of M5, which brings every register about 12 ps earlier (run
+020, the run that made the change). The macros, on their own branch from the
+port, are clocked at 272.3 to 297.9 ps, 27.2 ps before the mean register at
+SS, where the plan asked for 50 ps (16.3 ps at TT and 11.4 ps at FF). Skew
+is within its limit on both clocks.
 
 The macro clock report in the package gives each macro's clock arrival and
 its worst setup and hold slack into and out of it at SS and FF. Its arrivals
 carry the derates of the SDC (5% on cells and nets, 10% on the macros), so
-they spread wider than those of the clock check. In run 020 they are:
+they spread wider than those of the clock check. In run 023 they are
+(``runs/023/clock_report_SS.txt`` and ``_FF.txt``):
 
 ======  ====================  ====================  ==========================
 corner  directory macros,     pool macros,          worst slack of the 18
         early to late         early to late         macros
 ======  ====================  ====================  ==========================
-SS      257.8 to 312.8 ps     251.5 to 286.1 ps     setup into 42.1 (pool),
-                                                    out of 335.2
-FF      176.5 to 218.3 ps     173.7 to 196.2 ps     hold into 6.0 (pool), out
-                                                    of 188.7
+SS      257.8 to 312.7 ps     251.6 to 286.2 ps     setup into 46.1 (pool),
+                                                    out of 338.0
+FF      176.4 to 218.3 ps     173.8 to 196.3 ps     hold into 7.1 (pool), out
+                                                    of 187.6
 ======  ====================  ====================  ==========================
 
 No slack into or out of a macro is negative at either corner. A pool macro
