@@ -177,6 +177,88 @@ Second review
      - An upgrade on a shared-clean entry is served as a read own with data.
      - bench run formats
 
+ECO 1 review
+------------
+
+The change of release 1.1 (the victim pointer and the macro enables in
+reset, listed in the specification's RTL freeze section) was read before the
+patch was written, by a reader who had no part in it and had only the
+requirements, the specification and the change. The cases worked were a
+victim-taking miss retried for a full pending table and for a full write
+buffer with younger misses on its bank in flight, two misses on one bank
+with the older retried, a served miss behind a retried one on its set, a
+core reset whose first cycle meets a drain, an issued read or a pool access,
+a core reset during the sweep, and an AHB reset alone in the same traffic.
+The reset cases were decided with no fault. Two findings concern the new
+text and three concern text that ECO 1 did not change but that its cases
+rely on. Each fix is to the interface specification. Read against the RTL,
+1.0 already behaves as the fixed text of ECO1-R2 to ECO1-R4 says, and the
+patch as that of ECO1-R1 and ECO1-R5. The bench cases named below are to show
+it, and each finding stays open until its case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ECO1-R1
+     - On bank 2 with the pointer at 3, a served miss taken at 37 advances
+       it from 44. Misses on other sets taken at 40 and 41 read 3 and 0, yet
+       the new text said that two misses within three cycles read the same
+       pointer.
+     - medium
+     - The text now says that neither of two such misses sees the other's
+       advance, while the younger may see that of a third request.
+     - bench run victim_retry, a served miss three and four cycles before
+       a back-to-back pair
+   * - ECO1-R2
+     - A served miss taken at 70 evicts V (EC at node 9). An RDS on V taken
+       at 71 matched no retry clause, since the older request was on
+       another line, and would be served while V's INVALIDATE_WB counts.
+     - high
+     - The retry rule now names the line of the pending entry that an older
+       request will allocate, which for a victim is the victim's line, so
+       the request on V is retried.
+     - bench run victim_retry, requests on the victim's line taken one to
+       six cycles after the miss
+   * - ECO1-R3
+     - A request answered ERROR for its slice field could be read as having
+       chosen a way, so a younger request on the line in that way would take
+       it as missing and V would stand in two ways.
+     - medium
+     - A request that fails the request checks, meets a parity error in its
+       set or finds all four ways busy chooses no way, forwards nothing and
+       retries no younger request. The change's wording now says "whether
+       or not it chose a way".
+     - bench run victim_retry, a miss behind a request with a bad slice
+       field on the line in the pointer's way
+   * - ECO1-R4
+     - A miss retried because all four ways were busy: whether it had
+       "found a change to make", and so retried the next miss on its set,
+       was not decided.
+     - low
+     - Chained retries follow only an older request that holds a way and is
+       on the younger request's line or chose that line as its victim.
+     - bench run victim_retry, a miss one cycle behind a miss retried with
+       all ways busy
+   * - ECO1-R5
+     - A coarse victim whose nodes were all cleared from the present-node
+       mask has no destinations, and the victim flag and the pointer's
+       advance for it were not stated.
+     - low
+     - Such a miss is served without a pending entry or multicast, with the
+       victim flag, acks and victim pending at 0, and it counts for the
+       pointer.
+     - bench run victim_retry, a coarse victim with its group absent, then
+       a miss on the same bank
+
+The reader also noted that the list of bench runs named neither new test.
+Both are listed now.
+
 Status
 ------
 

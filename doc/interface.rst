@@ -111,8 +111,9 @@ bits          field            meaning
 ``[41:37]``   pending          pending entry of this request's own
                                invalidation or forward (valid when acks is
                                not 0 and victim is 0)
-``[42]``      victim           the request replaced a valid entry, whose
-                               invalidation is pending entry ``[47:43]``
+``[42]``      victim           the request replaced a valid entry with
+                               destinations, whose invalidation is pending
+                               entry ``[47:43]``
 ``[47:43]``   victim pending   pending entry of the victim's invalidation
 ============  ===============  ===============================================
 
@@ -294,16 +295,39 @@ UPG on an SC line is served as RDO with data (``DATA_MOD``), since the
 requester may have lost its copy to an invalidation that crossed the upgrade.
 
 A miss (no valid way holds the line) of RDS, RDO or UPG allocates a way:
-the lowest invalid way, else the way that the bank's victim pointer names,
-skipping busy ways. The bank's victim pointer (2 bits) advances by one after
-each victim is taken. The victim's destinations are all of its holders; the
+the lowest invalid way that is not busy, else the first way that is not busy
+in the order p, p+1, p+2, p+3 (modulo 4), where p is the bank's victim
+pointer. A request takes a victim when the way it allocates holds a valid
+entry.
+
+Each bank has a victim pointer of 2 bits, which the core reset sets to 0. It
+advances by one for each request on the bank that took a victim and is
+served, that is, answered neither ``RETRY`` nor ``ERROR``. The new value
+holds from that request's commit cycle (c+7) on. A request answered
+``RETRY`` or ``ERROR`` leaves the pointer as it was, whether or not it chose
+a way, since it changes nothing. A miss reads the pointer in its select cycle
+(c+3). It therefore sees the advance of a served victim-taking request on
+its bank that was taken four or more cycles before it, and not that of one
+taken one to three cycles before it, whose commit comes later. With no
+request on its bank in flight, a miss sees as p the number of served
+victim-taking requests on the bank since the core reset, modulo 4. Of two
+misses on one bank taken within three cycles of each other, neither sees the
+other's advance, though the younger may see the advance of a third request
+that the older did not. On different sets they may take the same way number,
+and on one set the younger skips the way that the older chose, since that way
+is busy for it. The victim's destinations are all of its holders; the
 kind is ``INVALIDATE_WB`` for EC, EM and SM victims and ``INVALIDATE`` for SC
 victims. The multicast's requester field is the requester of the miss, and
 its line field is the victim's line address. The response carries the
 victim flag and the victim's pending entry; its acks field is the victim's
-destination count. Since busy ways are skipped, the way taken depends on the
+destination count. A victim may have no destinations, when its holders all
+lie outside the present-node mask or a coarse victim's only holder is the
+requester. The miss is then served without a pending entry or multicast, its
+response has the victim flag, acks and victim pending at 0, and it still
+counts as a victim-taking request for the pointer. Since busy ways are skipped, the way taken depends on the
 requests in flight, so a bench that does not model them learns the way from
-the multicast. A way that an older request
+the multicast; with no request on the bank in flight, the rule above decides
+the way. A way that an older request
 still in flight has found or chosen is busy for a younger miss on the same
 set, whatever the older request's answer turns out to be, since that answer
 is known only at its commit.
@@ -313,9 +337,11 @@ Retry
 
 A request is answered ``RETRY`` and changes nothing when any of these holds:
 
-- its line has a valid pending entry, or an older request still in flight on
-  the same line will allocate one (except a WBE from a node whose bit is set in
-  an invalidating pending entry of the line, which gets ``WB_OK``);
+- its line has a valid pending entry, or an older request still in flight
+  will allocate one for its line (except a WBE from a node whose bit is set in
+  an invalidating pending entry of the line, which gets ``WB_OK``). The line of
+  a victim's invalidation is the victim's line, so a request on a line that an
+  older request in flight evicts is retried too;
 - it would allocate a pending entry and none is left beyond those reserved by
   older requests in flight;
 - its bank's write buffer (six slots) has no free slot when it is issued (its directory
@@ -326,11 +352,13 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   the cycle after any older request on the same coarse line. The coarse
   vector of the older request is formed too late to be forwarded to it.
 - it was taken within five cycles after an older request on the same set
-  that was answered RETRY, or ``WB_OK`` with the entry unchanged, after that
-  older request had found a change to make. The entry that the older request
-  passed on by forwarding is then not the one stored, so the younger one is
-  retried too. Such retries can follow one another along a run of requests
-  on one set.
+  that holds a way and is on the same line or chose the younger request's
+  line as its victim, and that older request was answered RETRY, or
+  ``WB_OK`` with the entry unchanged, after it had found a change to make,
+  or was itself retried under this rule or the coarse rule above. The entry
+  that the older request passed on by forwarding is then not the one stored,
+  so the younger one is retried too. Such retries can follow one another
+  along a run of requests on one set.
 
 An older request is in flight for a younger one when it was taken in the five
 cycles before it. A way is busy for a younger miss while a valid pending entry
@@ -343,7 +371,10 @@ that forwarded it), and when the older request missed and chose the way for
 the same line. A request whose line lies in a way that an older request in
 flight chose as its victim takes the line as missing, and that way stays busy
 for it. A request retried for a full write buffer made no directory read, so
-it holds no way.
+it holds no way. Nor does a request that fails the request checks (request
+parity, slice field, opcode), one whose set has a parity error, or a miss
+that finds all four ways busy. Such a request chooses no way, passes no line
+on by forwarding and retries no younger request.
 
 A request sees the set as forwarding leaves it, as if every older request in
 flight had completed before it read the set. So the way that an older request
@@ -490,6 +521,19 @@ the registers and the core side of the AHB bridge. ``hresetn`` resets the AHB
 front end and both sides of the bridge. Each bridge side is reset by either
 reset, so that a reset of one side alone can neither repeat nor invent an
 access. While ``rst_n`` is low, an AHB access is answered ERROR.
+
+No directory or pool macro is enabled from the first cycle in which the
+synchronized core reset is asserted to the last: a word still waiting in a
+write buffer is dropped rather than written, and a read or pool access of a
+request in the pipeline is not made. The synchronized reset is asserted two
+or three ``clk`` cycles after ``rst_n`` falls and ends two or three ``clk``
+cycles after it rises. Its first cycle is the last in which the pipeline
+still holds the requests taken before it, so it is the cycle that this rule
+settles. The first macro access after it is the sweep's first write, in the
+cycle after the synchronized reset ends.
+
+An AHB reset alone (``hresetn`` with ``rst_n`` high) does not reach the
+macros: requests go on being served and written as before.
 
 The directory and pool macros keep their contents through a reset. After
 ``rst_n`` rises, the slice sweeps all 256 rows, writing an invalid entry with

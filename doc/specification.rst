@@ -106,8 +106,8 @@ c+2    read      bank mux, four tag compares and parity checks, write-buffer
                  bypass, pending-table lookup of the line, busy ways of the
                  set, requester in a pending mask
 c+3    select    same-set forwarding of way and tag, way select or victim
-                 choice, pool address driven for a spilled hit, pool writers
-                 flagged
+                 choice from the bank's victim pointer, pool address driven
+                 for a spilled hit, pool writers flagged
 c+4    fetch     pool vector registered, pointer, coarse and slot formats
                  expanded
 c+5    update    vector chosen (forwarded, pool or expanded), request applied,
@@ -116,7 +116,8 @@ c+6    count     second half of the count, new count and ack count, pointer
                  extraction, free-vector choice
 c+7    commit    RETRY or not, entry and parity to the bank write buffer,
                  vector to the pool, pending entry written, response register
-                 loaded
+                 loaded; the bank's victim pointer holds its advance from here
+                 when the request took a victim and is served
 c+8    respond   ``rsp_valid`` high
 =====  ========  ==============================================================
 
@@ -330,8 +331,16 @@ clears the pipeline valids, the pending table, the write buffers, the free
 map, the registers and the core side of the bridge, all in one cycle. Until
 then the core runs normally, so a request taken in those cycles is lost with
 the rest of the pipeline and is never answered. The home agent is expected to
-be reset with the slice. Macro enables are held off while the reset is
-asserted, so no macro sees a partial write.
+be reset with the slice. Every directory and pool macro enable is gated by
+the synchronized reset itself, so it is low from the first cycle of that
+reset to the last. In the first cycle the pipeline and the write buffers
+still hold their requests and words, so a word that would drain and a read
+or pool access that would issue in that cycle are not made; the buffered
+words are dropped with the rest, and the sweep rewrites every row. No macro
+sees a partial write, and the sweep's first write, in the cycle after the
+reset ends, is the first macro access after it. A core reset during the
+sweep stops it, and the sweep starts again from row 0 when the reset ends.
+An AHB reset alone does not reach the macros.
 
 No port takes a transfer while the logic behind it is in reset. From the
 first reset cycle until the sweep ends, ``req_ready``, ``rsp_valid``,
@@ -656,6 +665,15 @@ resets      each reset alone and together at 20 ns from a random state, in
             mid-traffic and in each cycle of an AHB transfer, the sweep and the
             first cycle after it
 review      the cases of the design review that need a sequence of their own
+victim      victim-taking misses answered RETRY for a full pending table and
+retry       for a full write buffer, then a miss on the same bank with
+            nothing in flight and with younger misses in flight, each checked
+            by the victim's line in the multicast; requests on a line that an
+            older miss in flight evicts
+reset       the core reset's first cycle in each cycle of a write-buffer
+enables     drain, an issued read and a pool access; no directory or pool
+            macro enabled while the synchronized reset is asserted, and every
+            entry invalid with good parity after the sweep
 ==========  ===================================================================
 
 Sign-off is the installed ``signoff`` command with its configuration in
@@ -687,3 +705,40 @@ the four-state simulation after reset showed ``cmp_valid`` unknown through
 the completion select. After freeze an RTL change needs a reason from a
 report, a design-review finding or a failing test, and is listed here with
 it.
+
+Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, which
+changes two points where 1.0 does not do what the interface specification
+says. Both were found by reading the RTL and are shown by bench tests that
+fail on 1.0 and pass with the change. The RTL change is kept as a patch on
+the frozen RTL, and the layout change as a functional ECO on the 1.0
+database.
+
+==========  =================================================================
+change      ECO 1
+==========  =================================================================
+victim      1.0 advances a bank's victim pointer at select (c+3) for every
+pointer     miss that takes a victim, so a miss later answered RETRY (or
+            ERROR) still moves it, and a later miss on the bank evicts
+            another line than the interface's rule names. With ECO 1 the
+            pointer advances by one from the commit cycle (c+7) of a
+            request that took a victim and is served (answered neither
+            RETRY nor ERROR), and only then. A younger miss on the bank
+            reads the pointer at its own select: it sees the advance of a
+            served request taken four or more cycles before it, and not
+            that of one taken one to three cycles before it. With nothing
+            on the bank in flight, the pointer is the number of served
+            victim-taking requests on the bank since the core reset,
+            modulo 4. The way choice itself (lowest invalid way that is
+            not busy, else the first way that is not busy from the
+            pointer on) is unchanged. Bench test ``victim_retry``.
+macro       1.0 drives each directory macro's enable from the write-buffer
+enables     drain and the issued read, and each pool macro's from the select
+in reset    and commit accesses, without the reset. In the first cycle of
+            the synchronized core reset, the pipeline and the write buffers
+            still hold their contents, so a buffered word can still be
+            written and an issued read can still enable a macro. With ECO 1
+            every directory and pool macro enable is low from the first
+            cycle of the synchronized reset to the last. The sweep, the
+            registers and the reset of the pipeline are unchanged. Bench
+            test ``reset_enables``.
+==========  =================================================================

@@ -1,0 +1,116 @@
+diff --git a/rtl/thistle_dir_array.sv b/rtl/thistle_dir_array.sv
+index 03bae97..3f54722 100644
+--- a/rtl/thistle_dir_array.sv
++++ b/rtl/thistle_dir_array.sv
+@@ -185,7 +185,9 @@ module thistle_dir_array
+       logic [7:0] address;
+ 
+       assign drain_here = drain[b] & (drain_way[b] == 2'(w));
+-      assign enable = sweep_write | bank_read[b] | drain_here;
++      // In the first reset cycle the pipeline and the buffers still hold their requests and
++      // words, so the reset itself holds every macro off.
++      assign enable = !reset & (sweep_write | bank_read[b] | drain_here);
+       assign write = sweep_write | drain_here;
+ 
+       always_comb begin
+diff --git a/rtl/thistle_lookup.sv b/rtl/thistle_lookup.sv
+index 74731ca..c0bbd92 100644
+--- a/rtl/thistle_lookup.sv
++++ b/rtl/thistle_lookup.sv
+@@ -2,7 +2,8 @@
+ // read stage only compares and checks parity after the macros, and registers the words. Select
+ // takes a hit from the read words or from an older request in flight that holds the line, and
+ // for a miss that needs a way it takes the lowest invalid way, else the bank's victim pointer,
+-// skipping ways that are busy in the pending table or held by an older request in flight.
++// skipping ways that are busy in the pending table or held by an older request in flight. The
++// pointer moves on only when a request that took a victim is served, at its commit.
+ module thistle_lookup
+   import thistle_pkg::*;
+ (
+@@ -17,7 +18,6 @@ module thistle_lookup
+   input  logic [3:0]  busy_table,
+ 
+   // select stage
+-  input  logic        select_enable,
+   input  logic [1:0]  select_bank,
+   input  logic        needs_way,
+   input  logic [3:0]  held,
+@@ -32,7 +32,11 @@ module thistle_lookup
+   output logic        victim,
+   output logic        all_busy,
+   output logic [1:0]  way,
+-  output logic [62:0] entry
++  output logic [62:0] entry,
++
++  // commit stage
++  input  logic        advance,
++  input  logic [1:0]  advance_bank
+ );
+ 
+   // read stage compare and parity
+@@ -160,7 +164,7 @@ module thistle_lookup
+     for (int b = 0; b < BANKS; b++) begin
+       if (reset) begin
+         pointer[b] <= 2'd0;
+-      end else if (select_enable && victim && select_bank == 2'(b)) begin
++      end else if (advance && advance_bank == 2'(b)) begin
+         pointer[b] <= pointer[b] + 2'd1;
+       end
+     end
+diff --git a/rtl/thistle_pipeline.sv b/rtl/thistle_pipeline.sv
+index 6d7344e..a244b9f 100644
+--- a/rtl/thistle_pipeline.sv
++++ b/rtl/thistle_pipeline.sv
+@@ -310,6 +310,8 @@ module thistle_pipeline
+   logic        all_busy3;
+   logic [1:0]  way3;
+   logic [62:0] read_entry3;
++  logic        victim_served6;
++  logic [1:0]  bank6;
+ 
+   assign needs_way3 = request3.opcode == OP_RDS || request3.opcode == OP_RDO || request3.opcode == OP_UPG;
+   assign select_enable3 = valid3 & granted3 & !parity3;
+@@ -322,7 +324,6 @@ module thistle_pipeline
+     .read_word     (read_word),
+     .read_tag      (request2.line[35:10]),
+     .busy_table    (busy_ways),
+-    .select_enable (select_enable3),
+     .select_bank   (request3.bank),
+     .needs_way     (needs_way3),
+     .held          (held3),
+@@ -337,7 +338,9 @@ module thistle_pipeline
+     .victim        (victim3),
+     .all_busy      (all_busy3),
+     .way           (way3),
+-    .entry         (read_entry3)
++    .entry         (read_entry3),
++    .advance       (victim_served6),
++    .advance_bank  (bank6)
+   );
+ 
+   // entry as far as it is known at select
+@@ -983,6 +986,11 @@ module thistle_pipeline
+   end
+ 
+   assign final_modify6 = modify6 & !retry6 & !error_out6 & !wb_in_mask6;
++
++  // A request that took a victim moves its bank's victim pointer only when it is served. A RETRY
++  // or ERROR changes nothing, so a later miss must see the pointer as it was.
++  assign victim_served6 = valid6 & victim_multicast6 & final_result6 != RES_RETRY & final_result6 != RES_ERROR;
++  assign bank6 = request6.bank;
+   assign final_allocate6 = allocates6 & !retry6 & !error_out6 & !wb_in_mask6;
+ 
+   // multicast line, rebuilt from the victim's tag and index
+diff --git a/rtl/thistle_pool.sv b/rtl/thistle_pool.sv
+index 17c1135..f64942b 100644
+--- a/rtl/thistle_pool.sv
++++ b/rtl/thistle_pool.sv
+@@ -30,7 +30,7 @@ module thistle_pool (
+   logic       macro_enable;
+   logic [7:0] macro_address;
+ 
+-  assign macro_enable = read_enable | write_enable;
++  assign macro_enable = !reset & (read_enable | write_enable);
+   assign macro_address = write_enable ? write_index : read_index;
+ 
+   thistle_sram_pool low_half (
