@@ -3,8 +3,8 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff own-checks own-checks-broken check-bumps clean check-docs \
-        unit-cells unit-cells-broken
+.PHONY: all lint bench function model ci early signoff signoff-run signoff-1.0 own-checks own-checks-broken \
+        check-bumps clean check-docs unit-cells unit-cells-broken
 
 all: signoff
 
@@ -14,6 +14,7 @@ include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/eco1.mk
 
 # RTL checks
 lint:
@@ -34,40 +35,94 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # What CI runs on every landing
-ci: function place early check-floorplan
+ci: function check-eco1-design bench-eco1 place early check-floorplan
 
-# The whole sign-off, outside CI: every stage to GDS, the command, then our own scripts.
-# The command's verdict is in build/signoff/thistle_dir/report.json; an OPEN verdict exits 0
-# here, and the items behind it are listed in signoff/pending.
-signoff: final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(FLOW_BUILD) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-broken || status=1; \
+# The whole sign-off of releases 1.0 and 1.1, outside CI. Once the 1.0 database is built, two
+# branches run side by side, each line of their output labelled with its part:
+#   1.0  its sign-off run (8 threads) beside its own checks (one 2-thread OpenROAD session or
+#        one simulation at a time), then its hand-off package
+#   1.1  ECO 1's synthesis (8), sessions (8, or 11 to route) and finish (8), then its sign-off
+#        run beside its own checks, then its hand-off package
+# The ECO's router can therefore meet the 1.0 sign-off run and checks for the half hour of that
+# run: up to 21 threads on 15 cores, and the router's memory (36 GB in the 1.0 routes) beside
+# the run's. Only one router ever runs, since the 1.0 routing stages end before the branches
+# start. The two sign-off runs never overlap: each holds build/signoff/run.lock, so the ECO's
+# waits for 1.0's, and their drc, lvs and extraction never meet. Each hand-off waits for its own
+# sign-off run, whose record gives the package's power summary.
+# The verdicts are in build/signoff/thistle_dir/report.json and
+# build/signoff/thistle_dir_eco1/report.json; an OPEN verdict exits 0 here, and the items
+# behind it are listed in signoff/pending.
+SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_LOCK   = build/signoff/run.lock
+
+# $(call labelled,PART,MAKE ARGUMENTS): a make whose output lines start with PART, and whose
+# exit status is kept in $(SIGNOFF_STATUS)/PART. Recipes that use it start with +, so that
+# make -n goes into the parts.
+labelled = { $(MAKE) --no-print-directory $(2); echo $$? > $(SIGNOFF_STATUS)/$(1); } 2>&1 | sed -u 's/^/$(1): /'
+
+# $(call all_passed,PARTS): prints each part's status, and fails unless every one is 0
+all_passed = status=0; \
+	for part in $(1); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null); \
+	  echo "signoff: $$part exit status $${result:-none}"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
-# Our own scripts on the final database and netlist, and each one on a damaged input
-own-checks: check-bumps check-clock clock-report check-layout check-scan check-four-state handoff check-handoff \
-            risks unit-cells
-own-checks-broken: check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
-                   check-four-state-broken check-handoff-broken unit-cells-broken
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	echo "signoff: releases 1.0 and 1.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+signoff-1.0: final
+	+@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/1.0-*; \
+	$(call labelled,1.0-signoff,signoff-run) & \
+	$(call labelled,1.0-checks,-k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN)) & \
+	wait; \
+	$(call labelled,1.0-handoff,-k $(HANDOFF_CHECKS)); \
+	$(call all_passed,1.0-signoff 1.0-checks 1.0-handoff)
+
+signoff-run: final
+	@mkdir -p build/signoff
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D build=$(FLOW_BUILD)
+
+# Our own scripts on the final database and netlist, and each one on a damaged input. The
+# hand-off checks are kept apart, since the package takes its power from the sign-off record.
+OWN_CHECKS        = check-bumps check-clock clock-report check-layout check-scan check-four-state risks unit-cells
+OWN_CHECKS_BROKEN = check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
+                    check-four-state-broken unit-cells-broken
+HANDOFF_CHECKS    = handoff-package check-handoff check-handoff-broken
+
+own-checks: $(OWN_CHECKS) handoff-package check-handoff
+own-checks-broken: $(OWN_CHECKS_BROKEN) check-handoff-broken
 
 # The bump points that sign-off's IR check feeds are written from the floorplan's grid
-check-bumps: floorplan
-	openroad -python -exit flow/bumps.py $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/bumps.toml
+BUMPS_STAGE ?= floorplan
+BUMPS_ODB   ?= $(FLOW_BUILD)/floorplan.odb
+
+check-bumps: $(BUMPS_STAGE)
+	openroad -python -exit flow/bumps.py $(BUMPS_ODB) $(FLOW_BUILD)/bumps.toml
 	cmp $(FLOW_BUILD)/bumps.toml signoff/thistle_dir.bumps.toml
 
 # Synthesized cells by RTL unit, against the synthesis report's count
-unit-cells: synth
-	python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat.txt
+CELLS_STAGE ?= synth
+CELLS_RTL   ?= rtl
+
+unit-cells: $(CELLS_STAGE)
+	python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat.txt $(CELLS_RTL)
 
 # The count must fail against a report that gives one cell more
-unit-cells-broken: synth
+unit-cells-broken: $(CELLS_STAGE)
 	awk '/cells$$/ && !done { $$1 = $$1 + 1; done = 1 } { print }' $(FLOW_BUILD)/synth/synth_stat.txt \
 	  > $(FLOW_BUILD)/synth/synth_stat_broken.txt
-	! python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat_broken.txt
+	! python3 checks/unit_cells.py $(NETLIST) $(FLOW_BUILD)/synth/synth_stat_broken.txt $(CELLS_RTL)
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco1 build/signoff
 
 # Documents parse without warnings
 check-docs:

@@ -1,6 +1,9 @@
 # Own checks of the final database: clock tree, macro clock report, area, Vt, utilization,
 # pins, and each check on a damaged copy. Included beside backend.mk.
 
+# The stage that writes the checked database. ECO 1's checks clear it, since they run in a make
+# of their own that depends on the ECO instead.
+CHECK_STAGE     ?= final
 CHECK_ODB       ?= $(FLOW_BUILD)/final/thistle_dir.odb
 CHECK_SPEF      ?= $(FLOW_BUILD)/final/thistle_dir.spef
 CHECK_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.odb
@@ -15,7 +18,7 @@ REPORT_CORNERS   = SS FF
 # Skew and insertion delay, one session for each corner
 check-clock: $(CLOCK_CORNERS:%=check-clock-%)
 
-check-clock-%: final
+check-clock-%: $(CHECK_STAGE)
 	@mkdir -p $(FLOW_BUILD)/reports
 	@$(call CHECK_TIMING,$(CHECK_ODB),$*) $(CHECK_OPENROAD) checks/clock_tree.tcl \
 	  > $(FLOW_BUILD)/reports/clock_tree_$*.txt 2>&1; status=$$?; \
@@ -28,7 +31,7 @@ clock-report: $(REPORT_CORNERS:%=clock-report-%)
 	@grep "^FAIL\|^clock_report:" $(FLOW_BUILD)/reports/clock_report.txt
 	@! grep -q "^FAIL" $(FLOW_BUILD)/reports/clock_report.txt
 
-clock-report-%: final
+clock-report-%: $(CHECK_STAGE)
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	@rm -f $(FLOW_BUILD)/reports/clock_report_$*.txt
 	@$(call CHECK_TIMING,$(CHECK_ODB),$*) CHECK_REPORT=$(FLOW_BUILD)/reports/clock_report_$*.txt \
@@ -37,14 +40,14 @@ clock-report-%: final
 
 # Hold buffers, Vt, outline and utilization, then the floorplan check again for the pins,
 # macros and scan chains
-check-layout: final
+check-layout: $(CHECK_STAGE)
 	@status=0; \
 	openroad -python -exit checks/layout.py $(CHECK_ODB) $(CHECK_FLOORPLAN) || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(CHECK_ODB) $(NETLIST) || status=1; \
 	exit $$status
 
 # Each check must fail on a damaged copy of the final database
-$(FLOW_BUILD)/clock_broken.odb: final tests/cases/clock_broken.tcl
+$(FLOW_BUILD)/clock_broken.odb: $(CHECK_STAGE) tests/cases/clock_broken.tcl
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	CHECK_ODB=$(CHECK_ODB) FLOW_BUILD=$(FLOW_BUILD) $(CHECK_OPENROAD) tests/cases/clock_broken.tcl \
 	  > $(FLOW_BUILD)/logs/clock_broken.log 2>&1
@@ -59,7 +62,7 @@ clock-report-broken: $(FLOW_BUILD)/clock_broken.odb
 	  $(CHECK_OPENROAD) checks/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_broken.log 2>&1
 	grep -c "^FAIL .* ps$$" $(FLOW_BUILD)/reports/clock_report_broken.txt
 
-check-layout-broken: final
+check-layout-broken: $(CHECK_STAGE)
 	@mkdir -p $(FLOW_BUILD)/logs
 	CHECK_ODB=$(CHECK_ODB) FLOW_BUILD=$(FLOW_BUILD) $(CHECK_OPENROAD) tests/cases/layout_broken.tcl \
 	  > $(FLOW_BUILD)/logs/layout_broken.log 2>&1

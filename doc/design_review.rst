@@ -194,7 +194,10 @@ text and three concern text that ECO 1 did not change but that its cases
 rely on. Each fix is to the interface specification. Read against the RTL,
 1.0 already behaves as the fixed text of ECO1-R2 to ECO1-R4 says, and the
 patch as that of ECO1-R1 and ECO1-R5. The bench cases named below are to show
-it, and each finding stays open until its case passes.
+it, and each finding stays open until its case passes. The fix of ECO1-R5
+moved the pointer's advance from the commit cycle to the respond cycle, and
+the changed text was read again by a second reader before the patch was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +215,10 @@ it, and each finding stays open until its case passes.
        pointer.
      - medium
      - The text now says that neither of two such misses sees the other's
-       advance, while the younger may see that of a third request.
-     - bench run victim_retry, a served miss three and four cycles before
+       advance, while the younger may see that of a third request. With the
+       advance moved to the respond cycle (see ECO1-R5), the window is four
+       cycles.
+     - bench run victim_retry, a served miss four and five cycles before
        a back-to-back pair
    * - ECO1-R2
      - A served miss taken at 70 evicts V (EC at node 9). An RDS on V taken
@@ -251,13 +256,89 @@ it, and each finding stays open until its case passes.
        advance for it were not stated.
      - low
      - Such a miss is served without a pending entry or multicast, with the
-       victim flag, acks and victim pending at 0, and it counts for the
-       pointer.
+       victim flag, acks and victim pending at 0. The pointer now follows
+       the victim flag: it advances for each response with the flag set,
+       from the respond cycle, so a model at the ports counts it exactly,
+       and a miss whose victim had no destinations leaves it as it is. The
+       reader's proposal, to count such a miss too, would make the pointer
+       depend on a victim that the ports do not show.
      - bench run victim_retry, a coarse victim with its group absent, then
        a miss on the same bank
 
 The reader also noted that the list of bench runs named neither new test.
 Both are listed now.
+
+A second reader, who had seen neither the first reading nor the RTL, then
+read the changed text with the same three inputs and worked the same cases
+and three more: a served miss four and five cycles before a back-to-back
+pair, a coarse victim with no destinations, and requests on a line that an
+older miss evicts. Those were decided with no fault. The six findings below
+are about wording, but for ECO1-S1, which is a fault of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ECO1-S1
+     - L1 is shared in coarse format, its group 0 set and node 3 holding it.
+       An RDS from node 3 that misses evicts L1, and the invalidation leaves
+       out the requester, as for any coarse line. Node 3 keeps its copy
+       while the directory no longer tracks L1, and a later RDO of L1 from
+       node 9 gets DATA_MOD with no invalidation to node 3.
+     - high
+     - Not fixed in 1.1. The fix, a victim's destinations with the
+       requester included, changes the destination and ack-count logic in
+       front of the 256 destination registers, far more than a functional
+       ECO on the routed database should touch. It is left for the next
+       RTL change. The interface names it as a known fault of 1.0 and 1.1,
+       and its bench case fails on both and is listed as open.
+     - bench run victim_retry, an RDS whose coarse victim's group holds
+       the requester
+   * - ECO1-S2
+     - A pointers victim whose holder was cleared from the present-node mask
+       could be read as having no destinations.
+     - medium
+     - The mask filters only the expansion of a coarse vector. Only a coarse
+       victim whose groups hold no present node but the requester has no
+       destinations.
+     - bench run absent_nodes
+   * - ECO1-S3
+     - After a miss that sent no multicast, a bench that learns ways from
+       multicasts could not place the line, yet the text said that the rule
+       decides the next way.
+     - medium
+     - The rules decide every way. A bench that does not model requests in
+       flight may leave open only the way of a miss that had older requests
+       on its bank in flight, and with none in flight the way follows from
+       the pointer and the pending entries.
+     - bench run victim_retry
+   * - ECO1-S4
+     - Whether an older request retried without a change to make retries
+       the younger ones on its line was unclear.
+     - low
+     - The condition now reads that the older request either found a change
+       to make or was itself retried under a same-set rule.
+     - bench run review
+   * - ECO1-S5
+     - A response with the victim flag between the pin's fall and the
+       synchronized reset made "since the core reset" ambiguous.
+     - low
+     - The synchronized reset sets every pointer to 0, and the count runs
+       from the sweep.
+     - bench run reset_enables
+   * - ECO1-S6
+     - The change list said that ECO 1 only brings the block in line with
+       the interface, while a miss whose victim has no destinations now
+       leaves the pointer, and the enable rule is not visible at the ports.
+     - low
+     - The change list names the port-visible change and calls the enables
+       an internal fix checked at the macro pins.
+     - bench runs victim_retry and reset_enables
 
 Status
 ------

@@ -298,36 +298,44 @@ A miss (no valid way holds the line) of RDS, RDO or UPG allocates a way:
 the lowest invalid way that is not busy, else the first way that is not busy
 in the order p, p+1, p+2, p+3 (modulo 4), where p is the bank's victim
 pointer. A request takes a victim when the way it allocates holds a valid
-entry.
-
-Each bank has a victim pointer of 2 bits, which the core reset sets to 0. It
-advances by one for each request on the bank that took a victim and is
-served, that is, answered neither ``RETRY`` nor ``ERROR``. The new value
-holds from that request's commit cycle (c+7) on. A request answered
-``RETRY`` or ``ERROR`` leaves the pointer as it was, whether or not it chose
-a way, since it changes nothing. A miss reads the pointer in its select cycle
-(c+3). It therefore sees the advance of a served victim-taking request on
-its bank that was taken four or more cycles before it, and not that of one
-taken one to three cycles before it, whose commit comes later. With no
-request on its bank in flight, a miss sees as p the number of served
-victim-taking requests on the bank since the core reset, modulo 4. Of two
-misses on one bank taken within three cycles of each other, neither sees the
-other's advance, though the younger may see the advance of a third request
-that the older did not. On different sets they may take the same way number,
-and on one set the younger skips the way that the older chose, since that way
-is busy for it. The victim's destinations are all of its holders; the
-kind is ``INVALIDATE_WB`` for EC, EM and SM victims and ``INVALIDATE`` for SC
-victims. The multicast's requester field is the requester of the miss, and
+entry. The victim's destinations are all of its recorded holders, and for a
+coarse victim every present node of its marked groups but the requester of
+the miss; the kind is ``INVALIDATE_WB`` for EC, EM and SM victims and
+``INVALIDATE`` for SC victims. Leaving the requester out of a coarse victim's
+invalidation is a known fault of releases 1.0 and 1.1: the requester may hold
+the victim's line, and its copy is then not invalidated. The multicast's requester field is the requester of the miss, and
 its line field is the victim's line address. The response carries the
 victim flag and the victim's pending entry; its acks field is the victim's
-destination count. A victim may have no destinations, when its holders all
-lie outside the present-node mask or a coarse victim's only holder is the
-requester. The miss is then served without a pending entry or multicast, its
-response has the victim flag, acks and victim pending at 0, and it still
-counts as a victim-taking request for the pointer. Since busy ways are skipped, the way taken depends on the
-requests in flight, so a bench that does not model them learns the way from
-the multicast; with no request on the bank in flight, the rule above decides
-the way. A way that an older request
+destination count. The present-node mask filters only the expansion of a
+coarse vector, so a pointers or spilled victim always has destinations, and
+a coarse victim has none when its marked groups hold no present node but the
+requester. The miss is then served without a pending entry or multicast,
+and its response has the victim flag, acks and victim pending at 0.
+
+Each bank has a victim pointer of 2 bits, which the core reset sets to 0. It
+advances by one for each response on the bank that has the victim flag set,
+that is, for each served request whose victim had destinations. The new
+value holds from that request's respond cycle (c+8) on. A request answered
+``RETRY`` or ``ERROR`` leaves the pointer as it was, whether or not it chose
+a way, since it changes nothing, and so does a miss whose victim had no
+destinations. A miss reads the pointer in its select cycle (c+3). It
+therefore sees the advance of a request on its bank taken five or more
+cycles before it, and not that of one taken one to four cycles before it,
+whose response comes later. The synchronized core reset sets every pointer
+to 0, after any response that came before it, and no request is taken until
+the sweep is over. With no request on its bank in flight, a miss therefore
+sees as p the number of responses on the bank with the victim flag since the
+sweep, modulo 4. Of two misses on one bank taken within four cycles of
+each other, neither sees the other's advance, though the younger may see the
+advance of a third request that the older did not. On different sets they
+may take the same way number, and on one set the younger skips the way that
+the older chose, since that way is busy for it. Since busy ways are skipped, the way taken depends on the
+requests in flight. The rules here decide it, but a bench that does not
+model requests in flight may leave open the way of a miss that had older
+requests on its bank in flight: when the miss sends a multicast, its line
+field names the line that the way held, and otherwise the way is one of
+those not busy for it. With no request on the bank in flight, the way
+follows from the pointer and the valid pending entries alone. A way that an older request
 still in flight has found or chosen is busy for a younger miss on the same
 set, whatever the older request's answer turns out to be, since that answer
 is known only at its commit.
@@ -353,9 +361,11 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   vector of the older request is formed too late to be forwarded to it.
 - it was taken within five cycles after an older request on the same set
   that holds a way and is on the same line or chose the younger request's
-  line as its victim, and that older request was answered RETRY, or
-  ``WB_OK`` with the entry unchanged, after it had found a change to make,
-  or was itself retried under this rule or the coarse rule above. The entry
+  line as its victim, and that older request was answered RETRY or
+  ``WB_OK`` with the entry unchanged, and either had found a change to make
+  or was itself retried under this rule or the coarse rule above. An older
+  request retried without a change to make retries none of the younger
+  ones. The entry
   that the older request passed on by forwarding is then not the one stored,
   so the younger one is retried too. Such retries can follow one another
   along a run of requests on one set.

@@ -116,9 +116,9 @@ c+6    count     second half of the count, new count and ack count, pointer
                  extraction, free-vector choice
 c+7    commit    RETRY or not, entry and parity to the bank write buffer,
                  vector to the pool, pending entry written, response register
-                 loaded; the bank's victim pointer holds its advance from here
-                 when the request took a victim and is served
-c+8    respond   ``rsp_valid`` high
+                 loaded
+c+8    respond   ``rsp_valid`` high; a response with the victim flag has
+                 advanced its bank's victim pointer from here on
 =====  ========  ==============================================================
 
 Nothing waits after the handshake. The busy checks run beside the read, and
@@ -706,11 +706,15 @@ the completion select. After freeze an RTL change needs a reason from a
 report, a design-review finding or a failing test, and is listed here with
 it.
 
-Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, which
-changes two points where 1.0 does not do what the interface specification
-says. Both were found by reading the RTL and are shown by bench tests that
-fail on 1.0 and pass with the change. The RTL change is kept as a patch on
-the frozen RTL, and the layout change as a functional ECO on the 1.0
+Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, found by
+reading the RTL and shown by bench tests that fail on 1.0 and pass with the
+change. ECO 1 changes what the ports show in one way: a bank's victim
+pointer now advances only for a response with the victim flag, so after a
+miss answered RETRY or ERROR, or a miss whose coarse victim had no
+destinations, a later miss takes another way than in 1.0. The macro enables
+are an internal fix: no port shows them, since the sweep rewrites every row,
+and the bench checks them at the macro pins. The RTL change is kept as a
+patch on the frozen RTL, and the layout change as a functional ECO on the 1.0
 database.
 
 ==========  =================================================================
@@ -720,17 +724,20 @@ victim      1.0 advances a bank's victim pointer at select (c+3) for every
 pointer     miss that takes a victim, so a miss later answered RETRY (or
             ERROR) still moves it, and a later miss on the bank evicts
             another line than the interface's rule names. With ECO 1 the
-            pointer advances by one from the commit cycle (c+7) of a
-            request that took a victim and is served (answered neither
-            RETRY nor ERROR), and only then. A younger miss on the bank
-            reads the pointer at its own select: it sees the advance of a
-            served request taken four or more cycles before it, and not
-            that of one taken one to three cycles before it. With nothing
-            on the bank in flight, the pointer is the number of served
-            victim-taking requests on the bank since the core reset,
-            modulo 4. The way choice itself (lowest invalid way that is
-            not busy, else the first way that is not busy from the
-            pointer on) is unchanged. Bench test ``victim_retry``.
+            pointer advances by one for each response on the bank with the
+            victim flag set (a served miss whose victim had destinations),
+            and the new value holds from that response's cycle (c+8). A
+            younger miss on the bank reads the pointer at its own select:
+            it sees the advance of a request taken five or more cycles
+            before it, and not that of one taken one to four cycles before
+            it. With nothing on the bank in flight, the pointer is the
+            number of responses on the bank with the victim flag since the
+            core reset, modulo 4. A miss whose victim had no destinations
+            (all its holders outside the present-node mask) is answered
+            without the victim flag and no longer moves the pointer. The
+            way choice itself (lowest invalid way that is not busy, else
+            the first way that is not busy from the pointer on) is
+            unchanged. Bench test ``victim_retry``.
 macro       1.0 drives each directory macro's enable from the write-buffer
 enables     drain and the issued read, and each pool macro's from the select
 in reset    and commit accesses, without the reset. In the first cycle of

@@ -14,7 +14,7 @@ index 03bae97..3f54722 100644
  
        always_comb begin
 diff --git a/rtl/thistle_lookup.sv b/rtl/thistle_lookup.sv
-index 74731ca..c0bbd92 100644
+index 74731ca..b0b31ce 100644
 --- a/rtl/thistle_lookup.sv
 +++ b/rtl/thistle_lookup.sv
 @@ -2,7 +2,8 @@
@@ -23,7 +23,7 @@ index 74731ca..c0bbd92 100644
  // for a miss that needs a way it takes the lowest invalid way, else the bank's victim pointer,
 -// skipping ways that are busy in the pending table or held by an older request in flight.
 +// skipping ways that are busy in the pending table or held by an older request in flight. The
-+// pointer moves on only when a request that took a victim is served, at its commit.
++// pointer moves on only after a request that took a victim has been served.
  module thistle_lookup
    import thistle_pkg::*;
  (
@@ -58,19 +58,18 @@ index 74731ca..c0bbd92 100644
        end
      end
 diff --git a/rtl/thistle_pipeline.sv b/rtl/thistle_pipeline.sv
-index 6d7344e..a244b9f 100644
+index 6d7344e..1b59ccf 100644
 --- a/rtl/thistle_pipeline.sv
 +++ b/rtl/thistle_pipeline.sv
-@@ -310,6 +310,8 @@ module thistle_pipeline
+@@ -310,6 +310,7 @@ module thistle_pipeline
    logic        all_busy3;
    logic [1:0]  way3;
    logic [62:0] read_entry3;
-+  logic        victim_served6;
-+  logic [1:0]  bank6;
++  logic        victim_advance7;
  
    assign needs_way3 = request3.opcode == OP_RDS || request3.opcode == OP_RDO || request3.opcode == OP_UPG;
    assign select_enable3 = valid3 & granted3 & !parity3;
-@@ -322,7 +324,6 @@ module thistle_pipeline
+@@ -322,7 +323,6 @@ module thistle_pipeline
      .read_word     (read_word),
      .read_tag      (request2.line[35:10]),
      .busy_table    (busy_ways),
@@ -78,29 +77,28 @@ index 6d7344e..a244b9f 100644
      .select_bank   (request3.bank),
      .needs_way     (needs_way3),
      .held          (held3),
-@@ -337,7 +338,9 @@ module thistle_pipeline
+@@ -337,7 +337,9 @@ module thistle_pipeline
      .victim        (victim3),
      .all_busy      (all_busy3),
      .way           (way3),
 -    .entry         (read_entry3)
 +    .entry         (read_entry3),
-+    .advance       (victim_served6),
-+    .advance_bank  (bank6)
++    .advance       (victim_advance7),
++    .advance_bank  (bank7)
    );
  
    // entry as far as it is known at select
-@@ -983,6 +986,11 @@ module thistle_pipeline
-   end
- 
-   assign final_modify6 = modify6 & !retry6 & !error_out6 & !wb_in_mask6;
+@@ -1109,6 +1111,10 @@ module thistle_pipeline
+   assign own_pending7 = alloc7 & !victim_alloc7 ? alloc_index : 5'd0;
+   assign victim_pending7 = victim_alloc7 ? alloc_index : 5'd0;
+   assign acks7 = alloc7 ? ack_count7 : 9'd0;
++  // Only a served request with the victim flag moves its bank's victim pointer, since a RETRY
++  // or ERROR changes nothing.
++  assign victim_advance7 = valid7 & victim_alloc7;
 +
-+  // A request that took a victim moves its bank's victim pointer only when it is served. A RETRY
-+  // or ERROR changes nothing, so a later miss must see the pointer as it was.
-+  assign victim_served6 = valid6 & victim_multicast6 & final_result6 != RES_RETRY & final_result6 != RES_ERROR;
-+  assign bank6 = request6.bank;
-   assign final_allocate6 = allocates6 & !retry6 & !error_out6 & !wb_in_mask6;
+   assign response7 = {victim_pending7, victim_alloc7, own_pending7, acks7, node7, result7, tag7};
  
-   // multicast line, rebuilt from the victim's tag and index
+   // respond stage
 diff --git a/rtl/thistle_pool.sv b/rtl/thistle_pool.sv
 index 17c1135..f64942b 100644
 --- a/rtl/thistle_pool.sv

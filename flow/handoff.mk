@@ -1,6 +1,7 @@
 # Hand-off package for the controller integrator and the known-risk figures, from the final
 # database. Included after flow.mk, backend.mk and checks/layout.mk, whose stage macro, final
-# stage and clock report targets they use.
+# stage and clock report targets they use. handoff-package writes the package of the database in
+# FLOW_BUILD; make handoff writes the release's, from ECO 1's database (flow/eco1.mk).
 
 HANDOFF_DIR          = $(FLOW_BUILD)/handoff
 HANDOFF_FINAL       ?= $(FLOW_BUILD)/final
@@ -23,12 +24,12 @@ HANDOFF_INPUTS       = $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDO
 HANDOFF_BROKEN       = $(FLOW_BUILD)/handoff_broken
 HANDOFF_MANIFEST     = $(HANDOFF_DIR)/manifest.sha256
 
-.PHONY: handoff check-handoff check-handoff-broken risks
+.PHONY: handoff-package check-handoff check-handoff-broken risks
 
 # One OpenROAD session for each step: the constraints of each mode at SS, a timing model for
 # each mode and corner, the abstract with the supply netlist, and the power summary. The
 # macro clock report of each corner is packed as it stands, failing slacks included.
-handoff: final $(HANDOFF_CLOCK_CORNERS:%=clock-report-%)
+handoff-package: $(CHECK_STAGE) $(HANDOFF_CLOCK_CORNERS:%=clock-report-%)
 	$(call flow_stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF_MANIFEST),\
 	  rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
 	  for mode in $(HANDOFF_MODES); do \
@@ -55,11 +56,11 @@ handoff: final $(HANDOFF_CLOCK_CORNERS:%=clock-report-%)
 	@grep "^handoff:" $(FLOW_BUILD)/logs/handoff.log
 	@ls -l $(HANDOFF_DIR) | tail -n +2
 
-check-handoff: handoff
+check-handoff: handoff-package
 	$(PYTHON_EXE) checks/handoff_match.py $(HANDOFF_DIR) $(HANDOFF_ODB)
 
 # The check must fail on a damaged copy of the package, once for each kind of fault
-check-handoff-broken: handoff
+check-handoff-broken: handoff-package
 	rm -rf $(HANDOFF_BROKEN)
 	$(PYTHON_EXE) tests/cases/handoff_broken.py $(HANDOFF_DIR) $(HANDOFF_BROKEN)
 	! $(PYTHON_EXE) checks/handoff_match.py $(HANDOFF_BROKEN) $(HANDOFF_ODB) > $(FLOW_BUILD)/logs/check_handoff_broken.log 2>&1
@@ -77,7 +78,7 @@ check-handoff-broken: handoff
 RISKS_CORNERS = SS FF
 RISKS_REPORT  = $(FLOW_BUILD)/reports/risks.txt
 
-risks: final $(RISKS_CORNERS:%=clock-report-%)
+risks: $(CHECK_STAGE) $(RISKS_CORNERS:%=clock-report-%)
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	@for corner in $(RISKS_CORNERS); do \
 	  CHECK_ODB=$(HANDOFF_ODB) CHECK_SPEF=$(HANDOFF_SPEF) CHECK_CORNER=$$corner \

@@ -1,0 +1,167 @@
+# ECO 1, release 1.1: the frozen RTL with eco/eco1.patch, synthesized with the 1.0 settings, and
+# the layout ECO of flow/eco1.tcl on the 1.0 final database, then the 1.0 finish and stream.
+# Included after flow.mk, backend.mk, checks/layout.mk and flow/handoff.mk, whose stage macro
+# and targets it uses.
+
+ECO1_PATCH     ?= eco/eco1.patch
+ECO1_RTL        = build/eco1/rtl
+ECO1_RTL_FILES  = $(sort $(wildcard $(ECO1_RTL)/*.sv))
+ECO1_BUILD     ?= build/eco1/flow
+ECO1_BASE      := $(FLOW_BUILD)
+ECO1_FINAL      = $(ECO1_BUILD)/final
+ECO1_DESIGN     = eco/thistle_dir_eco1.json
+ECO1_CONFIG     = signoff/thistle_dir_eco1.toml
+
+# The sessions of flow/eco1.tcl in their order, those of them that route, and the database that
+# the last one writes
+ECO1_STEPS       = logic setup hold_FF route
+ECO1_ROUTE_STEPS = route
+ECO1_ODB         = $(ECO1_BUILD)/eco.odb
+
+.PHONY: eco1-rtl eco1-synth eco1-stages eco1 eco1-design check-eco1-design check-eco1-design-broken \
+        bench-eco1 function-eco1 signoff-run-eco1 signoff-eco1 own-checks-eco1 own-checks-broken-eco1 \
+        handoff handoff-1.0 eco1-done eco1-folder
+
+# The stage macro keeps its stamps and logs in $(FLOW_BUILD), which for these targets is ECO 1's
+# folder. private keeps that value from the 1.0 stages that they depend on.
+eco1-rtl eco1-stages eco1: private FLOW_BUILD = $(ECO1_BUILD)
+
+# Patched RTL
+# The patch is applied to a copy of rtl/ with no fuzz. A hunk that fails, or that lands with an
+# offset, stops the stage, since the patch is written against the frozen RTL.
+ECO1_PATCH_DIR = build/eco1/patch
+
+eco1-rtl:
+	@test -f $(ECO1_PATCH) || { echo "eco1-rtl: no patch at $(ECO1_PATCH)"; exit 1; }
+	$(call flow_stage,eco1_rtl,$(ECO1_PATCH) $(FLOW_RTL),$(ECO1_RTL)/thistle_dir.sv,\
+	  rm -rf $(ECO1_PATCH_DIR) && mkdir -p $(ECO1_PATCH_DIR)/rtl && cp $(FLOW_RTL) $(ECO1_PATCH_DIR)/rtl/ && \
+	  patch -p1 -d $(ECO1_PATCH_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    -i $(abspath $(ECO1_PATCH)) > $(ECO1_PATCH_DIR)/patch.txt; status=$$?; \
+	  cat $(ECO1_PATCH_DIR)/patch.txt; \
+	  if [ $$status -ne 0 ] || grep -q "offset\|fuzz" $(ECO1_PATCH_DIR)/patch.txt; then \
+	    echo "eco1-rtl: $(ECO1_PATCH) does not apply cleanly to rtl/"; exit 1; \
+	  fi; \
+	  rm -rf $(ECO1_RTL) && mv $(ECO1_PATCH_DIR)/rtl $(ECO1_RTL) && rm -rf $(ECO1_PATCH_DIR))
+	@grep "^patching" $(ECO1_BUILD)/logs/eco1_rtl.log
+
+# Synthesis of the patched copy: the synth stage itself, run in ECO 1's folder. The file list is
+# passed unexpanded, so that the new make reads the copy as eco1-rtl left it.
+eco1-synth: eco1-rtl
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) FLOW_RTL='$$(ECO1_RTL_FILES)'
+
+# Layout ECO
+# Each step is one session of flow/eco1.tcl, which reads the 1.0 final database and writes in
+# ECO 1's folder. The scripts that it sources or runs are inputs too.
+ECO1_INPUTS       = $(ECO1_BASE)/final.stamp flow/eco1.tcl flow/route_layers.tcl flow/extract.tcl \
+                    $(ECO1_BUILD)/synth/thistle_dir.v $(SDC_INPUTS)
+ECO1_FINAL_INPUTS = $(ECO1_BUILD)/eco1.stamp flow/finish.tcl $(SDC_INPUTS)
+
+eco1-stages: final eco1-synth
+	@test -n "$(strip $(ECO1_STEPS))" || { echo "eco1: ECO1_STEPS names no session of flow/eco1.tcl"; exit 1; }
+	$(call flow_stage,eco1,$(ECO1_INPUTS),$(ECO1_ODB),\
+	  rm -f $(ECO1_ODB) && \
+	  for step in $(ECO1_STEPS); do \
+	    threads=$(FLOW_CORES); \
+	    if echo " $(ECO1_ROUTE_STEPS) " | grep -q " $$step "; then threads=$(ROUTE_CORES); fi; \
+	    echo "eco1: $$step on $$threads threads"; \
+	    FLOW_BUILD=$(ECO1_BASE) ECO1_BUILD=$(ECO1_BUILD) ECO1_STEP=$$step \
+	      openroad -exit -no_init -threads $$threads flow/eco1.tcl || exit 1; \
+	  done && \
+	  test -f $(ECO1_ODB),\
+	  $(ECO1_STEPS) / $(ECO1_ROUTE_STEPS) / $(ECO1_ODB))
+	@grep "^eco1:" $(ECO1_BUILD)/logs/eco1.log
+
+# Finish and stream, as the 1.0 final stage. finish.tcl reads $(FLOW_BUILD)/eco.odb, so the ECO's
+# database is linked under that name unless it has it already.
+eco1: eco1-stages
+	$(call flow_stage,eco1_final,$(ECO1_FINAL_INPUTS),$(ECO1_FINAL)/thistle_dir.gds,\
+	  { [ $(notdir $(ECO1_ODB)) = eco.odb ] || ln -sfn $(notdir $(ECO1_ODB)) $(ECO1_BUILD)/eco.odb; } && \
+	  FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) flow/finish.tcl && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO1_FINAL)/thistle_dir.lyt --reference-dir $(ECO1_FINAL) --lef-files $(STREAM_LEFS) && \
+	  GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=thistle_dir -rd in_def=$(ECO1_FINAL)/thistle_dir.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(ECO1_FINAL)/thistle_dir.gds \
+	    -rd tech_file=$(ECO1_FINAL)/thistle_dir.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@grep "^final:\|ERROR" $(ECO1_BUILD)/logs/eco1_final.log
+
+# Design file of the ECO configuration
+$(ECO1_DESIGN): design.json eco/design_eco1.py
+	python3 eco/design_eco1.py
+
+eco1-design: $(ECO1_DESIGN)
+
+check-eco1-design:
+	python3 eco/design_eco1.py --check
+
+# The check must fail when design.json has a run that the ECO's design file lacks
+check-eco1-design-broken:
+	@mkdir -p build/eco1
+	python3 -c "import json; design = json.load(open('design.json')); \
+	  design['bench']['plusargs'].append('+test=workload +seed=2'); \
+	  json.dump(design, open('build/eco1/design_broken.json', 'w'), indent=2)"
+	! python3 eco/design_eco1.py --check build/eco1/design_broken.json $(ECO1_DESIGN) > build/eco1/design_broken.log
+	grep "^design_eco1: FAIL .*(bench differ)" build/eco1/design_broken.log
+
+# Function checks of the ECO configuration on the patched copy
+bench-eco1: eco1-rtl $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench-eco1
+
+function-eco1: eco1-rtl $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/function-eco1
+
+# Own checks on ECO 1's database
+# They run in a make of their own on ECO 1's folder, with 1.0's floorplan for the frozen outline,
+# the patched RTL for the cell count by unit, and the ECO's sign-off record for the hand-off.
+# eco1-done stands in there for the stages that the 1.0 checks depend on.
+ECO1_CHECKS = FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) \
+              CHECK_STAGE=eco1-done BUMPS_STAGE=eco1-done CELLS_STAGE=eco1-done \
+              CHECK_FLOORPLAN=$(ECO1_BASE)/floorplan.odb BUMPS_ODB=$(ECO1_FINAL)/thistle_dir.odb \
+              CELLS_RTL=$(ECO1_RTL) SIM_BUILD=build/eco1/simchk HANDOFF_SIGNOFF=build/signoff/thistle_dir_eco1
+
+eco1-done:
+	@test -f $(ECO1_BUILD)/eco1_final.stamp -a -f $(ECO1_BUILD)/synth.stamp || \
+	  { echo "eco1: no finished ECO 1 database in $(ECO1_BUILD), run make eco1"; exit 1; }
+
+own-checks-eco1: eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks
+
+own-checks-broken-eco1: eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks-broken
+
+# The release's hand-off package is ECO 1's, with its match check. handoff-1.0 writes 1.0's
+# into $(FLOW_BUILD)/handoff, for comparison.
+handoff: eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) check-handoff
+
+handoff-1.0: check-handoff
+
+# Sign-off of ECO 1: its stages, then its sign-off run beside its own checks, then its hand-off
+# package (the Makefile's signoff target says what runs beside this)
+signoff-run-eco1: eco1
+	@mkdir -p build/signoff
+	flock $(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -D build=$(ECO1_BUILD) -D base=$(ECO1_BASE)
+
+signoff-eco1: final
+	+@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/1.1-*; \
+	$(call labelled,1.1-flow,eco1); \
+	if [ "$$(cat $(SIGNOFF_STATUS)/1.1-flow)" = 0 ]; then \
+	  $(call labelled,1.1-signoff,signoff-run-eco1) & \
+	  $(call labelled,1.1-checks,$(ECO1_CHECKS) -k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN)) & \
+	  wait; \
+	  $(call labelled,1.1-handoff,$(ECO1_CHECKS) -k $(HANDOFF_CHECKS)); \
+	  $(call all_passed,1.1-flow 1.1-signoff 1.1-checks 1.1-handoff); \
+	fi; \
+	$(call all_passed,1.1-flow)
+
+# The 1.0 stages never run in ECO 1's folder, whose database comes from the 1.0 final database,
+# and synthesis runs there only on the patched copy
+ifeq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO1_BUILD)))
+floorplan place cts global-route route eco final: eco1-folder
+ifneq ($(filter-out $(ECO1_RTL)/%,$(FLOW_RTL)),)
+synth: eco1-folder
+endif
+endif
+
+eco1-folder:
+	@echo "eco1: $(FLOW_BUILD) is ECO 1's folder, where the 1.0 stages never run"; exit 1

@@ -1,0 +1,703 @@
+# ECO 1 on the 1.0 final database: the victim pointer moves on only for a response with the
+# victim flag, and every directory and pool macro enable is held low by the core reset.
+# ECO1_STEP names the session:
+#   logic    the new cells, placed beside their pins, and the old pointer logic swept
+#   setup    SS: slew, capacitance and setup
+#   hold_FF  FF: hold
+#   route    the changed nets routed beside the wires of the rest
+# flow/finish.tcl then fills and writes the final database, netlist and parasitics.
+set flow_dir [file dirname [file normalize [info script]]]
+set base $::env(FLOW_BUILD)
+set build $::env(ECO1_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set step $::env(ECO1_STEP)
+file mkdir $build/eco1 $build/reports
+
+# The database each session reads and writes
+set sessions {
+  logic   {SS {} eco1_logic.odb}
+  setup   {SS eco1_logic.odb eco1_setup.odb}
+  hold_FF {FF eco1_setup.odb eco1_repair.odb}
+}
+
+# Names in the database keep a backslash before each bracket
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# The one register of the frozen netlist whose RTL name is given
+proc register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [plain [$inst getName]]
+    if {$cell eq $name || [string equal -length [string length "$name\$"] "$name\$" $cell]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1 || ![[[lindex $found 0] getMaster] isSequential]} {
+    error "eco1: [llength $found] registers named $name"
+  }
+  return [lindex $found 0]
+}
+
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "eco1: [plain [$inst getName]]/$pin is not connected" }
+  return $net
+}
+
+# Middle of a pin's shapes; a macro's pins lie far from its middle
+proc location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Liberty of one corner; the macros have a typical view only, which serves every corner
+proc read_corner {corner} {
+  global platform
+  set lib_dir $platform/lib/NLDM
+  suppress_message STA 1212
+  foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram_256x128.lib
+}
+
+# Guides of the routed database
+# Global route's incremental mode writes new guides for nets that the change did not touch as
+# well, so every net that keeps its wires gets its routed guides back, as in the timing ECO.
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return [lsort $guides]
+}
+
+proc save_guides {file} {
+  set out [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    puts $out [list [$net getName] [guide_list $net]]
+  }
+  close $out
+}
+
+proc restore_guides {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set restored 0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    lassign $line name guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[guide_list $net] eq $guides} continue
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via x0 y0 x1 y1 congested jumper term
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  close $report
+  puts "eco1: routed guides given back to $restored nets that keep their wires"
+}
+
+# Every net that the router is to route has guides
+proc check_guides {} {
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unguided [$net getName]
+  }
+  if {[llength $unguided]} { error "eco1: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]" }
+}
+
+# Layers, their capacitance fitted to extracted wires, and the constraints after the tree,
+# as in the route stage
+proc timing_setup {corner} {
+  global platform flow_dir
+  read_corner $corner
+  source $platform/setRC.tcl
+  source $flow_dir/route_layers.tcl
+  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.1784
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.1785
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.1968
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.1929
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.1812
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.2008
+  set ::scan_ports_free 1
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/constraints/func.sdc
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+}
+
+# A routed net held as special wiring for the router, and released again
+proc wire_patches {wire} {
+  set rects {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  return $rects
+}
+
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes 0
+  set path_itr [odb::dbWirePathItr]
+  $path_itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  # The path iterator leaves out the router's patches, and the decoder gives their offsets
+  # only in the raw wire data (opcode 14, four operands).
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  set x 0
+  set y 0
+  while {[set op [$decoder next]] != 12} {
+    if {$op == 4 || $op == 5} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == 8} {
+      if {![llength $patches]} { set patches [wire_patches $wire] }
+      set patches [lassign $patches offsets]
+      lassign $offsets x0 y0 x1 y1
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] \
+        [expr {$x + $x1}] [expr {$y + $y1}] NONE
+      incr shapes
+    }
+  }
+  $net setSpecial
+  return $shapes
+}
+
+proc release_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+# Nets with wires are extracted in a session of their own; the nets without wires keep the
+# estimate from their global routes.
+proc parasitics {input name} {
+  global build flow_dir
+  set ::env(EXTRACT_DB) $input
+  set ::env(EXTRACT_SPEF) $build/eco1/$name.spef
+  exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/extract.tcl > $build/logs/eco1_extract_$name.log 2>@1
+  estimate_parasitics -global_routing
+  read_spef $build/eco1/$name.spef
+}
+
+proc report_state {stage corner} {
+  set through [get_pins -of_objects [get_cells eco1_*]]
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -through $through -path_delay $side] 0]
+    puts [format "eco1: %s %s %s worst slack %.1f ps, total %.1f ps, through the new cells %.1f ps" \
+      $stage $corner $side [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [get_property $path slack]]
+  }
+}
+
+if {$step eq "logic"} {
+  read_db $base/final/thistle_dir.odb
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  file mkdir $build/logs
+  timing_setup SS
+  save_guides $build/eco1/route_guides.txt
+
+  # Fill comes back in the finish session
+  set fill 0
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill
+    }
+  }
+  puts "eco1: $fill fill cells taken out"
+
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set out [open $build/eco1/base_cells.txt w]
+  puts $out [join [dict keys $cells_before] \n]
+  close $out
+
+  # Global route follows the change, so that the new and changed nets get guides
+  global_route -start_incremental
+  set changed {}
+  set new_cells {}
+  set serial 0
+
+  proc add_cell {kind master inputs} {
+    global block db new_cells serial changed
+    incr serial
+    set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] eco1_${kind}_$serial]
+    set output [odb::dbNet_create $block eco1_${kind}_net_$serial]
+    foreach {pin net} $inputs {
+      [$inst findITerm $pin] connect $net
+      dict set changed [$net getName] $net
+    }
+    [$inst findITerm Y] connect $output
+    dict set changed [$output getName] $output
+    lappend new_cells $inst
+    return $output
+  }
+
+  # The core reset
+  # Its synchronizer's inverted output feeds the test-mode selects, an AO21 for the reset and
+  # an AOI21 for its inverse, and each of those drives a buffer tree. A new gate takes the
+  # tree net of the polarity it needs nearest to its loads.
+  set sync_net [pin_net [register core_reset_sync.sync.out] QN]
+  set roots {}
+  foreach iterm [$sync_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^AO21x} $master]} { lappend roots [list [pin_net [$iterm getInst] Y] 1] }
+    if {[regexp {^AOI21x} $master]} { lappend roots [list [pin_net [$iterm getInst] Y] 0] }
+  }
+  if {[llength $roots] != 2 || [lindex $roots 0 1] == [lindex $roots 1 1]} {
+    error "eco1: the reset synchronizer drives [llength $roots] test-mode selects"
+  }
+  set reset_nets {}
+  set queue $roots
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net high
+    lappend reset_nets $entry
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUFx} $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] $high]
+      } elseif {[regexp {^INVx} $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] [expr {!$high}]]
+      }
+    }
+  }
+  puts "eco1: core reset tree of [llength $reset_nets] nets"
+
+  proc reset_tap {high x y} {
+    global reset_nets
+    set best ""
+    set best_distance 0
+    foreach entry $reset_nets {
+      lassign $entry net polarity
+      if {$polarity != $high} continue
+      foreach iterm [$net getITerms] {
+        lassign [location $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    return $best
+  }
+
+  # Victim pointers
+  # Each bank's pointer moves on by one for a response with the victim flag, that is when
+  # valid7 and victim_alloc7 are set, with the bank of bank7 (its registers are the merged
+  # alloc_bank). Every register gives its value inverted at QN.
+  set valid_n [pin_net [register pipeline.valid7] QN]
+  set victim_n [pin_net [register pipeline.victim_alloc7] QN]
+  set bank_n [list [pin_net [register {pipeline.alloc_bank[0]}] QN] [pin_net [register {pipeline.alloc_bank[1]}] QN]]
+  set pointers {}
+  for {set b 0} {$b < 4} {incr b} {
+    lappend pointers [list [register "pipeline.lookup.pointer\[$b\]\[0\]"] [register "pipeline.lookup.pointer\[$b\]\[1\]"]]
+  }
+  set old_nets {}
+
+  set served [add_cell pointer NOR2x1 [list A $valid_n B $victim_n]]
+  set bank [list [add_cell pointer INVx1 [list A [lindex $bank_n 0]]] [add_cell pointer INVx1 [list A [lindex $bank_n 1]]]]
+  for {set b 0} {$b < 4} {incr b} {
+    set bit0 [expr {$b & 1 ? [lindex $bank 0] : [lindex $bank_n 0]}]
+    set bit1 [expr {$b & 2 ? [lindex $bank 1] : [lindex $bank_n 1]}]
+    lassign [lindex $pointers $b] low high
+    lassign [location [$low findITerm D]] x y
+    set reset [reset_tap 1 $x $y]
+    set low_n [pin_net $low QN]
+    set high_n [pin_net $high QN]
+
+    # low bit toggles on an advance, the high bit when the low bit is 1
+    set advance [add_cell pointer AND3x1 [list A $served B $bit0 C $bit1]]
+    set low_next [add_cell pointer XOR2x1 [list A $low_n B $advance]]
+    set low_carry [add_cell pointer NOR2x1 [list A $low_n B [add_cell pointer INVx1 [list A $advance]]]]
+    set high_next [add_cell pointer XOR2x1 [list A $high_n B $low_carry]]
+    foreach {flop next} [list $low $low_next $high $high_next] {
+      set d [$flop findITerm D]
+      lappend old_nets [$d getNet]
+      $d disconnect
+      $d connect [add_cell pointer NOR2x1 [list A $reset B $next]]
+    }
+  }
+
+  # Macro enables
+  # Each macro's enable pin gets the old enable ANDed with the inverse of the reset, from
+  # the tree nearest to the pin.
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set ce [$inst findITerm ce_in]
+    set enable [$ce getNet]
+    set box [$ce getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $ce disconnect
+    dict set changed [$enable getName] $enable
+    $ce connect [add_cell enable AND2x2 [list A $enable B [reset_tap 0 $x $y]]]
+    incr macros
+  }
+  if {$macros != 18} { error "eco1: $macros macros, not 18" }
+  puts "eco1: [llength $old_nets] pointer registers and $macros macro enables rewired"
+
+  # The old next-state logic of the pointers, now unread, is swept back to the registers.
+  # Nets are queued by name, since one can be queued twice and destroyed in between.
+  set removed {}
+  set queue [lmap net $old_nets {$net getName}]
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} continue
+    if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+    set outputs_read 0
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} { incr outputs_read }
+      }
+    }
+    if {$outputs_read} continue
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input eq "NULL" || [$input isSpecial]} continue
+      if {![$iterm isOutputSignal]} {
+        lappend queue [$input getName]
+        dict set changed [$input getName] $input
+      }
+    }
+    lappend removed [plain [$driver getName]]
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0} {
+      dict unset changed [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco1: [llength $new_cells] cells added, [llength $removed] removed: [lsort $removed]"
+
+  # Placement beside the pins
+  # A new cell starts at the middle of the pins it connects, the new cells' own pins aside,
+  # and the legalizer moves only the new cells: every other cell is locked meanwhile. An
+  # enable gate starts at its macro pin instead, because the reset tree reaches no further
+  # west than about x = 80 um and the middle would leave it up to 150 um short of the pin.
+  foreach pass {1 2} {
+    foreach inst $new_cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          if {$pass == 1 && [string match eco1_* [[$other getInst] getName]]} continue
+          lassign [location $other] px py
+          if {[[[$other getInst] getMaster] isBlock]} {
+            set xs [list $px]
+            set ys [list $py]
+            break
+          }
+          lappend xs $px
+          lappend ys $py
+        }
+      }
+      if {[llength $xs] == 0} continue
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} { incr moved }
+  }
+  if {$moved} { error "eco1: $moved cells of 1.0 moved in legalization" }
+
+  # Distance from each new cell to its farthest load, and to its farthest driver
+  set farthest {load {0 {}} driver {0 {}}}
+  foreach inst $new_cells {
+    lassign [location [$inst findITerm Y]] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set side [expr {[$iterm isOutputSignal] ? "load" : "driver"}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+        lassign [location $other] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance > [lindex [dict get $farthest $side] 0]} {
+          dict set farthest $side [list $distance "[$inst getName] and [plain [[$other getInst] getName]]/[[$other getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  dict for {side entry} $farthest {
+    puts [format "eco1: new cells at most %.1f um from a %s (%s)" [ord::dbu_to_microns [lindex $entry 0]] $side [lindex $entry 1]]
+  }
+
+  # The changed nets lose their wires and are routed again
+  set out [open $build/eco1/changed_nets.txt w]
+  foreach name [lsort [dict keys $changed]] {
+    set net [dict get $changed $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $out $name
+  }
+  close $out
+  puts "eco1: [dict size $changed] nets changed"
+  global_route -end_incremental
+  restore_guides $build/eco1/route_guides.txt
+  check_guides
+  write_db $build/eco1_logic.odb
+} elseif {$step in {setup hold_FF}} {
+
+  # Repairs in place
+  # The 1.0 database met every target, so only the changed logic should need repair. Each
+  # repair session loads one corner, as in the timing ECO, with the margins it found.
+  lassign [dict get $sessions $step] corner input output
+  read_db $build/$input
+  set block [ord::get_db_block]
+  timing_setup $corner
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  parasitics $build/$input $step
+  report_state start $corner
+
+  # The repairs act on the change alone
+  # Every cell of 1.0 and every net that the change left alone is dont_touch meanwhile. The
+  # margins cover the estimate of the changed nets, and 1.0 met sign-off with less (setup
+  # +8.6 ps at SS, hold +6.0 ps at FF), so without this the repairs would also rework 1.0
+  # paths that need nothing and send their nets to the router.
+  set base_cells {}
+  foreach name [split [string trim [read_file $build/eco1/base_cells.txt]] \n] {
+    dict set base_cells $name 1
+  }
+  set changed_nets {}
+  foreach name [split [string trim [read_file $build/eco1/changed_nets.txt]] \n] {
+    dict set changed_nets $name 1
+  }
+  set touch_free {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touch_free $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend touch_free $net
+    }
+  }
+
+  global_route -start_incremental
+  if {$step eq "setup"} {
+    repair_design -slew_margin 10 -cap_margin 5
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  } else {
+    repair_timing -hold -hold_margin 12 -verbose
+  }
+  foreach object $touch_free {
+    $object setDoNotTouch 0
+  }
+  report_state repaired $corner
+
+  # Only new and resized cells are legalized
+  set locked {}
+  set new_cells 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr new_cells
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A net is routed again when a cell on it is new, resized or moved, or its pins changed
+  set reroute {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set reroute $name $net
+    }
+  }
+  set out [open $build/eco1/changed_nets.txt a]
+  dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $out $name
+  }
+  close $out
+  set removed [expr {[dict size $cells_before] + $new_cells - [llength [$block getInsts]]}]
+  puts "eco1: $step: $new_cells new, $resized resized and $removed removed cells, [dict size $reroute] nets routed again"
+  global_connect
+  save_guides $build/eco1/${step}_guides.txt
+  global_route -end_incremental
+  restore_guides $build/eco1/${step}_guides.txt
+  check_guides
+  write_db $build/$output
+
+} elseif {$step eq "route"} {
+
+  # Detailed route of the changed nets alone
+  # The router routes every regular net that it finds in a worker, and the timing ECO's
+  # route stopped on pins of untouched nets that reached past a worker's edge without an
+  # access point in it (DRT-1231). Every net that keeps its wires is therefore held as
+  # special wiring while the router runs: its wire stays in the database, and a copy of its
+  # shapes as special wires makes it a fixed obstacle. Only the nets without wires are
+  # routed, and the copies are taken off afterwards.
+  read_db $build/eco1_repair.odb
+  set block [ord::get_db_block]
+  source $flow_dir/route_layers.tcl
+
+  set held {}
+  set shapes 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+      continue
+    }
+    incr shapes [hold_net $net]
+    lappend held $net
+  }
+  puts "eco1: [llength $held] nets held with $shapes shapes, $unrouted nets to route"
+
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 20 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    foreach line [split $log \n] {
+      if {[string match "*DRT-1231*" $line]} { puts "eco1: route stopped: $line" }
+    }
+    error $message
+  }
+  foreach net $held {
+    release_net $net
+  }
+
+  check_antennas -report_file $build/reports/eco1_antennas.rpt
+  set violations 0
+  if {[file exists $build/reports/eco1_drc.rpt]} {
+    set report [open $build/reports/eco1_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  puts "eco1: $violations violations after detailed route"
+  set left 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr left
+    }
+  }
+  if {$left} { error "eco1: $left nets still without wires" }
+  write_db $build/eco.odb
+
+} else {
+  error "eco1: ECO1_STEP is $step, not logic, setup, hold_FF or route"
+}
