@@ -13,7 +13,7 @@ STREAM_GDS   = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 SDC_INPUTS          = flow/constraints/func.sdc flow/constraints/common.sdc
-CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/route_layers.tcl $(SDC_INPUTS)
+CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/mirroring.tcl flow/route_layers.tcl $(SDC_INPUTS)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/extract.tcl flow/route_layers.tcl $(SDC_INPUTS)

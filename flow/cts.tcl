@@ -509,7 +509,8 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
-optimize_mirroring
+source $flow_dir/mirroring.tcl
+fresh_mirroring cts
 check_placement -verbose
 global_connect
 

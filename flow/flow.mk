@@ -17,7 +17,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_INPUTS     = flow/config.mk $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/floorplan.tcl flow/libraries.tcl flow/scan.tcl \
                    flow/pdn.tcl flow/pins.tcl flow/pin_order.txt
-PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place.tcl flow/libraries.tcl flow/scan.tcl \
+PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place.tcl flow/mirroring.tcl flow/libraries.tcl flow/scan.tcl \
                    flow/constraints/func.sdc flow/constraints/common.sdc
 
 # $(call flow_stage,NAME,INPUT FILES,OUTPUT,COMMAND,SETTINGS); the settings are hashed too

@@ -40,7 +40,8 @@ repair_timing -setup -setup_margin 20
 
 # Detailed placement
 detailed_placement
-optimize_mirroring
+source $flow_dir/mirroring.tcl
+fresh_mirroring place
 check_placement -verbose
 
 # Timing at SS
