@@ -61,17 +61,20 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bank_alternate +seed=1",
-      "+test=formats +seed=1",
+      "+test=bank_alternate+formats +seed=1",
       "+test=victims +seed=1",
       "+test=retry_full +seed=1",
       "+test=absent_nodes +seed=1",
       "+test=ack_errors +seed=1",
       "+test=registers +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets_ahb +seed=1",
+      "+test=resets+resets_ahb +seed=1",
       "+test=review +seed=1",
-      "+test=stress +seed=1"
+      "+test=victim_retry+stress +seed=1",
+      "+test=reset_enables +seed=1",
+      "+test=coarse_victim +seed=1"
+    ],
+    "defines": [
+      "THISTLE_BENCH"
     ],
     "timescale": "1ns/1ps"
   },

@@ -297,8 +297,8 @@ are about wording, but for ECO1-S1, which is a fault of the RTL.
        ECO on the routed database should touch. It is left for the next
        RTL change. The interface names it as a known fault of 1.0 and 1.1,
        and its bench case fails on both and is listed as open.
-     - bench run victim_retry, an RDS whose coarse victim's group holds
-       the requester
+     - bench run coarse_victim, an RDS and an RDO whose coarse victim's
+       group holds the requester
    * - ECO1-S2
      - A pointers victim whose holder was cleared from the present-node mask
        could be read as having no destinations.

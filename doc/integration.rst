@@ -201,9 +201,10 @@ mask still holds a copy. It checks the slice field of a request against
 number.
 
 The block's testbench predicts every response, yet in three cases its model
-cannot know the slice's choice and accepts either outcome. A miss may take
-any way that is not busy, and the bench learns the way from the multicast. A
-write-back from an absent node of a recorded coarse group may get ``WB_OK``
+cannot know the slice's choice and accepts either outcome. A miss with older
+requests on its bank in flight may take any way that is not busy for it, and
+the bench learns the way from the multicast; with nothing on the bank in
+flight it predicts the way from the victim pointer. A write-back from an absent node of a recorded coarse group may get ``WB_OK``
 or ``ERROR``. A request one cycle behind an older request on the same line,
 where the line was coarse only before the older request changed it, may be
 retried or served. A test of the whole controller must allow the same
@@ -215,13 +216,37 @@ the pool's read data is used only in the cycle after a real read; it costs
 power only, and the bench does not look inside the block. Holding the reset
 term of one write-buffer slot's valid at 0 lets a commit fill that slot in
 the first reset cycle, but the next reset cycle clears it again, and every
-legal reset lasts at least 18 ``clk`` cycles. Two more points were found by
-reading the RTL and have not been simulated. A miss that is later answered
-``RETRY`` still advances its bank's victim pointer, which the interface
-specification does not allow. In the first cycle of the synchronized reset a
-buffered word can still be written to a directory macro and an issued read
-can still enable one, although the specification says that the macro enables
-are held off during reset. Neither can be seen at the ports.
+legal reset lasts at least 18 ``clk`` cycles.
+
+Release 1.0 has two faults that release 1.1 fixes (see below), and both
+releases have a third. When a miss evicts a line in coarse format, the
+invalidation leaves out the requester of the miss, as it does for a
+request on a coarse line itself, although the requester may hold the
+evicted line. The directory then no longer tracks that copy. It happens
+only for a coarse victim whose marked groups hold the requester, and the
+bench case for it (``coarse_victim``) fails on both releases.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
+1.0 layout. Two things change for the controller:
+
+- A bank's victim pointer now advances only for a response with the victim
+  flag set, from that response's cycle. In 1.0 a miss that took a victim
+  moved the pointer even when it was then answered ``RETRY`` or ``ERROR``,
+  and a miss whose coarse victim had no destinations moved it too. After
+  such a miss, the next miss on the bank can now evict another line than
+  in 1.0, and a model of the controller that follows the interface
+  specification predicts the line that 1.1 evicts.
+- No directory or pool macro is enabled while the synchronized core reset
+  is asserted. In 1.0 the first cycle of that reset could still drain a
+  buffered word into a macro or enable one for a read. The sweep that
+  follows rewrites every row, so the ports show no difference; the change
+  matters for the macros' power-up and for a test that watches their pins.
+
+Pins, port timing budgets, clocks, scan chains, registers and the power
+connection are unchanged.
 
 Register programming
 --------------------

@@ -5,11 +5,22 @@ Release 1.0 is the block of commit c6561e0, built by one ``make signoff``
 from a clean checkout of that commit (run 023) and judged by the whole
 sign-off run and by the release run, ``signoff run signoff/thistle_dir.toml
 --release``, both of which ended SIGNOFF PASS on its final database (28 and
-29 checks passing; ``runs/023/signoff.txt`` and ``release.txt``). The tag
-``v1.0`` marks the commit that adds these notes; from c6561e0 it changes only
-documents, run records, the empty open-items list and the documents check,
-so a clean ``make signoff`` of it builds the same design with the same flow.
-Every figure below is from run 023.
+29 checks passing; ``runs/023/signoff.txt`` and ``release.txt``). The notes
+were added in commit 750acc6, which from c6561e0 changes only documents, run
+records, the empty open-items list and the documents check, so a clean
+``make signoff`` of it builds the same design with the same flow. Every
+figure below is from run 023.
+
+Release 1.0 is superseded by release 1.1, which is 1.0 with ECO 1, for two
+faults against the interface specification that bench tests now show on
+1.0: a miss answered ``RETRY`` (or ``ERROR``) still advances its bank's
+victim pointer, so a later miss evicts another line than the interface's
+rule names, and in the first cycle of the synchronized core reset a buffered
+word can still be written to a directory macro and an issued read can still
+enable one. The specification's RTL freeze section lists the change. Release
+1.1 has not yet been signed off from a clean checkout, and a third fault,
+found while the change was reviewed (ECO1-S1 of the design review), is open
+in both releases.
 
 The block
 ---------
@@ -113,7 +124,9 @@ Known weaknesses
 - Two points were found by reading the RTL and have not been simulated: a
   miss that is later answered ``RETRY`` still advances its bank's victim
   pointer, and in the first cycle of the synchronized reset a directory
-  macro can still be enabled. Neither can be seen at the ports.
+  macro can still be enabled. Since this release, bench tests have shown
+  both, the first at the ports through the victim's line in the multicast,
+  and release 1.1 fixes them.
 - The macros are clocked 27 ps before the mean register at SS, where
   the plan asked for about 50 ps.
 - Power and IR drop rest on the kit's generic memory views and on the

@@ -674,6 +674,10 @@ reset       the core reset's first cycle in each cycle of a write-buffer
 enables     drain, an issued read and a pool access; no directory or pool
             macro enabled while the synchronized reset is asserted, and every
             entry invalid with good parity after the sweep
+coarse      misses whose victim is a coarse line, from a node outside its
+victim      group and from holders inside it, each requester in the victim's
+            invalidation; open against 1.0 and 1.1 (ECO1-S1 of the design
+            review)
 ==========  ===================================================================
 
 Sign-off is the installed ``signoff`` command with its configuration in

@@ -93,7 +93,7 @@ module thistle_tb;
   int tb_errors = 0;
 
   function void tb_fail(string text);
-    if (tb_errors == 0 && sb.errors == 0) $display("BENCH FAIL in %s", test_name);
+    if (tb_errors == 0 && sb.errors == 0) $display("BENCH FAIL in %s: %s", test_name, text);
     tb_errors++;
     $error("%s cycle %0d: %s", test_name, cycle, text);
   endfunction
@@ -160,6 +160,7 @@ module thistle_tb;
   bit [2:0] same_cycle_ack_kind;
   longint last_multicast_edge;
   bit [319:0] last_multicast;
+  bit [319:0] case_multicasts [$];
   int same_cycle_acks = 0;
   int ack_flood = 0;
   bit duplicate_acks = 0;
@@ -325,6 +326,8 @@ module thistle_tb;
   int sweep_length;
   longint sweep_end_cycle;
   bit core_busy = 1;
+  // The slice takes requests until its synchronized reset acts, and these are lost.
+  bit requests_in_reset = 0;
 
   always @(posedge clk) posedges++;
   always @(posedge hclk) hposedges++;
@@ -340,6 +343,90 @@ module thistle_tb;
     else master_reset_sync <= {master_reset_sync[0], 1'b1};
 
   always @(posedge hresetn) hresetn_rise_posedge = hposedges;
+
+  // Macro pins come from the macro models, and the synchronized core reset from
+  // our own two flops on rst_n, as the interface describes the synchronizer.
+  logic [15:0] directory_enable;
+  logic [15:0] directory_write;
+  logic [1:0] pool_enable;
+  logic [1:0] pool_write;
+  logic [1:0] core_reset_sync = 2'b00;
+  logic core_reset_inside;
+
+  always @(posedge clk) core_reset_sync <= {core_reset_sync[0], rst_n};
+  assign core_reset_inside = test_mode ? !rst_n : !core_reset_sync[1];
+
+  function void read_macro_pins();
+    bit [MACROS-1:0] reported;
+    directory_enable = macro_enable[15:0];
+    directory_write = macro_write[15:0];
+    pool_enable = macro_enable[17:16];
+    pool_write = macro_write[17:16];
+    // every model reports once at time 0, so one look is enough
+    if (cycle != 10) return;
+    reported = '0;
+    foreach (macro_slot[name]) if (macro_slot[name] >= 0) reported[macro_slot[name]] = 1'b1;
+    if (macro_strangers.size() != 0 || macro_slot.num() != MACROS || reported != '1)
+      tb_fail($sformatf("%0d macro models report their pins, %0d of them under names that are no directory or pool macro (%s), expected one for each of the %0d macros",
+                        macro_slot.num(), macro_strangers.size(), macro_strangers.size() != 0 ? macro_strangers[0] : "none", MACROS));
+  endfunction
+
+  typedef struct packed {
+    bit request_taken;
+    bit [15:0] directory_enable;
+    bit [15:0] directory_write;
+    bit [1:0] pool_enable;
+    bit [1:0] pool_write;
+  } macro_activity_t;
+
+  bit watch_enables = 0;
+  bit record_enables = 0;
+  macro_activity_t activity [longint];
+  int reset_cycles_seen = 0;
+  longint first_reset_cycle;
+  int resets_watched = 0;
+  string watch_label = "";
+
+  function automatic string macros_named(bit [15:0] directory_on, bit [15:0] directory_written, bit [1:0] pool_on, bit [1:0] pool_written);
+    string names [$];
+    string text;
+    string access;
+    for (int k = 0; k < 16; k++)
+      if (directory_on[k]) begin
+        if (directory_written[k]) access = "write";
+        else access = "read";
+        names.push_back($sformatf("directory bank %0d way %0d (%s)", k / 4, k % 4, access));
+      end
+    for (int k = 0; k < 2; k++)
+      if (pool_on[k]) begin
+        if (pool_written[k]) access = "write";
+        else access = "read";
+        names.push_back($sformatf("pool macro %0d (%s)", k, access));
+      end
+    if (names.size() == 0) return "no macro";
+    text = names[0];
+    for (int k = 1; k < names.size(); k++) text = {text, ", ", names[k]};
+    return text;
+  endfunction
+
+  // sampled at the falling edge, so each value is the one that the next rising edge takes
+  function void watch_macros();
+    if (record_enables) activity[cycle] = '{1'b0, directory_enable, directory_write, pool_enable, pool_write};
+    if (!watch_enables) return;
+    if (core_reset_inside) begin
+      if (reset_cycles_seen == 0) first_reset_cycle = cycle;
+      reset_cycles_seen++;
+      if (directory_enable != '0 || pool_enable != '0)
+        tb_fail($sformatf("%s%s enabled in cycle %0d of the synchronized core reset", watch_label,
+                          macros_named(directory_enable, directory_write, pool_enable, pool_write), reset_cycles_seen));
+    end else if (reset_cycles_seen != 0) begin
+      if (directory_enable != '1 || directory_write != '1 || pool_enable != '0)
+        tb_fail($sformatf("%sfirst cycle after the synchronized core reset enables %s, where the sweep's first write to all 16 directory macros is due",
+                          watch_label, macros_named(directory_enable, directory_write, pool_enable, pool_write)));
+      reset_cycles_seen = 0;
+      resets_watched++;
+    end
+  endfunction
 
   always @(negedge clk) step();
 
@@ -357,6 +444,8 @@ module thistle_tb;
     int chosen;
 
     cycle++;
+    read_macro_pins();
+    watch_macros();
     ready = req_ready;
     response_valid = rsp_valid;
     response = rsp_data;
@@ -387,7 +476,7 @@ module thistle_tb;
       while (request_queue.size() < 3) generate_request();
 
     // request
-    if (!rst_n) begin
+    if (!rst_n && !requests_in_reset) begin
       req_valid = 1'b0;
     end else if (!(req_valid && !last_req_handshake)) begin
       chosen = -1;
@@ -405,7 +494,8 @@ module thistle_tb;
         req_valid = 1'b0;
       end
     end
-    request_handshake = req_valid && ready && rst_n;
+    request_handshake = req_valid && ready && (rst_n || requests_in_reset);
+    if (record_enables) activity[cycle].request_taken = request_handshake;
 
     // fabric readiness
     inv_ready = !inv_ready_force_low && ($urandom % 100 < inv_ready_percent);
@@ -463,6 +553,7 @@ module thistle_tb;
     if (multicast_handshake) begin
       last_multicast = multicast;
       last_multicast_edge = cycle;
+      case_multicasts.push_back(multicast);
       schedule_acks(multicast, cycle);
     end
     inv_valid_last = multicast_valid;
@@ -751,6 +842,7 @@ module thistle_tb;
 
   task automatic end_core_reset();
     rst_n = 1'b1;
+    req_valid = 1'b0;
     reset_rise_posedge = posedges;
     sweep_watch = 1;
     sb.reset_core();
@@ -1189,12 +1281,10 @@ module thistle_tb;
 
     // victim pointer of each bank
     // With every way valid and none busy, a miss takes the way that its bank's pointer names, and
-    // only a victim of that bank moves the pointer. The pointer is learned from a bank's first
-    // victim here, since earlier victims of the run have moved it.
+    // only a response with the victim flag on that bank moves the pointer, so the pointer is the
+    // count of those since the core reset.
     begin
       int bank_order [10] = '{3, 0, 3, 1, 1, 2, 2, 3, 0, 1};
-      int next_way [4];
-      bit pointer_known [4] = '{default: 0};
       int fresh [4] = '{default: 0};
       for (int b = 0; b < 4; b++)
         for (int k = 0; k < 4; k++) expect_result(OP_RDS, 8'(1 + k), line_of(32'h800 + 16 * b + k, 40, b), R_DATA_EXCL);
@@ -1203,8 +1293,10 @@ module thistle_tb;
         int b;
         int way;
         bit [39:0] resident [4];
+        int expected;
         b = bank_order[i];
         for (int w = 0; w < 4; w++) resident[w] = sb.directory[b][40][w].line;
+        expected = sb.pointer_settled(2'(b));
         request(OP_RDS, 8'(20 + i), line_of(32'h880 + 16 * b + fresh[b], 40, b), response);
         fresh[b]++;
         settle();
@@ -1215,10 +1307,8 @@ module thistle_tb;
                             b, result_name(response[19:16]), response[42], last_multicast[295:256]));
           continue;
         end
-        if (pointer_known[b] && way != next_way[b])
-          tb_fail($sformatf("victim of bank %0d taken from way %0d, the bank's victim pointer names way %0d", b, way, next_way[b]));
-        pointer_known[b] = 1;
-        next_way[b] = (way + 1) % 4;
+        if (way != expected)
+          tb_fail($sformatf("victim of bank %0d taken from way %0d, the bank's victim pointer names way %0d", b, way, expected));
       end
     end
     $display("victims: %0d victims checked, %0d RETRY", sb.victims, sb.retries);
@@ -2169,9 +2259,573 @@ module thistle_tb;
     $display("review: read own behind read shared on a spilled line, retry progress, clean-made forward, crossing write-backs (M1, M2), late pool write, the way found by an older request and non-caching reads from the owner checked");
   endtask
 
+  // victim pointer around requests answered RETRY or ERROR
+  localparam int CAUSE_WRITE_BUFFER = 0;
+  localparam int CAUSE_PENDING_FULL = 1;
+  localparam int CAUSE_BUSY_LINE = 2;
+  localparam int CAUSE_PARITY = 3;
+  localparam int CAUSE_SERVED = 4;
+  localparam int VICTIM_BANK = 1;
+
+  int victim_cases = 0;
+  int victim_case_only = 0;
+  int victim_base;
+
+  // the way of a set whose line a multicast since the case began invalidated
+  function automatic int evicted_way(bit [39:0] lines [4]);
+    foreach (case_multicasts[m])
+      foreach (lines[k]) if (case_multicasts[m][295:256] == lines[k]) return k;
+    return -1;
+  endfunction
+
+  function automatic string cycles_text(int count);
+    if (count == 1) return "1 cycle";
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string responses_text(int count);
+    if (count == 1) return "1 response";
+    return $sformatf("%0d responses", count);
+  endfunction
+
+  function automatic string cause_text(int cause);
+    case (cause)
+      CAUSE_WRITE_BUFFER: return "RETRY for a full write buffer";
+      CAUSE_PENDING_FULL: return "RETRY with the pending table full";
+      CAUSE_BUSY_LINE: return "RETRY on a line under invalidation";
+      CAUSE_PARITY: return "ERROR on a set with a parity error";
+      default: return "served";
+    endcase
+  endfunction
+
+  // Each case starts from a core reset, so that every pointer is 0, and fills
+  // sets of bank 1 from empty with line k in way k.
+  function automatic bit victim_case_begin(string label);
+    victim_cases++;
+    if (victim_case_only != 0 && victim_cases != victim_case_only) return 0;
+    victim_base = 32'h4000 + 64 * victim_cases;
+    sb.name = $sformatf("victim_retry case %0d (%s)", victim_cases, label);
+    return 1;
+  endfunction
+
+  task automatic victim_sets(int count, output bit [39:0] sets [$][4]);
+    #(0.3);
+    core_reset(20.0);
+    wait_sweep();
+    wait_cycles(4);
+    sets.delete();
+    for (int k = 0; k < count; k++) begin
+      bit [39:0] lines [4];
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = line_of(victim_base + 8 * k + w, 20 + k, VICTIM_BANK);
+        expect_result(OP_RDS, 8'(1 + w), lines[w], R_DATA_EXCL);
+      end
+      sets.push_back(lines);
+    end
+    settle();
+  endtask
+
+  // a miss on a full set, with nothing in flight, shows the pointer
+  task automatic victim_check_pointer(bit [39:0] lines [4], int victims, string label, string outcome);
+    int id;
+    int way;
+    hold_all_acks = 0;
+    release_acks();
+    hold_line.delete();
+    settle();
+    case_multicasts.delete();
+    id = issue(OP_RDS, 8'd32, line_of(victim_base + 60, lines[0][13:6], VICTIM_BANK), 1'b0);
+    wait_responses();
+    settle();
+    way = evicted_way(lines);
+    if (final_result[id] != R_DATA_EXCL || !final_response[id][42] || way != victims % 4)
+      tb_fail($sformatf("%s: miss with nothing in flight answered %s with victim flag %0d and took way %0d, where %0d responses with the victim flag name way %0d",
+                        label, result_name(final_result[id]), final_response[id][42], way, victims, victims % 4));
+    $display("victim_retry: %s: %s; with nothing in flight the next miss on bank %0d took way %0d, after %s with the victim flag",
+             label, outcome, VICTIM_BANK, way, responses_text(victims));
+    sb.name = test_name;
+  endtask
+
+  // A miss in a full set of bank 1 (first) gets the cause's answer, with a
+  // miss on another full set of the bank gap cycles behind it (second), or
+  // none for gap 0.
+  task automatic victim_case(int cause, int gap);
+    bit [39:0] sets [$][4];
+    bit [39:0] stream [$];
+    int first;
+    int second;
+    int before_first;
+    int victims;
+    int expected;
+    int way;
+    string label;
+    string outcome;
+    label = $sformatf("first miss %s, %s", cause_text(cause),
+                      gap == 0 ? "nothing behind it" : $sformatf("a miss on another set %s behind it", cycles_text(gap)));
+    if (!victim_case_begin(label)) return;
+    victim_sets(3, sets);
+    victims = 0;
+
+    // cause
+    case (cause)
+      CAUSE_WRITE_BUFFER:
+        for (int k = 0; k < WRITE_BUFFER_SLOTS; k++) stream.push_back(line_of(victim_base + 32 + k, 30 + k, VICTIM_BANK));
+      CAUSE_PENDING_FULL: begin
+        bit [39:0] held [$];
+        for (int k = 0; k < PEND_DEPTH; k++) held.push_back(line_of(victim_base + 32 + k, 40 + k / 3, (VICTIM_BANK + 1 + k % 3) % 4));
+        foreach (held[k]) expect_result(OP_RDS, 8'd1, held[k], R_DATA_EXCL);
+        hold_all_acks = 1;
+        foreach (held[k]) expect_result(OP_RDO, 8'd2, held[k], R_DATA_AFTER, 1);
+        wait_cycles(20);
+        if (sb.valid_count() != PEND_DEPTH) tb_fail($sformatf("%0d of %0d pending entries held before the retried miss", sb.valid_count(), PEND_DEPTH));
+      end
+      CAUSE_BUSY_LINE: begin
+        hold_line[sets[0][0][39:4]] = 1;
+        expect_result(OP_WRI, 8'd250, sets[0][0], R_WRITE_OK, 1);
+        wait_cycles(20);
+      end
+      CAUSE_PARITY: reg_write(A_CONTROL, {23'd0, 1'b1, sb.slice_id, 3'd0, sb.hash});
+      default: ;
+    endcase
+
+    // the misses, back to back where the cause needs it
+    case_multicasts.delete();
+    foreach (stream[k]) void'(issue(OP_RDS, 8'd20, stream[k], 1'b0));
+    if (cause == CAUSE_PARITY) before_first = issue(OP_RDS, 8'd40, sets[0][1], 1'b0);
+    if (cause == CAUSE_BUSY_LINE) first = issue(OP_RDS, 8'd30, sets[0][0], 1'b0);
+    else first = issue(OP_RDS, 8'd30, line_of(victim_base + 4, 20, VICTIM_BANK), 1'b0);
+    second = 0;
+    if (gap > 0) begin
+      for (int k = 1; k < gap; k++)
+        void'(issue(OP_NCR, 8'd250, line_of(victim_base + 48 + k, 50 + k, (VICTIM_BANK + 1 + k % 3) % 4), 1'b0));
+      second = issue(OP_RDS, 8'd31, line_of(victim_base + 12, 21, VICTIM_BANK), 1'b0);
+    end
+    wait_responses();
+    if (stream.size() != 0 && accept_edge[first] - accept_edge[first - stream.size()] != stream.size())
+      tb_fail($sformatf("%s: first miss taken %0d cycles after the stream began, wanted %0d", label,
+                        accept_edge[first] - accept_edge[first - stream.size()], stream.size()));
+    if (cause == CAUSE_PARITY && accept_edge[first] - accept_edge[before_first] != 1)
+      tb_fail($sformatf("%s: first miss taken %0d cycles after the write that carries the parity error, wanted 1", label,
+                        accept_edge[first] - accept_edge[before_first]));
+    if (gap > 0 && accept_edge[second] - accept_edge[first] != gap)
+      tb_fail($sformatf("%s: second miss taken %0d cycles behind the first", label, accept_edge[second] - accept_edge[first]));
+
+    // first miss
+    case (cause)
+      CAUSE_PARITY:
+        if (final_result[first] != R_ERROR) tb_fail($sformatf("%s: first miss answered %s", label, result_name(final_result[first])));
+      CAUSE_SERVED: begin
+        way = evicted_way(sets[0]);
+        if (final_result[first] != R_DATA_EXCL || !final_response[first][42] || way != 0)
+          tb_fail($sformatf("%s: first miss answered %s with victim flag %0d and took way %0d, the pointer names way 0", label,
+                            result_name(final_result[first]), final_response[first][42], way));
+      end
+      default:
+        if (final_result[first] != R_RETRY) tb_fail($sformatf("%s: first miss answered %s", label, result_name(final_result[first])));
+    endcase
+    outcome = $sformatf("first miss %s", result_name(final_result[first]));
+
+    // The second miss sees the first one's advance only five or more cycles behind it.
+    if (gap > 0) begin
+      expected = (cause == CAUSE_SERVED && gap >= 5) ? 1 : 0;
+      if (cause == CAUSE_PENDING_FULL && final_result[second] != R_RETRY)
+        tb_fail($sformatf("%s: second miss answered %s with the pending table full", label, result_name(final_result[second])));
+      if (final_result[second] == R_RETRY && (cause == CAUSE_PENDING_FULL || cause == CAUSE_WRITE_BUFFER && gap == 1))
+        outcome = {outcome, ", second RETRY"};
+      else begin
+        way = evicted_way(sets[1]);
+        if (final_result[second] != R_DATA_EXCL || !final_response[second][42] || way != expected)
+          tb_fail($sformatf("%s: second miss answered %s with victim flag %0d and took way %0d of its set, the pointer rule names way %0d",
+                            label, result_name(final_result[second]), final_response[second][42], way, expected));
+        outcome = {outcome, $sformatf(", second took way %0d of its set", way)};
+      end
+    end
+    if (cause == CAUSE_SERVED) victims++;
+    if (gap > 0 && final_result[second] == R_DATA_EXCL) victims++;
+    victim_check_pointer(sets[2], victims, label, outcome);
+  endtask
+
+  // a served miss four and five cycles before two misses back to back
+  task automatic victim_pair_case();
+    bit [39:0] sets [$][4];
+    int ids [4];
+    int ways [3];
+    string label;
+    label = "a served miss four and five cycles before a back-to-back pair";
+    if (!victim_case_begin(label)) return;
+    victim_sets(4, sets);
+    case_multicasts.delete();
+    ids[0] = issue(OP_RDS, 8'd30, line_of(victim_base + 40, 20, VICTIM_BANK), 1'b0);
+    for (int k = 1; k < 4; k++) void'(issue(OP_NCR, 8'd250, line_of(victim_base + 48 + k, 50 + k, (VICTIM_BANK + k) % 4), 1'b0));
+    ids[1] = issue(OP_RDS, 8'd31, line_of(victim_base + 41, 21, VICTIM_BANK), 1'b0);
+    ids[2] = issue(OP_RDS, 8'd32, line_of(victim_base + 42, 22, VICTIM_BANK), 1'b0);
+    wait_responses();
+    settle();
+    if (accept_edge[ids[1]] - accept_edge[ids[0]] != 4 || accept_edge[ids[2]] - accept_edge[ids[0]] != 5)
+      tb_fail($sformatf("%s: misses taken %0d and %0d cycles behind the first", label, accept_edge[ids[1]] - accept_edge[ids[0]],
+                        accept_edge[ids[2]] - accept_edge[ids[0]]));
+    for (int k = 0; k < 3; k++) begin
+      int expected;
+      expected = k == 2 ? 1 : 0;
+      ways[k] = evicted_way(sets[k]);
+      if (final_result[ids[k]] != R_DATA_EXCL || !final_response[ids[k]][42] || ways[k] != expected)
+        tb_fail($sformatf("%s: miss %0d answered %s with victim flag %0d and took way %0d, the pointer rule names way %0d", label, k,
+                          result_name(final_result[ids[k]]), final_response[ids[k]][42], ways[k], expected));
+    end
+    victim_check_pointer(sets[3], 3, label, $sformatf("the three misses took ways %0d, %0d and %0d", ways[0], ways[1], ways[2]));
+  endtask
+
+  // requests on the line that a served miss evicts, one to six cycles behind it
+  task automatic victim_line_case(int gap);
+    bit [39:0] sets [$][4];
+    int first;
+    int later;
+    string label;
+    label = $sformatf("a read of the evicted line %s behind the miss that evicts it", cycles_text(gap));
+    if (!victim_case_begin(label)) return;
+    victim_sets(2, sets);
+    case_multicasts.delete();
+    first = issue(OP_RDS, 8'd30, line_of(victim_base + 40, 20, VICTIM_BANK), 1'b0);
+    for (int k = 1; k < gap; k++) void'(issue(OP_NCR, 8'd250, line_of(victim_base + 48 + k, 50 + k, (VICTIM_BANK + k) % 4), 1'b0));
+    later = issue(OP_RDS, 8'd31, sets[0][0], 1'b0);
+    wait_responses();
+    if (accept_edge[later] - accept_edge[first] != gap)
+      tb_fail($sformatf("%s: read taken %0d cycles behind the miss", label, accept_edge[later] - accept_edge[first]));
+    if (final_result[first] != R_DATA_EXCL || !final_response[first][42] || evicted_way(sets[0]) != 0)
+      tb_fail($sformatf("%s: miss answered %s with victim flag %0d and took way %0d, the pointer names way 0", label,
+                        result_name(final_result[first]), final_response[first][42], evicted_way(sets[0])));
+    if (final_result[later] != R_RETRY)
+      tb_fail($sformatf("%s: read of the line under the victim's invalidation answered %s", label, result_name(final_result[later])));
+    victim_check_pointer(sets[1], 1, label, $sformatf("the miss took way 0, the read of its victim's line %s", result_name(final_result[later])));
+  endtask
+
+  // a request that fails the slice check holds no way for the miss right behind it
+  task automatic victim_slice_case();
+    bit [39:0] sets [$][4];
+    bit [39:0] foreign;
+    int bad;
+    int miss;
+    string label;
+    label = "a miss one cycle behind a request with a bad slice field on the line in the pointer's way";
+    if (!victim_case_begin(label)) return;
+    victim_sets(2, sets);
+    case_multicasts.delete();
+    foreign = sets[0][0];
+    foreign[3:0] = sb.slice_id + 4'd1;
+    bad = issue(OP_RDS, 8'd30, foreign, 1'b0);
+    miss = issue(OP_RDS, 8'd31, line_of(victim_base + 40, 20, VICTIM_BANK), 1'b0);
+    wait_responses();
+    settle();
+    if (accept_edge[miss] - accept_edge[bad] != 1) tb_fail($sformatf("%s: miss taken %0d cycles behind", label, accept_edge[miss] - accept_edge[bad]));
+    if (final_result[bad] != R_ERROR) tb_fail($sformatf("%s: request with a bad slice field answered %s", label, result_name(final_result[bad])));
+    if (final_result[miss] != R_DATA_EXCL || !final_response[miss][42] || evicted_way(sets[0]) != 0)
+      tb_fail($sformatf("%s: miss answered %s with victim flag %0d and took way %0d, the pointer names way 0", label,
+                        result_name(final_result[miss]), final_response[miss][42], evicted_way(sets[0])));
+    victim_check_pointer(sets[1], 1, label, $sformatf("the bad request ERROR, the miss took way %0d", evicted_way(sets[0])));
+  endtask
+
+  // a miss retried with all four ways busy holds none and retries nothing behind it
+  task automatic victim_all_busy_case();
+    bit [39:0] sets [$][4];
+    int retried;
+    int behind;
+    string label;
+    label = "a non-caching read one cycle behind a miss retried with all four ways busy";
+    if (!victim_case_begin(label)) return;
+    victim_sets(2, sets);
+    foreach (sets[0][w]) begin
+      hold_line[sets[0][w][39:4]] = 1;
+      expect_result(OP_RDO, 8'd9, sets[0][w], R_DATA_AFTER, 1);
+    end
+    wait_cycles(20);
+    retried = issue(OP_RDS, 8'd30, line_of(victim_base + 40, 20, VICTIM_BANK), 1'b0);
+    behind = issue(OP_NCR, 8'd250, line_of(victim_base + 41, 20, VICTIM_BANK), 1'b0);
+    wait_responses();
+    if (accept_edge[behind] - accept_edge[retried] != 1)
+      tb_fail($sformatf("%s: read taken %0d cycles behind", label, accept_edge[behind] - accept_edge[retried]));
+    if (final_result[retried] != R_RETRY) tb_fail($sformatf("%s: miss with all four ways busy answered %s", label, result_name(final_result[retried])));
+    if (final_result[behind] != R_NC_DATA) tb_fail($sformatf("%s: non-caching read behind it answered %s", label, result_name(final_result[behind])));
+    victim_check_pointer(sets[1], 0, label, $sformatf("the miss %s, the read behind it %s", result_name(final_result[retried]),
+                                                    result_name(final_result[behind])));
+  endtask
+
+  // a coarse victim whose only group has no present node: no flag, no advance
+  task automatic victim_quiet_case();
+    bit [39:0] sets [$][4];
+    bit [39:0] pool_lines [$];
+    bit [39:0] coarse;
+    int miss;
+    string label;
+    label = "a miss whose coarse victim has no present node";
+    if (!victim_case_begin(label)) return;
+    #(0.3);
+    core_reset(20.0);
+    wait_sweep();
+    wait_cycles(4);
+    for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h1000 + k, 64 + k / 4, k % 4));
+    make_spilled_lines(pool_lines, 8'd100, 5);
+    settle();
+    if (sb.pool_used != 256) tb_fail($sformatf("%s: pool holds %0d vectors after filling", label, sb.pool_used));
+    coarse = line_of(victim_base, 20, VICTIM_BANK);
+    make_shared(coarse, 8'd104, 5);
+    sets.delete();
+    for (int k = 0; k < 2; k++) begin
+      bit [39:0] lines [4];
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = k == 0 && w == 0 ? coarse : line_of(victim_base + 8 * k + w, 20 + k, VICTIM_BANK);
+        if (k != 0 || w != 0) expect_result(OP_RDS, 8'(1 + w), lines[w], R_DATA_EXCL);
+      end
+      sets.push_back(lines);
+    end
+    settle();
+    reg_write(A_PRESENT0 + 12'd12, 32'hFFFF_00FF);
+    case_multicasts.delete();
+    miss = issue(OP_RDS, 8'd30, line_of(victim_base + 40, 20, VICTIM_BANK), 1'b0);
+    wait_responses();
+    settle();
+    if (final_result[miss] != R_DATA_EXCL || final_response[miss][42] || final_response[miss][36:28] != 0 || case_multicasts.size() != 0)
+      tb_fail($sformatf("%s: miss answered %s with victim flag %0d, %0d acks and %0d multicasts", label, result_name(final_result[miss]),
+                        final_response[miss][42], final_response[miss][36:28], case_multicasts.size()));
+    victim_check_pointer(sets[1], 0, label, "the miss was served without the victim flag or a multicast");
+  endtask
+
+  task automatic test_victim_retry();
+    void'($value$plusargs("case=%d", victim_case_only));
+    for (int cause = CAUSE_WRITE_BUFFER; cause <= CAUSE_SERVED; cause++)
+      for (int gap = cause == CAUSE_SERVED ? 1 : 0; gap <= 5; gap++) victim_case(cause, gap);
+    victim_pair_case();
+    for (int gap = 1; gap <= 6; gap++) victim_line_case(gap);
+    victim_slice_case();
+    victim_all_busy_case();
+    victim_quiet_case();
+    $display("victim_retry: %0d cases", victim_cases);
+  endtask
+
+  // macro enables through a core reset that falls in each cycle of a burst
+  // with reads, write-buffer drains and pool accesses
+  longint burst_start;
+
+  // From a core reset, a spilled line on bank 0 with six sharers, then the
+  // burst: an eviction from the spilled line (pool read and pool write) and
+  // four misses on bank 1 (reads, then drains). With offset >= 0, rst_n falls
+  // that many cycles after the burst is queued.
+  task automatic reset_trial(int offset, bit check_rows, output longint first_cycle);
+    bit [39:0] spilled;
+    bit [39:0] misses [4];
+    #(0.3);
+    core_reset(20.0);
+    wait_sweep();
+    wait_cycles(4);
+    spilled = line_of(32'h5000, 60, 0);
+    for (int k = 0; k < 4; k++) misses[k] = line_of(32'h5010 + k, 100 + k, 1);
+    make_shared(spilled, 8'd1, 6);
+    settle();
+    wait_cycles(8);
+    // The burst waits four cycles, so that the sweep of rst_n starts ahead of it.
+    burst_start = cycle;
+    record_enables = 1;
+    void'(issue(OP_EVC, 8'd2, spilled, 1'b0));
+    foreach (misses[k]) void'(issue(OP_RDS, 8'd20, misses[k], 1'b0));
+    foreach (request_queue[k]) request_queue[k].not_before = cycle + 4;
+    first_cycle = -1;
+    if (offset < 0) begin
+      wait_cycles(40);
+      record_enables = 0;
+      settle();
+      return;
+    end
+    wait_cycles(offset);
+    #(0.3);
+    core_reset(20.0);
+    record_enables = 0;
+    wait_sweep();
+    first_cycle = first_reset_cycle;
+
+    // the rows that the burst wrote or would have written read as invalid
+    if (!check_rows) return;
+    expect_result(OP_RDS, 8'd30, spilled, R_DATA_EXCL);
+    foreach (misses[k]) expect_result(OP_RDS, 8'd31, misses[k], R_DATA_EXCL);
+    settle();
+  endtask
+
+  task automatic test_reset_enables();
+    longint reference_start;
+    longint unused;
+    macro_activity_t reference [longint];
+    int drains = 0;
+    int reads = 0;
+    int pool_reads = 0;
+    int pool_writes = 0;
+    int drain_offset = -1;
+    ack_delay_min = 3;
+    ack_delay_max = 3;
+    watch_enables = 1;
+    requests_in_reset = 1;
+
+    // reference: the burst without a reset
+    activity.delete();
+    reset_trial(-1, 1'b0, unused);
+    reference = activity;
+    reference_start = burst_start;
+
+    for (int offset = 0; offset <= 20; offset++) begin
+      longint first_cycle;
+      longint position;
+      macro_activity_t due;
+      string what;
+      int errors_before;
+      activity.delete();
+      errors_before = tb_errors + sb.errors;
+      watch_label = $sformatf("reset_enables trial %0d (rst_n %0d cycles into the burst): ", offset, offset);
+      reset_trial(offset, 1'b1, first_cycle);
+      position = first_cycle - burst_start;
+
+      // up to the reset, the trial repeats the reference cycle for cycle, requests taken included
+      for (longint t = burst_start; t < first_cycle; t++)
+        if (activity.exists(t) && reference.exists(t - burst_start + reference_start) &&
+            activity[t] != reference[t - burst_start + reference_start])
+          tb_fail($sformatf("%smacro use or request taken at burst cycle %0d differs from the run without reset", watch_label, t - burst_start));
+
+      // what the first cycle of the synchronized reset would have done
+      due = '0;
+      if (reference.exists(reference_start + position)) due = reference[reference_start + position];
+      what = macros_named(due.directory_enable, due.directory_write, due.pool_enable, due.pool_write);
+      if ((due.directory_enable & due.directory_write) != '0) begin
+        drains++;
+        drain_offset = offset;
+      end
+      if ((due.directory_enable & ~due.directory_write) != '0) reads++;
+      if ((due.pool_enable & ~due.pool_write) != '0) pool_reads++;
+      if ((due.pool_enable & due.pool_write) != '0) pool_writes++;
+      if (tb_errors + sb.errors == errors_before)
+        $display("reset_enables: first cycle of the synchronized reset at burst cycle %0d, where the run without reset enables %s: no macro enabled through the reset, the sweep's first write next, the burst's lines missing after it",
+                 position, what);
+      else
+        $display("reset_enables: first cycle of the synchronized reset at burst cycle %0d, where the run without reset enables %s: failed, as reported above",
+                 position, what);
+    end
+    if (drains == 0 || reads == 0 || pool_reads == 0 || pool_writes == 0)
+      tb_fail($sformatf("the reset sweep met %0d drains, %0d reads, %0d pool reads and %0d pool writes, and needs each", drains, reads,
+                        pool_reads, pool_writes));
+
+    // once more on the last drain, and then the whole directory
+    if (drain_offset >= 0) begin
+      longint first_cycle;
+      watch_label = $sformatf("reset_enables trial on a drain again (rst_n %0d cycles into the burst): ", drain_offset);
+      reset_trial(drain_offset, 1'b0, first_cycle);
+    end
+    watch_label = "";
+
+    // every entry invalid with good parity: four misses fill each set without a victim
+    begin
+      int ids [$];
+      int wrong;
+      wrong = 0;
+      for (int set_index = 0; set_index < 256; set_index++) begin
+        for (int k = 0; k < 4; k++)
+          for (int bank = 0; bank < 4; bank++) ids.push_back(issue(OP_RDS, 8'(k), line_of(32'h6000 + k, set_index, bank), 1'b0));
+        if (set_index % 16 == 15) wait_responses();
+      end
+      wait_responses();
+      settle();
+      foreach (ids[k])
+        if (!final_result.exists(ids[k]) || final_result[ids[k]] != R_DATA_EXCL || final_response[ids[k]][42]) wrong++;
+      if (wrong != 0) tb_fail($sformatf("%0d of %0d misses after the last sweep were not served as a miss into an invalid way", wrong, ids.size()));
+    end
+    $display("reset_enables: %0d resets watched; the first reset cycle met %0d write-buffer drains, %0d directory reads, %0d pool reads and %0d pool writes; after the last sweep every way of every set took a miss without a victim or parity error",
+             resets_watched, drains, reads, pool_reads, pool_writes);
+  endtask
+
+  // Misses whose victim is a coarse shared line, from a node outside its
+  // marked group and from holders inside it. The invalidation goes to every
+  // present node of the group, the requester included, since the requester
+  // may hold the victim's line. A case returns its failure, or "" when it passes.
+  function automatic string node_list(bit [255:0] nodes);
+    string text;
+    text = "";
+    for (int n = 0; n < 256; n++)
+      if (nodes[n]) text = text == "" ? $sformatf("%0d", n) : $sformatf("%s %0d", text, n);
+    return text == "" ? "none" : text;
+  endfunction
+
+  task automatic coarse_victim_case(bit [3:0] op, bit [7:0] requester, int bank, string label, output string failure);
+    bit [39:0] coarse;
+    bit [39:0] incoming;
+    bit [255:0] expected;
+    bit [255:0] sent;
+    entry_t entry;
+    bit found;
+    int id;
+    int acks;
+    string fate;
+    failure = "";
+    coarse = line_of(32'h7000 + 16 * bank, 20, bank);
+    make_shared(coarse, 8'd104, 5);
+    for (int w = 1; w < 4; w++) expect_result(OP_RDS, 8'(w), line_of(32'h7000 + 16 * bank + w, 20, bank), R_DATA_EXCL);
+    settle();
+    entry = sb.directory[bank][20][0];
+    if (entry.line != coarse || entry.state != ST_SC || entry.format != FMT_COARSE || sb.pointer_settled(2'(bank)) != 0) begin
+      failure = $sformatf("%s: line %h is not the coarse line in way 0 of set 20 with bank %0d's pointer at 0", label, coarse, bank);
+      return;
+    end
+    expected = sb.holders(entry);
+
+    case_multicasts.delete();
+    incoming = line_of(32'h7008 + 16 * bank, 20, bank);
+    id = issue(op, requester, incoming, 1'b0);
+    wait_responses();
+    settle();
+    acks = int'(final_response[id][36:28]);
+    found = 0;
+    sent = '0;
+    foreach (case_multicasts[m])
+      if (case_multicasts[m][295:256] == coarse) begin
+        found = 1;
+        sent = case_multicasts[m][255:0];
+      end
+    if (final_result[id] != (op == OP_RDS ? R_DATA_EXCL : R_DATA_MOD) || !final_response[id][42] || !found)
+      failure = $sformatf("%s: %s from %0d on %h answered %s with victim flag %0d, and %0d invalidations of the coarse line %h", label,
+                          opcode_name(op), requester, incoming, result_name(final_result[id]), final_response[id][42], found, coarse);
+    else if (sent != expected || acks != $countones(expected))
+      failure = $sformatf("%s: %s from node %0d evicted coarse line %h (groups %h, %0d present nodes): invalidation to %0d nodes, %0d acks, expected %0d; left out: %s",
+                          label, opcode_name(op), requester, coarse, entry.groups, $countones(expected), $countones(sent), acks,
+                          $countones(expected), node_list(expected & ~sent));
+    fate = sent[requester] ? "invalidated" : "not invalidated";
+    $display("coarse_victim: %s: %s from %0d took coarse line %h as its victim, %0d of its %0d present nodes invalidated with %0d acks, the requester %s",
+             label, opcode_name(op), requester, coarse, $countones(sent & expected), $countones(expected), acks, fate);
+  endtask
+
+  task automatic test_coarse_victim();
+    bit [39:0] pool_lines [$];
+    string failures [$];
+    for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h1000 + k, 64 + k / 4, k % 4));
+    make_spilled_lines(pool_lines, 8'd100, 5);
+    settle();
+    if (sb.pool_used != 256) tb_fail($sformatf("pool holds %0d vectors after filling", sb.pool_used));
+    for (int k = 0; k < 3; k++) begin
+      string failure;
+      case (k)
+        0: coarse_victim_case(OP_RDS, 8'd30, 2, "requester outside the victim's group", failure);
+        1: coarse_victim_case(OP_RDS, 8'd106, 1, "ECO1-S1, requester holds the victim's line", failure);
+        default: coarse_victim_case(OP_RDO, 8'd105, 3, "requester holds the victim's line, read own", failure);
+      endcase
+      if (failure != "") failures.push_back(failure);
+    end
+    if (failures.size() != 0)
+      tb_fail(failures.size() == 1 ? failures[0] : $sformatf("%s; %0d more: %s", failures[0], failures.size() - 1, failures[1]));
+  endtask
+
   // random stress on a few sets
   task automatic test_stress(int count);
     bit [39:0] lines [$];
+    int requests_before;
+    int served_before;
+    int retries_before;
+    int victims_before;
+    requests_before = sb.requests;
+    served_before = sb.served;
+    retries_before = sb.retries;
+    victims_before = sb.victims;
     mix = '{40, 15, 8, 15, 8, 7, 7};
     for (int k = 0; k < 48; k++) lines.push_back(line_of(32'hF00 + k, 90 + k % 4, k % 2));
     working_set = lines;
@@ -2199,7 +2853,58 @@ module thistle_tb;
     settle();
     check_register(A_POOL);
     check_register(A_DROPPED_ACKS);
-    $display("stress: %0d requests on 48 lines in 8 sets, %0d served, %0d RETRY, %0d victims", sb.requests, sb.served, sb.retries, sb.victims);
+    $display("stress: %0d requests on 48 lines in 8 sets, %0d served, %0d RETRY, %0d victims", sb.requests - requests_before,
+             sb.served - served_before, sb.retries - retries_before, sb.victims - victims_before);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload(2000, 12000);
+      "bank_alternate": test_bank_alternate();
+      "formats": test_formats();
+      "victims": test_victims();
+      "retry_full": test_retry_full();
+      "absent_nodes": test_absent_nodes();
+      "ack_errors": test_ack_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      "resets_ahb": test_resets_ahb();
+      "review": test_review();
+      "stress": test_stress(10000);
+      "victim_retry": test_victim_retry();
+      "reset_enables": test_reset_enables();
+      "coarse_victim": test_coarse_victim();
+      default: tb_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run can chain tests (+test=resets+resets_ahb). Each test after the
+  // first starts as at power-up: both resets, the sweep, the bench's defaults.
+  task automatic restart();
+    settle();
+    inv_ready_percent = 100;
+    cmp_ready_percent = 100;
+    inv_ready_force_low = 0;
+    cmp_ready_force_low = 0;
+    ack_delay_min = 1;
+    ack_delay_max = 12;
+    ack_flood = 0;
+    duplicate_acks = 0;
+    same_cycle_ack_armed = 0;
+    workload_on = 0;
+    working_set.delete();
+    hot_set.delete();
+    hot_percent = 15;
+    caching_nodes = 128;
+    resend_delay_max = 6;
+    requests_in_reset = 0;
+    watch_enables = 0;
+    record_enables = 0;
+    @(negedge clk);
+    #(0.3);
+    both_resets(20.0);
+    wait_sweep();
+    wait_cycles(4);
   endtask
 
   // watchdog
@@ -2228,21 +2933,22 @@ module thistle_tb;
     wait_sweep();
     wait_cycles(4);
 
-    case (test_name)
-      "workload": test_workload(2000, 12000);
-      "bank_alternate": test_bank_alternate();
-      "formats": test_formats();
-      "victims": test_victims();
-      "retry_full": test_retry_full();
-      "absent_nodes": test_absent_nodes();
-      "ack_errors": test_ack_errors();
-      "registers": test_registers();
-      "resets": test_resets();
-      "resets_ahb": test_resets_ahb();
-      "review": test_review();
-      "stress": test_stress(10000);
-      default: tb_fail($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      string parts [$];
+      int start;
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == "+") begin
+          parts.push_back(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+      foreach (parts[k]) begin
+        if (k > 0) restart();
+        test_name = parts[k];
+        sb.name = test_name;
+        run_test(test_name);
+      end
+    end
 
     settle();
     sb.summary();

@@ -9,6 +9,50 @@ package thistle_tb_pkg;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint LONG_AGO = -64'sd1000000;
 
+  // macro pins, as the macro models report them: slot 4 * bank + way for the
+  // directory macros, 16 and 17 for the low and high pool halves
+  localparam int MACROS = 18;
+  bit [MACROS-1:0] macro_enable;
+  bit [MACROS-1:0] macro_write;
+  int macro_slot [string];
+  string macro_strangers [$];
+
+  function automatic int text_index(string text, string word);
+    for (int k = 0; k + word.len() <= text.len(); k++)
+      if (text.substr(k, k + word.len() - 1) == word) return k;
+    return -1;
+  endfunction
+
+  // The slot comes from the instance name, which keeps its hierarchy in the
+  // RTL and in both netlists (dir_array.bank_macros[b].way_macro[w].macro.macro).
+  function automatic int slot_of_macro(string name);
+    int bank;
+    int way;
+    bank = text_index(name, "bank_macros[");
+    way = text_index(name, "way_macro[");
+    if (bank >= 0 && way >= 0) begin
+      bank = name.getc(bank + 12) - "0";
+      way = name.getc(way + 10) - "0";
+      if (bank >= 0 && bank < 4 && way >= 0 && way < 4) return 4 * bank + way;
+      return -1;
+    end
+    if (text_index(name, "pool.low_half") >= 0) return 16;
+    if (text_index(name, "pool.high_half") >= 0) return 17;
+    return -1;
+  endfunction
+
+  function automatic void note_macro_pins(string name, bit enable, bit write);
+    int slot;
+    if (!macro_slot.exists(name)) begin
+      macro_slot[name] = slot_of_macro(name);
+      if (macro_slot[name] < 0) macro_strangers.push_back(name);
+    end
+    slot = macro_slot[name];
+    if (slot < 0) return;
+    macro_enable[slot] = enable;
+    macro_write[slot] = write;
+  endfunction
+
   // opcodes
   localparam bit [3:0] OP_RDS = 4'd0;
   localparam bit [3:0] OP_RDO = 4'd1;
@@ -202,6 +246,10 @@ package thistle_tb_pkg;
     bit [1:0] bank;
     bit [7:0] set_index;
     bit [3:0] candidates;
+    bit [3:0] replaceable;
+    bit [3:0] rule_ways;
+    bit exact;
+    int pointer;
   } deferred_t;
 
   typedef struct {
@@ -265,8 +313,20 @@ package thistle_tb_pkg;
     // history for the retry causes
     longint chain_edge [1024];
     bit [3:0] bank_read [256];
+    bit [3:0] bank_taken [256];
     byte bank_writes [256][4];
     lifetime_t lifetimes [$];
+
+    // victim pointers: responses of each bank with the victim flag since the
+    // core reset, older ones counted and the last few kept by handshake edge
+    int victims_counted [4];
+    longint victim_edges [4][$];
+    // Where the pending entry of an invalid way may or may not have been seen
+    // at the read, a miss may fill either of two invalid ways and nothing at
+    // the ports tells which. The way numbers of that set are then unknown
+    // until the set is empty again.
+    bit layout_known [4][256];
+    int pointer_checks;
 
     // registers
     bit hash;
@@ -324,13 +384,14 @@ package thistle_tb_pkg;
       spills = 0;
       coarse_made = 0;
       unspills = 0;
+      pointer_checks = 0;
       edge_now = 0;
       foreach (result_count[k]) result_count[k] = 0;
       reset_core();
     endfunction
 
     function void fail(string text);
-      if (errors == 0) $display("BENCH FAIL in %s", name);
+      if (errors == 0) $display("BENCH FAIL in %s: edge %0d: %s", name, edge_now, text);
       errors++;
       $error("%s edge %0d: %s", name, edge_now, text);
     endfunction
@@ -401,7 +462,13 @@ package thistle_tb_pkg;
       prior_coarse_before = 0;
       for (int k = 0; k < 256; k++) begin
         bank_read[k] = '0;
+        bank_taken[k] = '0;
         for (int b = 0; b < 4; b++) bank_writes[k][b] = 0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        victims_counted[b] = 0;
+        victim_edges[b].delete();
+        for (int k = 0; k < 256; k++) layout_known[b][k] = 1;
       end
       lifetimes.delete();
       for (int k = 0; k < 1024; k++) chain_edge[k] = LONG_AGO;
@@ -424,6 +491,70 @@ package thistle_tb_pkg;
         bank ^= line[15:14];
         set_index ^= line[23:16];
       end
+    endfunction
+
+    // The pointer that a miss taken at hs reads at its select: a response with
+    // the victim flag moves it from its own cycle, so only those of requests
+    // taken five or more edges before count.
+    function int victim_pointer(bit [1:0] bank, longint hs);
+      int count;
+      count = victims_counted[bank];
+      foreach (victim_edges[bank][k]) if (victim_edges[bank][k] <= hs - 5) count++;
+      return count % 4;
+    endfunction
+
+    function void note_victim_taken(bit [1:0] bank, longint hs);
+      while (victim_edges[bank].size() != 0 && victim_edges[bank][0] < hs - 16) begin
+        void'(victim_edges[bank].pop_front());
+        victims_counted[bank]++;
+      end
+      victim_edges[bank].push_back(hs);
+    endfunction
+
+    function int pointer_settled(bit [1:0] bank);
+      return (victims_counted[bank] + victim_edges[bank].size()) % 4;
+    endfunction
+
+    function bit bank_in_flight(bit [1:0] bank, longint hs);
+      for (longint t = hs - 5; t < hs; t++)
+        if (t >= 0 && bank_taken[t % 256][bank]) return 1;
+      return 0;
+    endfunction
+
+    // Ways that the pointer rule allows for a victim: the first way from the
+    // pointer on that is not busy. A way whose pending entry may or may not
+    // have been seen at the read leaves the next one possible too.
+    function bit [3:0] pointer_ways(bit [1:0] bank, bit [7:0] set_index, int pointer, bit [3:0] must_busy, bit [3:0] may_busy);
+      bit [3:0] allowed;
+      allowed = '0;
+      for (int k = 0; k < 4; k++) begin
+        int w;
+        w = (pointer + k) % 4;
+        if (!must_busy[w] && directory[bank][set_index][w].state != ST_I) allowed[w] = 1'b1;
+        if (!may_busy[w]) break;
+      end
+      return allowed;
+    endfunction
+
+    function string pointer_text(bit [1:0] bank, bit [7:0] set_index, int pointer, bit [3:0] allowed);
+      string text;
+      int named;
+      text = $sformatf("bank %0d's victim pointer is %0d", bank, pointer);
+      named = 0;
+      for (int k = 0; k < 4; k++) begin
+        int w;
+        w = (pointer + k) % 4;
+        if (allowed[w]) begin
+          string lead;
+          if (named == 0) lead = "so the victim is";
+          else lead = "or";
+          text = {text, $sformatf(", %s way %0d of set %0d (line %h, %0d holders)", lead, w, set_index,
+                                  directory[bank][set_index][w].line, $countones(holders(directory[bank][set_index][w])))};
+          named++;
+        end
+      end
+      if (allowed == '0) text = {text, $sformatf(" and allows no way of set %0d", set_index)};
+      return text;
     endfunction
 
     function bit [255:0] holders(entry_t entry);
@@ -848,6 +979,7 @@ package thistle_tb_pkg;
         bit [7:0] set_index;
         index_of(data[67:28], bank, set_index);
         bank_read[(at_edge + 1) % 256][bank] = 1'b1;
+        bank_taken[at_edge % 256][bank] = 1'b1;
       end
       in_flight.push_back(q);
       requests++;
@@ -978,6 +1110,10 @@ package thistle_tb_pkg;
       bit coarse_may;
       bit chain_may;
       bit retry_other;
+      bit exact;
+      int pointer;
+      bit [3:0] rule_ways;
+      int fill_choices;
 
       q = a.request;
       rsp = a.response;
@@ -1038,7 +1174,7 @@ package thistle_tb_pkg;
         end
         if (q.flag_seen && q.flag && !(op == OP_RDS || op == OP_EVC || op == OP_WBE))
           fail($sformatf("%s answered ERROR was flagged as a pool writer", opcode_name(op)));
-        note_claim(hs, line, bank, set_index, 4'h0, 4'hF);
+        note_claim(hs, line, bank, set_index, 4'h0, 4'h0);
         report_outcome(q, got_result, rsp);
         return;
       end
@@ -1111,6 +1247,12 @@ package thistle_tb_pkg;
         if (free_way < 0)
           for (int w = 3; w >= 0; w--)
             if (directory[bank][set_index][w].state == ST_I && !must_busy[w]) free_way = w;
+        fill_choices = 0;
+        for (int w = 0; w < 4; w++)
+          if (directory[bank][set_index][w].state == ST_I) begin
+            if (!must_busy[w]) fill_choices++;
+            if (!may_busy[w]) break;
+          end
 
         // The way of an unsure older request is a guess. When another line
         // now holds it, the older request took this line from another way by
@@ -1129,6 +1271,12 @@ package thistle_tb_pkg;
       end
       would_allocate = x.multicast || needs_way && victim_possible;
 
+      // With no request on the bank in flight, the pointer rule decides the
+      // victim. Otherwise the way is learned from the multicast.
+      exact = needs_way && !bank_in_flight(bank, hs) && forced_way < 0 && layout_known[bank][set_index];
+      pointer = victim_pointer(bank, hs);
+      rule_ways = exact ? pointer_ways(bank, set_index, pointer, must_busy, may_busy) : 4'hF;
+
       pend_may = would_allocate && pending_full_possible(hs, q.older_in_flight);
 
       // A miss that must take the way of an older request while the other
@@ -1139,8 +1287,8 @@ package thistle_tb_pkg;
       retry_may = retry_other || wb_may || chain_may;
 
       // What this request found or chose, for the misses behind it. Whether a
-      // miss that installs nothing, or one with every way busy, chooses a way
-      // is left open, so any way may be held by it.
+      // miss that installs nothing chooses a way is left open, so any way may
+      // be held by it. One that surely found all four ways busy holds none.
       claim_must = '0;
       claim_may = '0;
       claim_found = -1;
@@ -1189,7 +1337,8 @@ package thistle_tb_pkg;
                (!victim_possible || got_result != R_RETRY && !got_victim)) begin
         claim_must[free_way] = 1'b1;
         claim_found = free_way;
-      end else begin
+      end else if (!needs_way || must_busy != 4'hF) begin
+        // a miss that finds all four ways busy chooses none
         claim_may = 4'hF;
         claim_unsure = needs_way;
       end
@@ -1305,12 +1454,24 @@ package thistle_tb_pkg;
           fail($sformatf("victim with %0d acks matches no way that may be replaced:%s", got_acks, set_text(bank, set_index, hs)));
           return;
         end
+        if (exact) begin
+          pointer_checks++;
+          if ((candidates & rule_ways) == '0)
+            fail($sformatf("%s from %0d on %h taken at edge %0d, nothing on bank %0d in flight: %s, and the response gives a victim with %0d acks:%s",
+                           opcode_name(op), r, line, hs, bank, pointer_text(bank, set_index, pointer, rule_ways), got_acks,
+                           set_text(bank, set_index, hs)));
+        end
         victims++;
+        note_victim_taken(bank, hs);
         deferred.arrival = a;
         deferred.expected = x;
         deferred.bank = bank;
         deferred.set_index = set_index;
-        deferred.candidates = candidates;
+        deferred.replaceable = candidates;
+        deferred.candidates = exact && (candidates & rule_ways) != '0 ? candidates & rule_ways : candidates;
+        deferred.exact = exact;
+        deferred.rule_ways = rule_ways;
+        deferred.pointer = pointer;
         blocked = 1;
         prior_changed = 1;
         return;
@@ -1325,6 +1486,18 @@ package thistle_tb_pkg;
         for (int w = 3; w >= 0; w--)
           if (!must_busy[w] && directory[bank][set_index][w].state != ST_I && holders(directory[bank][set_index][w]) == '0)
             quiet_way = w;
+        if (exact) begin
+          int ruled;
+          ruled = -1;
+          for (int k = 3; k >= 0; k--)
+            if (rule_ways[(pointer + k) % 4] && holders(directory[bank][set_index][(pointer + k) % 4]) == '0) ruled = (pointer + k) % 4;
+          pointer_checks++;
+          if (ruled < 0)
+            fail($sformatf("%s from %0d on %h taken at edge %0d, nothing on bank %0d in flight: %s, yet the response shows no victim:%s",
+                           opcode_name(op), r, line, hs, bank, pointer_text(bank, set_index, pointer, rule_ways),
+                           set_text(bank, set_index, hs)));
+          else quiet_way = ruled;
+        end
         if (quiet_way < 0) begin
           fail($sformatf("%s from %0d on %h has neither a way that is free and idle nor a victim:%s", opcode_name(op), r, line,
                          set_text(bank, set_index, hs)));
@@ -1347,11 +1520,19 @@ package thistle_tb_pkg;
       end else if (got_acks != 0)
         fail($sformatf("%s from %0d on %h: acks %0d, expected none", opcode_name(op), r, line, got_acks));
 
+      if (needs_way && forced_way < 0 && fill_choices > 1 && directory[bank][set_index][free_way].state == ST_I)
+        layout_known[bank][set_index] = 0;
       apply(x, bank, set_index, needs_way ? free_way : hit_way, line, hs, pool_writer);
+      note_layout(bank, set_index);
       bank_writes[(hs + 7) % 256][bank]++;
       if (needs_way ? free_way >= 0 : hit_way >= 0)
         prior_changed = needs_way || entry_differs(entry, directory[bank][set_index][needs_way ? free_way : hit_way]);
       if (op == OP_WBE && got_result == R_WB_OK && !prior_changed) note_chain(hs, line);
+    endfunction
+
+    function void note_layout(bit [1:0] bank, bit [7:0] set_index);
+      for (int w = 0; w < 4; w++) if (directory[bank][set_index][w].state != ST_I) return;
+      layout_known[bank][set_index] = 1;
     endfunction
 
     function bit entry_differs(entry_t old_entry, entry_t new_entry);
@@ -1396,6 +1577,16 @@ package thistle_tb_pkg;
       blocked = 0;
       if (m.data[300:296] != a.response[47:43])
         fail($sformatf("multicast for pending %0d where the victim of pending %0d was next", m.data[300:296], a.response[47:43]));
+      // A victim against the pointer rule is reported, and the scoreboard then
+      // follows the way that was taken, so that one fault is reported once.
+      if (way < 0 && deferred.exact)
+        for (int w = 0; w < 4; w++)
+          if (deferred.replaceable[w] && directory[deferred.bank][deferred.set_index][w].line == m.data[295:256]) begin
+            fail($sformatf("victim of %s from %0d on %h taken at edge %0d is line %h in way %0d, where nothing on bank %0d was in flight and %s",
+                           opcode_name(a.request.data[3:0]), r, line, a.request.cycle, m.data[295:256], w, deferred.bank,
+                           pointer_text(deferred.bank, deferred.set_index, deferred.pointer, deferred.rule_ways)));
+            way = w;
+          end
       if (way < 0) begin
         fail($sformatf("victim multicast on line %h, which is no way that may be replaced:%s", m.data[295:256],
                        set_text(deferred.bank, deferred.set_index, a.request.cycle)));
@@ -1514,6 +1705,7 @@ package thistle_tb_pkg;
     // liveness and history at the end of each edge
     function void end_of_edge(longint at_edge, bit inv_valid, bit cmp_valid);
       bank_read[(at_edge + 100) % 256] = '0;
+      bank_taken[(at_edge + 100) % 256] = '0;
       for (int b = 0; b < 4; b++) bank_writes[(at_edge + 100) % 256][b] = 0;
       if (multicasts_seen.size() != 0 && at_edge - multicasts_seen[0].cycle > 12) begin
         fail($sformatf("multicast %h at edge %0d matches no allocated entry", multicasts_seen[0].data[319:256], multicasts_seen[0].cycle));
@@ -1555,8 +1747,8 @@ package thistle_tb_pkg;
     function void summary();
       $display("%s: %0d requests, %0d served, %0d RETRY (%0d busy line, %0d behind a RETRY on the set only, %0d other), %0d ERROR, %0d flagged pool writers",
                name, requests, served, retries, retries_busy_line, retries_chain, retries_other, error_responses, flagged);
-      $display("%s: %0d multicasts, %0d acks counted, %0d dropped, %0d completions, %0d victims, %0d spills, %0d coarse, %0d vectors freed, pool peak %0d",
-               name, multicasts, acks_counted, dropped_acks, completions, victims, spills, coarse_made, unspills, pool_peak);
+      $display("%s: %0d multicasts, %0d acks counted, %0d dropped, %0d completions, %0d victims (%0d ways checked against the victim pointer), %0d spills, %0d coarse, %0d vectors freed, pool peak %0d",
+               name, multicasts, acks_counted, dropped_acks, completions, victims, pointer_checks, spills, coarse_made, unspills, pool_peak);
     endfunction
 
   endclass

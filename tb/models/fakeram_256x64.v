@@ -17,6 +17,14 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // The bench checks macro use during the core reset at these pins, since no port shows it.
+  // Tools that read this model without the bench, such as Icarus in the scan check, leave
+  // THISTLE_BENCH undefined.
+`ifdef THISTLE_BENCH
+  initial thistle_tb_pkg::note_macro_pins($sformatf("%m"), ce_in, we_in);
+  always @(ce_in or we_in) thistle_tb_pkg::note_macro_pins($sformatf("%m"), ce_in, we_in);
+`endif
+
   // The read returns the word held before a write in the same cycle, as the macro does.
   always @(posedge clk) begin
     if (ce_in) begin

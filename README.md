@@ -9,16 +9,34 @@ acknowledgments it counts in a pending table. Its registers sit behind an
 AHB-Lite port. The block is one flat level in ASAP7, aimed at 900 MHz at the
 SS corner (0.63 V, 100 C).
 
+Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
+(`eco/eco1.patch`) and a functional ECO on the signed-off 1.0 database
+(`flow/eco1.tcl`). It supersedes 1.0, whose bench now shows two faults
+against the interface specification: a miss answered `RETRY` (or `ERROR`)
+still advances its bank's victim pointer, so a later miss evicts another line
+than the interface's rule names, and in the first cycle of the synchronized
+core reset a buffered word can still be written to a directory macro and an
+issued read can still enable one. ECO 1 advances the pointer only for a
+response with the victim flag and holds every macro enable low through the
+synchronized reset. The specification's RTL freeze section and the
+integration notes give the change, and the design review the two readings
+of it.
+
+Release 1.1 is not signed off yet. Its bench passes on the patched RTL but
+for one run, `coarse_victim`, which shows a third fault found while the
+change was reviewed (ECO1-S1: the requester of a miss is left out of its
+coarse victim's invalidation). That fault is in both releases, needs a change
+to the destination logic of all 256 nodes, and holds back the release. The
+layout ECO has been run only on a build of this machine (run 025), not yet
+in one `make signoff` from a clean checkout.
+
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
-from a clean checkout (run 023, 5 h 9 min to the verdict of the whole
-sign-off run). On its final database the whole sign-off run ended SIGNOFF
-PASS (28 checks passing), and so did the run with `--record` (28) and the
-release run with `--release` (29, the record check among them); their
-outputs are in `runs/023/`, and the project's own checks
-passed, with every broken variant failing as it should. `make signoff`
-itself took 5 h 51 min and exited 0. Setup and hold pass at SS, TT and FF in both modes. The
-release notes are in `doc/release_notes.rst`, and the tag `v1.0` marks the
-commit that adds them, whose design and flow are those of c6561e0.
+from a clean checkout (run 023). On its final database the whole sign-off
+run ended SIGNOFF PASS (28 checks passing), and so did the run with
+`--record` (28) and the release run with `--release` (29, the record check
+among them); their outputs are in `runs/023/`, and the project's own checks
+passed, with every broken variant failing as it should. Its release notes
+are in `doc/release_notes.rst`. The targets table below is release 1.0's.
 
 ![Routed layout of run 023: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
 
@@ -28,7 +46,7 @@ commit that adds them, whose design and flow are those of c6561e0.
 
 ## Targets
 
-Every figure comes from run 023: commit c6561e0, built by one `make signoff`
+These are release 1.0's figures. Every figure comes from run 023: commit c6561e0, built by one `make signoff`
 from a clean checkout, judged by its whole sign-off run
 (`runs/023/signoff.txt`) and by our own checks on the same database. Times
 are at SS with OCV and 33 ps of uncertainty unless stated.
@@ -83,8 +101,10 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs `make function` (the signoff lock, design, bench, mutant and coverage checks),
-`make place` (ORFS synthesis, floorplan, power grid, pins, scan and placement),
+It runs `make function` (the signoff lock, design, bench, mutant and coverage checks
+of release 1.0), the check that ECO 1's design file follows `design.json` (and its
+broken variant), `make bench-eco1` (the lock, design and bench checks of release 1.1
+on the patched RTL), `make place` (ORFS synthesis, floorplan, power grid, pins, scan and placement),
 `make early` (signoff's early check of constraints and taps on the placed
 database), `make check-floorplan` on the placed database and on a damaged copy
 that it must reject, and `make check-docs`. Other targets:
@@ -96,20 +116,30 @@ that it must reject, and `make check-docs`. Other targets:
 | `make lint` | Verilator lint of the RTL |
 | `make eco` | clock tree, global and detailed routing, then the timing ECO: slew, setup and hold repaired on the extracted layout one corner a session, the clock's root wire lifted to M6 and M7, the changes routed, and setup again by threshold-voltage swaps on the routed result |
 | `make final` | everything to the ECO, then fill, extraction and the GDS |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report |
-| `make signoff` | every stage to GDS, the whole sign-off run, then our own checks (outside CI; 5 h 51 min from a clean checkout in run 023) |
+| `make eco1-rtl` | the patched RTL of release 1.1 in `build/eco1/rtl` |
+| `make eco1-synth` | synthesis of the patched RTL with the 1.0 settings; the netlist that sign-off's equivalence check compares ECO 1 with |
+| `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, fill and the GDS, in `build/eco1/flow` |
+| `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
+| `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (outside CI; not yet run from a clean checkout in this form) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
-| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit |
+| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit (`make own-checks-eco1` on ECO 1's database) |
 
 Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
 
 ## Open items
 
-`signoff/pending` is empty: every check of the sign-off passes on run 023's
-database. The cell count is 1.5 times the requirements' estimate of about
+`tb/pending` holds the open items. Run 023's sign-off run had none. Since
+then the bench checks the victim pointer and the macro enables in reset,
+which release 1.0 gets wrong and ECO 1 fixes, so against 1.0 the runs that
+show those faults are open, and with the workload run the goals that it
+measures. The run `coarse_victim` shows ECO1-S1 of the design review (the
+requester left out of its coarse victim's invalidation), a fault of both
+releases that is left for the next RTL change, so it is open against both.
+The cell count is 1.5 times the requirements' estimate of about
 48,000; the requirements give that figure as an estimate and the pending
 table's depth as the way to approach it, the depth is at the lowest allowed,
 and sign-off's size check meets the locked 96,000 cells with 65,019 logic cells, so the specification's size
@@ -123,11 +153,15 @@ the kit's generic memory views, one extraction corner, and a DRC deck that
 draws 96 of the die's 480 windows a run (seeds 11 to 15 drew more on the
 same GDS, `runs/023/drc_seeds.txt`).
 
-Run 023 repeated runs 021 and 022 (the same inputs) only up to placement's
-first detailed placement, which mirrored one cell more; its later stages
-differ from theirs but close in the same way. In the ECO's route session the
-first try stopped with DRT-1231, as in runs 021 and 022, and the second try
-routed every signal net from its guides with no violation left.
+Two builds of one commit did not always give the same database. Run 024
+found where they part: `optimize_mirroring`, at the end of the placement and
+clock-tree sessions, now and then flipped a few cells differently, and now
+runs in a session of its own, after which placement and the clock tree
+repeat byte for byte. The repairs in the global-route stage still took
+another course in one run of four from the same input, and are not pinned
+yet. The mirroring change makes a build of this commit part from run 023's
+database at the clock tree, so release 1.0's figures above are those of
+commit c6561e0's flow.
 
 The signoff command's own `record` figures are in `runs/signoff.csv`,
 written by the `--record` run on run 023's database.
