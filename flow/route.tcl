@@ -69,6 +69,14 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners global
 
+  # The repairs run on one thread. On eight, two runs from the same tree left databases
+  # that differ in a few bytes of the tool's own tables with every cell, pin and guide the
+  # same, and one run in four read another setup endpoint count after the electrical repair
+  # and took another course (run 024). On one thread two runs were the same byte for byte,
+  # with the same design as on eight.
+  set threads [ord::thread_count]
+  set_thread_count 1
+
   # Repair on the routed estimate, then the moved cells are routed again
   # Run 017's extracted layout had 109 pins over the 320 ps slew limit at SS, up to 389 ps,
   # where this estimate had none, so the repair keeps 15% of slew and 10% of load in hand.
@@ -83,6 +91,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 12 -verbose
+  set_thread_count $threads
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt

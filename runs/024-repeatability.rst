@@ -80,10 +80,25 @@ goes on. With this change:
   to 366.1 ps). So a build of this commit parts from build A, and from runs
   021 to 023, at the clock tree, and its sign-off is that of a new database.
 
-Still open
-----------
+Global route's repairs run on one thread (``flow/route.tcl``). Two runs of
+the stage from A's tree, each with a database written after every step and
+with the repairs (electrical, setup and hold, with the incremental reroutes
+between them) on one thread, gave the same databases byte for byte at every
+step, where two runs with the same steps on eight threads differed from the
+setup repair on. The one-thread runs give A's design: every cell, place,
+orientation, pin and guide the same, and the same figures (+5.1 ps at SS
+after repair, 5.6% hold buffers). The repairs took 37 minutes against 28 on
+eight threads, both beside other jobs at low priority.
 
-The global-route stage is not pinned: one run in four took another course
-from the same clock-tree database. The step is inside the repairs on the
-global-route estimate, and its cause is in the tool's state, not in a seed
-or an order of our scripts.
+Not shown yet
+-------------
+
+That two clean builds of this commit give the same database from synthesis
+to the GDS. The stages after global route (detailed route on 11 threads,
+the timing ECO's sessions) were not run twice here; build A was stopped in
+the ECO's second route try to free the machine. Its stage times, beside the
+experiments above: synthesis 3.5 min, floorplan under 1, placement 13,
+clock tree 16.5, global route 28, detailed route 138 (0 violations after 8
+rounds), the ECO's four repair sessions 12, and the ECO's first route try
+stopped by DRT-1231 on the SE pin of ``dir_array.bypass_word[227]`` after
+16 minutes, as in the clean build of 750acc6 that took the same course.
