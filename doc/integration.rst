@@ -246,7 +246,10 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   matters for the macros' power-up and for a test that watches their pins.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
-connection are unchanged.
+connection are unchanged. On a routed 1.0 database (run 025) the change added
+54 cells and removed 28, moved no other cell and changed no clock net, and its
+new paths kept +21.5 ps of setup at SS and +42.7 ps of hold. The figures of
+release 1.1 itself will come from its sign-off run.
 
 Register programming
 --------------------

@@ -5,6 +5,7 @@
 #   setup    SS: slew, capacitance and setup
 #   hold_FF  FF: hold
 #   route    the changed nets routed beside the wires of the rest
+#   route_scratch  the router's own session, which route starts
 # flow/finish.tcl then fills and writes the final database, netlist and parasitics.
 set flow_dir [file dirname [file normalize [info script]]]
 set base $::env(FLOW_BUILD)
@@ -154,7 +155,9 @@ proc timing_setup {corner} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }
 
-# A routed net held as special wiring for the router, and released again
+# Wires as the decoder reads them, and built again from such steps. The router's patches
+# come out of the decoder without their offsets, which only the raw wire data holds (the
+# datum of opcode 14 and its three operands).
 proc wire_patches {wire} {
   set rects {}
   for {set i 0} {$i < [$wire length]} {incr i} {
@@ -166,6 +169,114 @@ proc wire_patches {wire} {
   return $rects
 }
 
+proc wire_steps {wire} {
+  set steps {}
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 { lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      3 { lappend steps [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      4 { lappend steps [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+      5 { lappend steps [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 { lappend steps [list via [[$decoder getVia] getName] [$decoder getJunctionId]] }
+      7 { lappend steps [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
+      8 {
+        if {![llength $patches]} { set patches [wire_patches $wire] }
+        set patches [lassign $patches offsets]
+        lappend steps [list rect {*}$offsets [[$decoder getLayer] getName]]
+      }
+      9 { lappend steps [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]] }
+      10 { lappend steps [list bterm [[$decoder getBTerm] getName]] }
+      11 { lappend steps [list rule [[[$decoder getRule] getNonDefaultRule] getName]] }
+      default { error "eco1: wire step $op" }
+    }
+  }
+  return $steps
+}
+
+# The decoder gives a junction's own point after it, which newPath adds by itself.
+proc build_wire {net steps} {
+  set block [$net getBlock]
+  set tech [ord::get_db_tech]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids {}
+  for {set i 0} {$i < [llength $steps]} {incr i} {
+    set step [lindex $steps $i]
+    set next [lindex $steps [expr {$i + 1}]]
+    switch [lindex $step 0] {
+      path {
+        lassign $step - layer type
+        set layer [$tech findLayer $layer]
+        if {[lindex $next 0] eq "rule"} {
+          $encoder newPath $layer $type [[$block findNonDefaultRule [lindex $next 1]] getLayerRule $layer]
+        } else {
+          $encoder newPath $layer $type
+        }
+      }
+      junction {
+        lassign $step - value layer type
+        if {[lindex $next 0] eq "point_ext"} {
+          $encoder newPathExt [dict get $ids $value] [lindex $next 3] $type
+        } else {
+          $encoder newPath [dict get $ids $value] $type
+        }
+        dict set ids [lindex $next end] [dict get $ids $value]
+        incr i
+      }
+      short {
+        lassign $step - value layer type
+        $encoder newPathShort [dict get $ids $value] [$tech findLayer $layer] $type
+        dict set ids [lindex $next end] [dict get $ids $value]
+        incr i
+      }
+      vwire {
+        lassign $step - value layer type
+        $encoder newPathVirtualWire [dict get $ids $value] [$tech findLayer $layer] $type
+        dict set ids [lindex $next end] [dict get $ids $value]
+        incr i
+      }
+      point {
+        lassign $step - x y id
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $step - x y ext id
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      via {
+        lassign $step - name id
+        set via [$block findVia $name]
+        if {$via eq "NULL"} { error "eco1: no via $name in the block" }
+        dict set ids $id [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $step - name id
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        lassign $step - x0 y0 x1 y1
+        $encoder addRect $x0 $y0 $x1 $y1
+      }
+      iterm {
+        lassign $step - inst mterm
+        $encoder addITerm [[$block findInst $inst] findITerm $mterm]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $step 1]]
+      }
+    }
+  }
+  $encoder end
+  return $wire
+}
+
+# A routed net as special wiring, which the router takes for fixed shapes and never routes
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -188,54 +299,50 @@ proc hold_net {net} {
       incr shapes
     }
   }
-  # The path iterator leaves out the router's patches, and the decoder gives their offsets
-  # only in the raw wire data (opcode 14, four operands).
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set patches {}
-  set x 0
-  set y 0
-  while {[set op [$decoder next]] != 12} {
-    if {$op == 4 || $op == 5} {
-      lassign [$decoder getPoint] x y
-    } elseif {$op == 8} {
-      if {![llength $patches]} { set patches [wire_patches $wire] }
-      set patches [lassign $patches offsets]
-      lassign $offsets x0 y0 x1 y1
-      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] \
-        [expr {$x + $x1}] [expr {$y + $y1}] NONE
-      incr shapes
+  # The path iterator leaves the patches out
+  foreach step [wire_steps $wire] {
+    switch [lindex $step 0] {
+      point - point_ext { lassign $step - x y }
+      rect {
+        lassign $step - x0 y0 x1 y1 layer
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        incr shapes
+      }
     }
   }
+  odb::dbWire_destroy $wire
   $net setSpecial
   return $shapes
-}
-
-proc release_net {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
 }
 
 # Nets with wires are extracted in a session of their own; the nets without wires keep the
 # estimate from their global routes.
 proc parasitics {input name} {
   global build flow_dir
-  set ::env(EXTRACT_DB) $input
-  set ::env(EXTRACT_SPEF) $build/eco1/$name.spef
-  exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/extract.tcl > $build/logs/eco1_extract_$name.log 2>@1
   estimate_parasitics -global_routing
-  read_spef $build/eco1/$name.spef
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+  }
+  if {$wired} {
+    set ::env(EXTRACT_DB) $input
+    set ::env(EXTRACT_SPEF) $build/eco1/$name.spef
+    exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/extract.tcl > $build/logs/eco1_extract_$name.log 2>@1
+    read_spef $build/eco1/$name.spef
+  }
+  puts "eco1: $name, $wired nets extracted, the rest estimated from their global routes"
 }
 
+# The path's slack is read at once: a later slack query frees the path.
 proc report_state {stage corner} {
   set through [get_pins -of_objects [get_cells eco1_*]]
   foreach side {max min} {
-    set path [lindex [find_timing_paths -through $through -path_delay $side] 0]
+    set path [lindex [find_timing_paths -through $through -path_delay $side -sort_by_slack] 0]
+    set new_slack [get_property $path slack]
     puts [format "eco1: %s %s %s worst slack %.1f ps, total %.1f ps, through the new cells %.1f ps" \
       $stage $corner $side [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [get_property $path slack]]
+      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] $new_slack]
   }
 }
 
@@ -362,7 +469,9 @@ if {$step eq "logic"} {
     set low_n [pin_net $low QN]
     set high_n [pin_net $high QN]
 
-    # low bit toggles on an advance, the high bit when the low bit is 1
+    # The low bit toggles on an advance, the high bit when the low bit is 1 as well. The
+    # XORs take the inverted bits and so give the next bits inverted, which the NOR with
+    # the reset turns back.
     set advance [add_cell pointer AND3x1 [list A $served B $bit0 C $bit1]]
     set low_next [add_cell pointer XOR2x1 [list A $low_n B $advance]]
     set low_carry [add_cell pointer NOR2x1 [list A $low_n B [add_cell pointer INVx1 [list A $advance]]]]
@@ -370,29 +479,55 @@ if {$step eq "logic"} {
     foreach {flop next} [list $low $low_next $high $high_next] {
       set d [$flop findITerm D]
       lappend old_nets [$d getNet]
+      dict set changed [[$d getNet] getName] [$d getNet]
       $d disconnect
       $d connect [add_cell pointer NOR2x1 [list A $reset B $next]]
     }
   }
 
   # Macro enables
-  # Each macro's enable pin gets the old enable ANDed with the inverse of the reset, from
-  # the tree nearest to the pin.
+  # Each macro's enable gets the old enable ANDed with the inverse of the reset, from the
+  # tree nearest to the pin. The gate goes ahead of any buffers that serve only the enable
+  # pins, so that it drives a buffer's input rather than the macro pin's wire: the pool pair
+  # shares one buffered enable, and a gate at each of its pins read -30.5 ps at SS on the
+  # global-route estimate.
   set macros 0
+  set gated {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set ce [$inst findITerm ce_in]
-    set enable [$ce getNet]
-    set box [$ce getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $ce disconnect
-    dict set changed [$enable getName] $enable
-    $ce connect [add_cell enable AND2x2 [list A $enable B [reset_tap 0 $x $y]]]
     incr macros
+    set enable [[$inst findITerm ce_in] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      if {[string match eco1_* [[[$driver findITerm A] getNet] getName]]} {
+        set enable [[$driver findITerm A] getNet]
+        break
+      }
+      set input [pin_net $driver A]
+      if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} break
+      set enable $input
+    }
+    if {[string match eco1_* [$enable getName]] || [dict exists $gated [$enable getName]]} continue
+    set loads [lmap iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    lassign [location [lindex $loads 0]] x y
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set output [add_cell enable AND2x2 [list A $enable B [reset_tap 0 $x $y]]]
+    foreach iterm $loads {
+      $iterm connect $output
+    }
+    dict set gated [$enable getName] [llength $loads]
   }
   if {$macros != 18} { error "eco1: $macros macros, not 18" }
-  puts "eco1: [llength $old_nets] pointer registers and $macros macro enables rewired"
+  puts "eco1: [llength $old_nets] pointer registers rewired, $macros macro enables gated by [dict size $gated] gates"
 
   # The old next-state logic of the pointers, now unread, is swept back to the registers.
   # Nets are queued by name, since one can be queued twice and destroyed in between.
@@ -435,26 +570,29 @@ if {$step eq "logic"} {
   puts "eco1: [llength $new_cells] cells added, [llength $removed] removed: [lsort $removed]"
 
   # Placement beside the pins
-  # A new cell starts at the middle of the pins it connects, the new cells' own pins aside,
-  # and the legalizer moves only the new cells: every other cell is locked meanwhile. An
-  # enable gate starts at its macro pin instead, because the reset tree reaches no further
-  # west than about x = 80 um and the middle would leave it up to 150 um short of the pin.
+  # A new cell starts at the middle of its inputs' drivers and its output's loads, the new
+  # cells' own pins aside, and the legalizer moves only the new cells: every other cell is
+  # locked meanwhile. An enable gate starts at the pin it drives instead, since the reset
+  # tree reaches no further west than about x = 80 um, and the middle would put up to
+  # 150 um of wire into the enable's path.
   foreach pass {1 2} {
     foreach inst $new_cells {
       set xs {}
       set ys {}
+      set load [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+      }] 0]
+      if {[string match eco1_enable_* [$inst getName]]} {
+        lassign [location $load] xs ys
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[llength $xs] || $net eq "NULL" || [$net isSpecial]} continue
         foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst} continue
+          if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
           if {$pass == 1 && [string match eco1_* [[$other getInst] getName]]} continue
           lassign [location $other] px py
-          if {[[[$other getInst] getMaster] isBlock]} {
-            set xs [list $px]
-            set ys [list $py]
-            break
-          }
           lappend xs $px
           lappend ys $py
         }
@@ -545,10 +683,11 @@ if {$step eq "logic"} {
   report_state start $corner
 
   # The repairs act on the change alone
-  # Every cell of 1.0 and every net that the change left alone is dont_touch meanwhile. The
-  # margins cover the estimate of the changed nets, and 1.0 met sign-off with less (setup
-  # +8.6 ps at SS, hold +6.0 ps at FF), so without this the repairs would also rework 1.0
-  # paths that need nothing and send their nets to the router.
+  # Every net that the change left alone is dont_touch meanwhile, and so is every cell of
+  # 1.0 without a pin on a changed net. The margins cover the estimate of the changed nets,
+  # and 1.0 met sign-off with less (setup +8.6 ps at SS, hold +6.0 ps at FF), so the
+  # repairs would otherwise rework 1.0 paths that need nothing and send their nets to the
+  # router.
   set base_cells {}
   foreach name [split [string trim [read_file $build/eco1/base_cells.txt]] \n] {
     dict set base_cells $name 1
@@ -558,23 +697,35 @@ if {$step eq "logic"} {
     dict set changed_nets $name 1
   }
   set touch_free {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend touch_free $inst
-    }
-  }
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend touch_free $net
-    }
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $changed_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend touch_free $net
   }
+  set free_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set on_change 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} { set on_change 1 }
+    }
+    if {$on_change} {
+      incr free_cells
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend touch_free $inst
+  }
+  puts "eco1: $step: $free_cells cells of 1.0 free to change"
 
   global_route -start_incremental
   if {$step eq "setup"} {
     repair_design -slew_margin 10 -cap_margin 5
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+    # A pin swap or a clone on a free cell can move a pin of a dont_touch net, which
+    # stops the repair (ODB-0372), and so can taking out a buffer.
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
   } else {
     repair_timing -hold -hold_margin 12 -verbose
   }
@@ -642,53 +793,62 @@ if {$step eq "logic"} {
 } elseif {$step eq "route"} {
 
   # Detailed route of the changed nets alone
-  # The router routes every regular net that it finds in a worker, and the timing ECO's
-  # route stopped on pins of untouched nets that reached past a worker's edge without an
-  # access point in it (DRT-1231). Every net that keeps its wires is therefore held as
-  # special wiring while the router runs: its wire stays in the database, and a copy of its
-  # shapes as special wires makes it a fixed obstacle. Only the nets without wires are
-  # routed, and the copies are taken off afterwards.
+  # The router routes every regular net that reaches into one of its workers, and the timing
+  # ECO's route stopped on pins of untouched nets that reached past a worker's edge without
+  # an access point in it (DRT-1231). The changed nets are therefore routed in a scratch
+  # session (route_scratch) where every other net is held as special wiring, and their
+  # wires are built again here step by step. The scratch session reads the DEF, since the
+  # router is known to crash on nets made special in a database read from an odb file.
+  # A new cell can sit under a held wire that leaves its pin no access, and the router then
+  # ends with a short against that wire (route.odb with ECO 1: one short on M2 between a
+  # repair buffer's output and net9904). The held signal nets named in the violations are
+  # taken up and the route is tried again.
   read_db $build/eco1_repair.odb
   set block [ord::get_db_block]
-  source $flow_dir/route_layers.tcl
-
-  set held {}
-  set shapes 0
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
-      continue
+  set taken {}
+  for {set try 1} {$try <= 3} {incr try} {
+    write_def $build/eco1/route.def
+    write_guides $build/eco1/route.guide
+    file delete $build/reports/eco1_drc.rpt $build/eco1/route_wires.txt
+    set ::env(ECO1_STEP) route_scratch
+    if {[catch {
+      exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/eco1.tcl > $build/logs/eco1_route_scratch.log 2>@1
+    } message]} {
+      foreach line [split [read_file $build/logs/eco1_route_scratch.log] \n] {
+        if {[string match "*DRT-1231*" $line]} { puts "eco1: route stopped: $line" }
+      }
+      error "eco1: the scratch route failed, see $build/logs/eco1_route_scratch.log"
     }
-    incr shapes [hold_net $net]
-    lappend held $net
-  }
-  puts "eco1: [llength $held] nets held with $shapes shapes, $unrouted nets to route"
-
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 20 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    foreach line [split $log \n] {
-      if {[string match "*DRT-1231*" $line]} { puts "eco1: route stopped: $line" }
+    file copy -force $build/logs/eco1_route_scratch.log $build/logs/eco1_route_scratch_$try.log
+    foreach line [split [read_file $build/logs/eco1_route_scratch.log] \n] {
+      if {[string match "eco1:*" $line]} { puts $line }
     }
-    error $message
+    set report ""
+    if {[file exists $build/reports/eco1_drc.rpt]} { set report [read_file $build/reports/eco1_drc.rpt] }
+    set violations [regexp -all -line {^violation type} $report]
+    set again {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK" || $name in $again} continue
+      lappend again $name
+    }
+    puts "eco1: route try $try, $violations violations, held nets in them: [join $again { }]"
+    if {!$violations || ![llength $again] || $try == 3} break
+    foreach name $again {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+      lappend taken $name
+    }
   }
-  foreach net $held {
-    release_net $net
-  }
+  puts "eco1: [llength $taken] held nets taken up and routed again: [join $taken { }]"
 
-  check_antennas -report_file $build/reports/eco1_antennas.rpt
-  set violations 0
-  if {[file exists $build/reports/eco1_drc.rpt]} {
-    set report [open $build/reports/eco1_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
+  set spliced 0
+  foreach line [split [string trim [read_file $build/eco1/route_wires.txt]] \n] {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} { error "eco1: $name is not a net without wires" }
+    if {[wire_steps [build_wire $net $steps]] ne $steps} { error "eco1: the wire of $name came out unlike the scratch one" }
+    incr spliced
   }
-  puts "eco1: $violations violations after detailed route"
   set left 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -696,8 +856,47 @@ if {$step eq "logic"} {
     }
   }
   if {$left} { error "eco1: $left nets still without wires" }
+  puts "eco1: wires of $spliced nets built from the scratch route"
+
+  check_antennas -report_file $build/reports/eco1_antennas.rpt
+  puts "eco1: $violations violations after detailed route"
   write_db $build/eco.odb
 
+} elseif {$step eq "route_scratch"} {
+
+  # Scratch database of the route step
+  foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$lef.lef
+  }
+  read_def $build/eco1/route.def
+  read_guides $build/eco1/route.guide
+  set block [ord::get_db_block]
+  source $flow_dir/route_layers.tcl
+
+  set routed {}
+  set held 0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed $net }
+      continue
+    }
+    incr shapes [hold_net $net]
+    $net clearGuides
+    incr held
+  }
+  puts "eco1: $held nets held as special wiring with $shapes shapes, [llength $routed] nets to route"
+
+  detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 20 -verbose 1
+
+  set out [open $build/eco1/route_wires.txt w]
+  foreach net $routed {
+    if {[$net getWire] eq "NULL"} { error "eco1: [$net getName] left without wires" }
+    puts $out [list [$net getName] [wire_steps [$net getWire]]]
+  }
+  close $out
+
 } else {
-  error "eco1: ECO1_STEP is $step, not logic, setup, hold_FF or route"
+  error "eco1: ECO1_STEP is $step, not logic, setup, hold_FF, route or route_scratch"
 }

@@ -301,6 +301,32 @@ the macros and taps.
      - 56.5%
      - 10.2%
      - c6561e0
+   * - 024
+     - repeatability
+     - a clean build of 750acc6 to the ECO's route, and each stage run again from its saved input
+     - +5.1 ps (global route estimate)
+     - 0
+     - +10.8 ps (FF, estimate)
+     - 0
+     - 0 (detailed route)
+     - 11,702 um2 cells
+     - 90,685 (global route)
+     - not kept
+     - not kept
+     - 750acc6, then ab1adcd
+   * - 025
+     - eco1-trial
+     - ECO 1 on build A's routed database: logic change, repairs, route of the changed nets, finish
+     - +21.5 ps through the new cells (extracted)
+     - not kept
+     - +42.7 ps through the new cells
+     - 0
+     - 0
+     - 54 cells added, 28 removed
+     - not kept
+     - not kept
+     - not kept
+     - this record's commit
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -19,15 +19,22 @@ start = "$base/final/thistle_dir.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "ECO 1 changes logic inside the signed-off 1.0 layout: the controller's floorplan holds the block's outline, pins and pin order, and its clock tree keeps the insertion delay and skew that 1.0 measured"
 
-# Bounds on the ECO's size. The four numbers are placeholders, to be set from ECO 1's patch;
-# until then every change fails them.
+# Bounds on the ECO's size, set from the patch. The pointer's new next-state logic is 31
+# cells (a served-victim gate, two bank inverters and seven cells a bank) and the enable
+# gates 17 (one for each directory macro and one for the pool pair's shared enable), 48 in all, and
+# the repairs of the changed paths may add up to 12 more. The old next-state logic of the
+# eight pointer registers is swept, 28 cells in build A's routed database. Only new cells
+# are placed. The nets routed again are the changed ones (94 after the logic change,
+# about 100 with the repairs), the nets of the swept cells, and the few neighbours that the
+# router may have to take up. Run 025, on build A's routed database, measured 54 added, 28
+# removed, 0 moved and 129 nets rerouted.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 60
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -35,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 150
