@@ -326,7 +326,7 @@ the macros and taps.
      - not kept
      - not kept
      - not kept
-     - this record's commit
+     - 8a35838
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

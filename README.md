@@ -27,8 +27,9 @@ for one run, `coarse_victim`, which shows a third fault found while the
 change was reviewed (ECO1-S1: the requester of a miss is left out of its
 coarse victim's invalidation). That fault is in both releases, needs a change
 to the destination logic of all 256 nodes, and holds back the release. The
-layout ECO has been run only on a build of this machine (run 025), not yet
-in one `make signoff` from a clean checkout.
+layout ECO has been run only on the routed database of a build of 750acc6
+(run 025, with `flow/eco1.tcl` of commit 8a35838), not yet in one
+`make signoff` from a clean checkout.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
 from a clean checkout (run 023). On its final database the whole sign-off
