@@ -18,7 +18,7 @@ ECO1_STEPS       = logic setup hold_FF route
 ECO1_ROUTE_STEPS = route
 ECO1_ODB         = $(ECO1_BUILD)/eco.odb
 
-.PHONY: eco1-rtl eco1-synth eco1-stages eco1 eco1-design check-eco1-design check-eco1-design-broken \
+.PHONY: drc-seeds-eco1 eco1-rtl eco1-synth eco1-stages eco1 eco1-design check-eco1-design check-eco1-design-broken \
         bench-eco1 function-eco1 signoff-run-eco1 signoff-eco1 own-checks-eco1 own-checks-broken-eco1 \
         handoff handoff-1.0 eco1-done eco1-folder
 
@@ -149,8 +149,10 @@ signoff-eco1: final
 	  $(call labelled,1.1-signoff,signoff-run-eco1) & \
 	  $(call labelled,1.1-checks,$(ECO1_CHECKS) -k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN)) & \
 	  wait; \
-	  $(call labelled,1.1-handoff,$(ECO1_CHECKS) -k $(HANDOFF_CHECKS)); \
-	  $(call all_passed,1.1-flow 1.1-signoff 1.1-checks 1.1-handoff); \
+	  $(call labelled,1.1-handoff,$(ECO1_CHECKS) -k $(HANDOFF_CHECKS)) & \
+	  $(call labelled,1.1-drc,drc-seeds-eco1) & \
+	  wait; \
+	  $(call all_passed,1.1-flow 1.1-signoff 1.1-checks 1.1-handoff 1.1-drc); \
 	fi; \
 	$(call all_passed,1.1-flow)
 
@@ -165,3 +167,18 @@ endif
 
 eco1-folder:
 	@echo "eco1: $(FLOW_BUILD) is ECO 1's folder, where the 1.0 stages never run"; exit 1
+
+# DRC on five more draws of the deck's windows, side by side on two threads each, since the
+# deck checks 96 of the die's 480 windows a run
+ECO1_DRC_SEEDS = 11 12 13 14 15
+
+drc-seeds-eco1: eco1
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for seed in $(ECO1_DRC_SEEDS); do \
+	  signoff run $(ECO1_CONFIG) -j 2 -D build=$(ECO1_BUILD) -D base=$(ECO1_BASE) --only drc --seed $$seed \
+	    --out build/signoff/drc_seed$$seed > build/signoff/drc_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(ECO1_DRC_SEEDS); do echo "seed $$seed:"; grep "drc \|^SIGNOFF" build/signoff/drc_seed$$seed.log; done; \
+	exit $$status

@@ -122,7 +122,7 @@ that it must reject, and `make check-docs`. Other targets:
 | `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (outside CI; not yet run from a clean checkout in this form) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, its hand-off package and DRC on five more draws of windows (outside CI; not yet run from a clean checkout in this form) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
