@@ -62,6 +62,21 @@ start, which passed its five items. The design's own worst slacks on this
 stand-in (-18.9 ps setup at SS, -0.9 ps hold at FF) are 1.0's before its
 timing ECO, and the ECO left them alone by design.
 
+Equivalence
+-----------
+
+``make eco1-synth`` synthesized the patched RTL with the 1.0 settings
+(72,448 cells). Sign-off's equivalence check of the ECO's final netlist
+against it (``--only equiv``, on the stand-in) proved 11,476 of 11,478
+registers' next states, the ports, outputs, clocks, resets and macro inputs,
+and left two undecided: ``dir_array.bank[0].slot[0].word_q[63]`` and
+``slot[1].word_q[63]``, the parity bit of two write-buffer words, whose cone
+the change does not touch. An undecided point fails the check. ABC stops at
+50,000 conflicts, and a run with patience raised from 4 to 10 did not decide
+them either (6 min each). The parity bit is an XOR of the entry's 63 bits,
+which synthesis built differently in the two netlists, and such cones are
+hard for SAT. This is open.
+
 Not run
 -------
 
