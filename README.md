@@ -29,7 +29,9 @@ coarse victim's invalidation). That fault is in both releases, needs a change
 to the destination logic of all 256 nodes, and holds back the release. The
 layout ECO has been run only on the routed database of a build of 750acc6
 (run 025, with `flow/eco1.tcl` of commit 8a35838), not yet in one
-`make signoff` from a clean checkout.
+`make signoff` from a clean checkout. On that trial, sign-off's equivalence
+check against the patched RTL's netlist left two write-buffer parity
+registers undecided, which is open as well.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
 from a clean checkout (run 023). On its final database the whole sign-off
