@@ -291,12 +291,14 @@ are about wording, but for ECO1-S1, which is a fault of the RTL.
        while the directory no longer tracks L1, and a later RDO of L1 from
        node 9 gets DATA_MOD with no invalidation to node 3.
      - high
-     - Not fixed in 1.1. The fix, a victim's destinations with the
-       requester included, changes the destination and ack-count logic in
-       front of the 256 destination registers, far more than a functional
-       ECO on the routed database should touch. It is left for the next
-       RTL change. The interface names it as a known fault of 1.0 and 1.1,
-       and its bench case fails on both and is listed as open.
+     - Fixed in 1.1. At the count stage the requester's bit is ORed into
+       the victim's destinations, and into the has-destinations test, when
+       the victim is coarse and the update stage found the requester in
+       its vector, and the ack count no longer subtracts the requester for
+       a victim. The change reads only count-stage registers, so the ECO
+       adds a decoder and one gate in front of each of the 256
+       commit-stage destination registers and leaves the update logic
+       alone. The bench case fails on 1.0 and passes on 1.1.
      - bench run coarse_victim, an RDS and an RDO whose coarse victim's
        group holds the requester
    * - ECO1-S2

@@ -218,19 +218,13 @@ term of one write-buffer slot's valid at 0 lets a commit fill that slot in
 the first reset cycle, but the next reset cycle clears it again, and every
 legal reset lasts at least 18 ``clk`` cycles.
 
-Release 1.0 has two faults that release 1.1 fixes (see below), and both
-releases have a third. When a miss evicts a line in coarse format, the
-invalidation leaves out the requester of the miss, as it does for a
-request on a coarse line itself, although the requester may hold the
-evicted line. The directory then no longer tracks that copy. It happens
-only for a coarse victim whose marked groups hold the requester, and the
-bench case for it (``coarse_victim``) fails on both releases.
+Release 1.0 has three faults that release 1.1 fixes (see below).
 
 Changes in release 1.1
 ----------------------
 
 Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
-1.0 layout. Two things change for the controller:
+1.0 layout. Three things change for the controller:
 
 - A bank's victim pointer now advances only for a response with the victim
   flag set, from that response's cycle. In 1.0 a miss that took a victim
@@ -244,12 +238,20 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   buffered word into a macro or enable one for a read. The sweep that
   follows rewrites every row, so the ports show no difference; the change
   matters for the macros' power-up and for a test that watches their pins.
+- When a miss evicts a line in coarse format, the invalidation now goes to
+  the requester of the miss too, if one of the line's marked groups holds
+  it as a present node, and the ack count includes it. In 1.0 the requester
+  was left out, as for a request on a coarse line itself, so its copy of
+  the evicted line outlived the entry. The requester must therefore answer
+  an invalidation for the victim's line while its own miss is pending. A
+  coarse victim whose only present node is the requester now gets a
+  multicast and a pending entry, and its miss has the victim flag set.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
-connection are unchanged. On a routed 1.0 database (run 025) the change added
-54 cells and removed 28, moved no other cell and changed no clock net, and its
-new paths kept +21.5 ps of setup at SS and +42.7 ps of hold. The figures of
-release 1.1 itself will come from its sign-off run.
+connection are unchanged. On a routed 1.0 database (run 026, a trial on
+build A's routed database) the change added 356 cells and 8 repair buffers,
+removed 28, moved or resized no other cell and changed no clock net. The
+figures of release 1.1 itself will come from its sign-off run.
 
 Register programming
 --------------------

@@ -299,17 +299,18 @@ the lowest invalid way that is not busy, else the first way that is not busy
 in the order p, p+1, p+2, p+3 (modulo 4), where p is the bank's victim
 pointer. A request takes a victim when the way it allocates holds a valid
 entry. The victim's destinations are all of its recorded holders, and for a
-coarse victim every present node of its marked groups but the requester of
-the miss; the kind is ``INVALIDATE_WB`` for EC, EM and SM victims and
-``INVALIDATE`` for SC victims. Leaving the requester out of a coarse victim's
-invalidation is a known fault of releases 1.0 and 1.1: the requester may hold
-the victim's line, and its copy is then not invalidated. The multicast's requester field is the requester of the miss, and
-its line field is the victim's line address. The response carries the
-victim flag and the victim's pending entry; its acks field is the victim's
-destination count. The present-node mask filters only the expansion of a
-coarse vector, so a pointers or spilled victim always has destinations, and
-a coarse victim has none when its marked groups hold no present node but the
-requester. The miss is then served without a pending entry or multicast,
+coarse victim every present node of its marked groups, the requester of the
+miss included, since it may hold the victim's line. The kind is
+``INVALIDATE_WB`` for EC, EM and SM victims and ``INVALIDATE`` for SC
+victims. Release 1.0 left the requester out of a coarse victim's
+invalidation and ack count, as for the requested line, so that its copy of
+the victim's line was not invalidated. The multicast's requester field is
+the requester of the miss, and its line field is the victim's line address.
+The response carries the victim flag and the victim's pending entry; its
+acks field is the victim's destination count. The present-node mask filters
+only the expansion of a coarse vector, so a pointers or spilled victim
+always has destinations, and a coarse victim has none when its marked groups
+hold no present node. The miss is then served without a pending entry or multicast,
 and its response has the victim flag, acks and victim pending at 0.
 
 Each bank has a victim pointer of 2 bits, which the core reset sets to 0. It
@@ -448,8 +449,9 @@ after it. A request taken one or two cycles after it may find the vector free
 or not, so such a request may spill or go coarse.
 
 The coarse vector is expanded only to nodes marked in the present-node mask
-(``PRESENT0`` to ``PRESENT7``), and an invalidation of a coarse line leaves
-out the requester.
+(``PRESENT0`` to ``PRESENT7``). An invalidation of a coarse line for a
+request on that line leaves out the requester, and one for a coarse victim
+does not (see victims above).
 
 Pool port and request rate
 --------------------------

@@ -11,16 +11,16 @@ records, the empty open-items list and the documents check, so a clean
 ``make signoff`` of it builds the same design with the same flow. Every
 figure below is from run 023.
 
-Release 1.0 is superseded by release 1.1, which is 1.0 with ECO 1, for two
-faults against the interface specification that bench tests now show on
-1.0: a miss answered ``RETRY`` (or ``ERROR``) still advances its bank's
-victim pointer, so a later miss evicts another line than the interface's
-rule names, and in the first cycle of the synchronized core reset a buffered
-word can still be written to a directory macro and an issued read can still
-enable one. The specification's RTL freeze section lists the change. Release
-1.1 has not yet been signed off from a clean checkout, and a third fault,
-found while the change was reviewed (ECO1-S1 of the design review), is open
-in both releases.
+Release 1.0 is superseded by release 1.1, which is 1.0 with ECO 1, for three
+faults that bench tests now show on 1.0. A miss answered ``RETRY`` (or
+``ERROR``) still advances its bank's victim pointer, so a later miss evicts
+another line than the interface's rule names. In the first cycle of the
+synchronized core reset a buffered word can still be written to a directory
+macro and an issued read can still enable one. The invalidation of a coarse
+victim leaves out the requester of the miss, whose copy of the evicted line
+then outlives the entry (ECO1-S1 of the design review). The specification's
+RTL freeze section lists the change. Release 1.1 has not yet been signed off
+from a clean checkout.
 
 The block
 ---------

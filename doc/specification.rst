@@ -676,7 +676,7 @@ enables     drain, an issued read and a pool access; no directory or pool
             entry invalid with good parity after the sweep
 coarse      misses whose victim is a coarse line, from a node outside its
 victim      group and from holders inside it, each requester in the victim's
-            invalidation; open against 1.0 and 1.1 (ECO1-S1 of the design
+            invalidation and ack count; fails on 1.0 (ECO1-S1 of the design
             review)
 ==========  ===================================================================
 
@@ -712,10 +712,12 @@ it.
 
 Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, found by
 reading the RTL and shown by bench tests that fail on 1.0 and pass with the
-change. ECO 1 changes what the ports show in one way: a bank's victim
+change. ECO 1 changes what the ports show in two ways. A bank's victim
 pointer now advances only for a response with the victim flag, so after a
 miss answered RETRY or ERROR, or a miss whose coarse victim had no
-destinations, a later miss takes another way than in 1.0. The macro enables
+destinations, a later miss takes another way than in 1.0. The invalidation
+of a coarse victim now takes in the requester of the miss when one of the
+victim's groups holds it, with one more ack. The macro enables
 are an internal fix: no port shows them, since the sweep rewrites every row,
 and the bench checks them at the macro pins. The RTL change is kept as a
 patch on the frozen RTL, and the layout change as a functional ECO on the 1.0
@@ -752,4 +754,16 @@ in reset    and commit accesses, without the reset. In the first cycle of
             cycle of the synchronized reset to the last. The sweep, the
             registers and the reset of the pipeline are unchanged. Bench
             test ``reset_enables``.
+coarse      1.0 forms a coarse victim's destinations as for a request on a
+victim      coarse line, with the requester of the miss left out, and
+            subtracts it from the ack count. The requester may hold the
+            victim's line, and its copy then outlives the entry (ECO1-S1 of
+            the design review). With ECO 1 the requester's bit is added to
+            the victim's destinations at the count stage (c+6), when the
+            victim is coarse and one of its marked groups holds the
+            requester as a present node, and the ack count is the victim's
+            whole destination count. A coarse victim whose only present
+            node is the requester now has destinations, so its miss gets the
+            victim flag and a pending entry, and advances the pointer.
+            Bench test ``coarse_victim``.
 ==========  =================================================================

@@ -58,7 +58,7 @@ index 74731ca..b0b31ce 100644
        end
      end
 diff --git a/rtl/thistle_pipeline.sv b/rtl/thistle_pipeline.sv
-index 6d7344e..1b59ccf 100644
+index 6d7344e..336d23f 100644
 --- a/rtl/thistle_pipeline.sv
 +++ b/rtl/thistle_pipeline.sv
 @@ -310,6 +310,7 @@ module thistle_pipeline
@@ -88,7 +88,47 @@ index 6d7344e..1b59ccf 100644
    );
  
    // entry as far as it is known at select
-@@ -1109,6 +1111,10 @@ module thistle_pipeline
+@@ -807,6 +809,12 @@ module thistle_pipeline
+   logic [8:0] old_count6;
+   logic [8:0] new_count6;
+   logic [8:0] ack_count6;
++  logic       victim_requester6;
++
++  // The requester of a miss can hold the coarse victim's line like any node of its groups, so
++  // the victim's invalidation and ack count take it in. The update stage leaves it out, as it
++  // does for the requested line.
++  assign victim_requester6 = victim_multicast6 & ack_less_requester6 & requester_in_old6;
+ 
+   thistle_popcount_back count_back (
+     .partial (partial6),
+@@ -822,7 +830,7 @@ module thistle_pipeline
+     if (ack_one6) begin
+       ack_count6 = 9'd1;
+     end else begin
+-      ack_count6 = old_count6 - 9'(ack_less_requester6 & requester_in_old6);
++      ack_count6 = old_count6 - 9'(ack_less_requester6 & requester_in_old6 & !victim_multicast6);
+     end
+   end
+ 
+@@ -941,7 +949,7 @@ module thistle_pipeline
+   logic wb_in_mask6;
+   logic entry_error6;
+ 
+-  assign has_destinations6 = |destinations6;
++  assign has_destinations6 = |destinations6 | victim_requester6;
+   assign allocates6 = (multicast6 | victim_multicast6) & has_destinations6;
+   assign pending_short6 = pending_free == 6'd0 || (pending_free == 6'd1 && valid7 && alloc7);
+   assign coarse_retry6 = vector_source_near6 & format7 == FMT_COARSE & (changed7 | request6.opcode == OP_EVC | request6.opcode == OP_WBE | request6.opcode == OP_WRI);
+@@ -1046,7 +1054,7 @@ module thistle_pipeline
+     victim_alloc7 <= final_allocate6 & victim_multicast6;
+     ack_count7 <= ack_count6;
+     kind7 <= final_kind6;
+-    destinations7 <= destinations6;
++    destinations7 <= destinations6 | (node_bit6 & {256{victim_requester6}});
+     multicast_line7 <= multicast_line6;
+     vector7 <= vector6;
+     owner7 <= owner6;
+@@ -1109,6 +1117,10 @@ module thistle_pipeline
    assign own_pending7 = alloc7 & !victim_alloc7 ? alloc_index : 5'd0;
    assign victim_pending7 = victim_alloc7 ? alloc_index : 5'd0;
    assign acks7 = alloc7 ? ack_count7 : 9'd0;
