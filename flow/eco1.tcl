@@ -1,5 +1,6 @@
 # ECO 1 on the 1.0 final database: the victim pointer moves on only for a response with the
-# victim flag, and every directory and pool macro enable is held low by the core reset.
+# victim flag, every directory and pool macro enable is held low by the core reset, and a
+# coarse victim's invalidation takes in the requester of the miss.
 # ECO1_STEP names the session:
 #   logic    the new cells, placed beside their pins, and the old pointer logic swept
 #   setup    SS: slew, capacitance and setup
@@ -26,15 +27,18 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-# The one register of the frozen netlist whose RTL name is given
+# The one register of the frozen netlist whose RTL name is given. Synthesis appends a suffix
+# after a dollar sign to a register's name.
 proc register {name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set cell [plain [$inst getName]]
-    if {$cell eq $name || [string equal -length [string length "$name\$"] "$name\$" $cell]} {
-      lappend found $inst
+  global cells_by_name
+  if {![info exists cells_by_name]} {
+    set cells_by_name {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict lappend cells_by_name [lindex [split [plain [$inst getName]] \$] 0] $inst
     }
   }
+  set found {}
+  if {[dict exists $cells_by_name $name]} { set found [dict get $cells_by_name $name] }
   if {[llength $found] != 1 || ![[[lindex $found 0] getMaster] isSequential]} {
     error "eco1: [llength $found] registers named $name"
   }
@@ -529,6 +533,153 @@ if {$step eq "logic"} {
   if {$macros != 18} { error "eco1: $macros macros, not 18" }
   puts "eco1: [llength $old_nets] pointer registers rewired, $macros macro enables gated by [dict size $gated] gates"
 
+  # Requester of a coarse victim
+  # For a victim-taking miss whose victim is coarse (victim_multicast6 with
+  # ack_less_requester6) and holds the requester (requester_in_old6), the requester's bit of
+  # request6.node (the lookup_node registers) is ORed into alloc_mask, which is destinations7,
+  # and into the has-destinations reduction through one of its leaves, and the ack count no
+  # longer subtracts the requester for a victim. The registers' other loads, scan inputs and
+  # the buffers in front of them, are left alone.
+  proc scan_only {inst} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [[pin_net $inst Y] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "SI"} continue
+      if {![scan_only $load]} { return 0 }
+    }
+    return 1
+  }
+
+  proc logic_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "SI"} continue
+      if {[scan_only $inst]} continue
+      lappend loads $iterm
+    }
+    return $loads
+  }
+
+  set multicast_n [pin_net [register pipeline.victim_multicast6] QN]
+  set less_n [pin_net [register pipeline.ack_less_requester6] QN]
+  set in_old_n [pin_net [register pipeline.requester_in_old6] QN]
+
+  # The ack count reads ack_less_requester6 alone, which becomes ack_less_requester6 and not
+  # victim_multicast6 (given inverted, as the register gives it).
+  set count_loads [logic_loads $less_n]
+  if {![llength $count_loads]} { error "eco1: ack_less_requester6 drives no logic" }
+  foreach iterm $count_loads {
+    $iterm disconnect
+  }
+  set less_fixed_n [add_cell victim OR2x2 [list A $less_n B [add_cell victim INVx1 [list A $multicast_n]]]]
+  foreach iterm $count_loads {
+    $iterm connect $less_fixed_n
+  }
+  set requester [add_cell victim NOR3x2 [list A $multicast_n B $less_n C $in_old_n]]
+
+  # Requester decoded in two halves, the high one gated by the condition
+  # The lookup_node registers also drive the pending table's line lookup, so each gets only a
+  # buffer and an inverter beside it, which drive the decoder. Run 026's first try loaded them
+  # with the decoder itself and read -287 ps at SS.
+  set node_n {}
+  set node {}
+  for {set k 0} {$k < 8} {incr k} {
+    set register_n [pin_net [register "pipeline.lookup_node\[$k\]"] QN]
+    lappend node_n [add_cell node BUFx2 [list A $register_n]]
+    lappend node [add_cell node INVx2 [list A $register_n]]
+  }
+  proc literal {bit value} {
+    global node node_n
+    return [expr {$value ? [lindex $node $bit] : [lindex $node_n $bit]}]
+  }
+  set low {}
+  set high {}
+  for {set j 0} {$j < 16} {incr j} {
+    lappend low [add_cell victim AND4x2 [list A [literal 0 [expr {$j & 1}]] B [literal 1 [expr {($j >> 1) & 1}]] \
+      C [literal 2 [expr {($j >> 2) & 1}]] D [literal 3 [expr {($j >> 3) & 1}]]]]
+    lappend high [add_cell victim AND5x2 [list A $requester B [literal 4 [expr {$j & 1}]] \
+      C [literal 5 [expr {($j >> 1) & 1}]] D [literal 6 [expr {($j >> 2) & 1}]] E [literal 7 [expr {($j >> 3) & 1}]]]]
+  }
+
+  # The has-destinations reduction gets the condition at the leaf of the destinations6 bit
+  # with the most setup slack. The nets from that register to alloc_mask's D pin are followed
+  # through buffers and inverters, and every other logic load on them is a leaf.
+  set best_bit -1
+  set best_slack 0
+  for {set d 0} {$d < 256} {incr d} {
+    set pin [get_pins "[[register "pipeline.destinations6\[$d\]"] getName]/QN"]
+    set slack [get_property [lindex [find_timing_paths -through $pin -path_delay max] 0] slack]
+    if {$best_bit < 0 || $slack > $best_slack} {
+      set best_bit $d
+      set best_slack $slack
+    }
+  }
+  set mask_d [[register "pipeline.alloc_mask\[$best_bit\]"] findITerm D]
+  set chain {}
+  set net [$mask_d getNet]
+  set true 1
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "eco1: no driver on the way to alloc_mask\[$best_bit\]" }
+    if {[[$driver getMaster] isSequential]} {
+      if {$driver ne [register "pipeline.destinations6\[$best_bit\]"] || $true} {
+        error "eco1: alloc_mask\[$best_bit\] is not destinations6\[$best_bit\] through buffers and inverters"
+      }
+      lappend chain [list $net $true $driver]
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      error "eco1: alloc_mask\[$best_bit\] is fed through [[$driver getMaster] getName]"
+    }
+    lappend chain [list $net $true $driver]
+    if {[string match INV* [[$driver getMaster] getName]]} { set true [expr {!$true}] }
+    set net [pin_net $driver A]
+  }
+  set leaves 0
+  foreach link $chain {
+    lassign $link net true
+    set loads {}
+    foreach iterm [logic_loads $net] {
+      set inst [$iterm getInst]
+      if {$iterm eq $mask_d || [lsearch -exact [lmap entry $chain {lindex $entry 2}] $inst] >= 0} continue
+      lappend loads $iterm
+    }
+    if {![llength $loads]} continue
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    # The leaf has its own copy of the condition, away from the decoder's load
+    if {$true} {
+      set leaf [add_cell victim OR2x2 [list A $net B [add_cell victim NOR3x1 [list A $multicast_n B $less_n C $in_old_n]]]]
+    } else {
+      set leaf [add_cell victim OA31x2 [list A1 $multicast_n A2 $less_n A3 $in_old_n B1 $net]]
+    }
+    foreach iterm $loads {
+      $iterm connect $leaf
+    }
+    incr leaves [llength $loads]
+  }
+  if {!$leaves} { error "eco1: destinations6\[$best_bit\] feeds no has-destinations leaf" }
+  puts [format "eco1: has-destinations condition at %d leaf pins of destinations6\[%d\] (%.1f ps of slack)" \
+    $leaves $best_bit $best_slack]
+
+  # alloc_mask gets the decoded requester
+  for {set d 0} {$d < 256} {incr d} {
+    set flop [register "pipeline.alloc_mask\[$d\]"]
+    set d_pin [$flop findITerm D]
+    set old [$d_pin getNet]
+    dict set changed [$old getName] $old
+    $d_pin disconnect
+    $d_pin connect [add_cell mask AO21x1 [list A1 [lindex $high [expr {$d >> 4}]] A2 [lindex $low [expr {$d & 15}]] B $old]]
+  }
+  puts "eco1: alloc_mask and the ack count take in the requester of a coarse victim"
+
   # The old next-state logic of the pointers, now unread, is swept back to the registers.
   # Nets are queued by name, since one can be queued twice and destroyed in between.
   set removed {}
@@ -574,7 +725,8 @@ if {$step eq "logic"} {
   # cells' own pins aside, and the legalizer moves only the new cells: every other cell is
   # locked meanwhile. An enable gate starts at the pin it drives instead, since the reset
   # tree reaches no further west than about x = 80 um, and the middle would put up to
-  # 150 um of wire into the enable's path.
+  # 150 um of wire into the enable's path. So does a gate in front of alloc_mask, whose old
+  # input already crosses that distance. The buffers of lookup_node start at the register.
   foreach pass {1 2} {
     foreach inst $new_cells {
       set xs {}
@@ -583,8 +735,13 @@ if {$step eq "logic"} {
         if {[$iterm isOutputSignal]} continue
         set iterm
       }] 0]
-      if {[string match eco1_enable_* [$inst getName]]} {
+      if {[string match eco1_enable_* [$inst getName]] || [string match eco1_mask_* [$inst getName]]} {
         lassign [location $load] xs ys
+      }
+      if {[string match eco1_node_* [$inst getName]]} {
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { lassign [location $iterm] xs ys }
+        }
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -684,10 +841,11 @@ if {$step eq "logic"} {
 
   # The repairs act on the change alone
   # Every net that the change left alone is dont_touch meanwhile, and so is every cell of
-  # 1.0 without a pin on a changed net. The margins cover the estimate of the changed nets,
-  # and 1.0 met sign-off with less (setup +8.6 ps at SS, hold +6.0 ps at FF), so the
-  # repairs would otherwise rework 1.0 paths that need nothing and send their nets to the
-  # router.
+  # 1.0, so that the repairs buffer changed nets and size new cells only. The margins cover
+  # the estimate of the changed nets, and 1.0 met sign-off with less (setup +8.6 ps at SS,
+  # hold +6.0 ps at FF), so the repairs would otherwise rework 1.0 paths that need nothing
+  # and send their nets to the router. A resized 1.0 cell would also be legalized again and
+  # could move (run 026's first trial resized three at SS).
   set base_cells {}
   foreach name [split [string trim [read_file $build/eco1/base_cells.txt]] \n] {
     dict set base_cells $name 1
@@ -702,22 +860,14 @@ if {$step eq "logic"} {
     $net setDoNotTouch 1
     lappend touch_free $net
   }
-  set free_cells 0
+  set held_cells 0
   foreach inst [$block getInsts] {
     if {![dict exists $base_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-    set on_change 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} { set on_change 1 }
-    }
-    if {$on_change} {
-      incr free_cells
-      continue
-    }
     $inst setDoNotTouch 1
     lappend touch_free $inst
+    incr held_cells
   }
-  puts "eco1: $step: $free_cells cells of 1.0 free to change"
+  puts "eco1: $step: $held_cells cells of 1.0 held"
 
   global_route -start_incremental
   if {$step eq "setup"} {
@@ -754,6 +904,13 @@ if {$step eq "logic"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} { incr moved }
+  }
+  if {$moved} { error "eco1: $step: $moved cells of 1.0 resized or moved" }
 
   # A net is routed again when a cell on it is new, resized or moved, or its pins changed
   set reroute {}

@@ -21,16 +21,19 @@ reason = "ECO 1 changes logic inside the signed-off 1.0 layout: the controller's
 
 # Bounds on the ECO's size, set from the patch. The pointer's new next-state logic is 31
 # cells (a served-victim gate, two bank inverters and seven cells a bank) and the enable
-# gates 17 (one for each directory macro and one for the pool pair's shared enable), 48 in all, and
-# the repairs of the changed paths may add up to 12 more. The old next-state logic of the
-# eight pointer registers is swept, 28 cells in build A's routed database. Only new cells
-# are placed. The nets routed again are the changed ones (94 after the logic change,
-# about 100 with the repairs), the nets of the swept cells, and the few neighbours that the
-# router may have to take up. Run 025, on build A's routed database, measured 54 added, 28
-# removed, 0 moved and 129 nets rerouted.
+# gates 17 (one for each directory macro and one for the pool pair's shared enable). The
+# coarse victim's requester takes 308: two cells for the ack count, the condition, a buffer
+# and an inverter beside each of the eight lookup_node registers, 16 low and 16 high decoder
+# gates, one leaf gate in the has-destinations reduction and one gate in front of each of the
+# 256 alloc_mask registers. That is 356, and the repairs of the changed paths may add up to
+# 44 buffers (8 at SS on run 026's trial). The old next-state logic of the eight pointer
+# registers is swept, 28 cells in build A's routed database. No 1.0 cell is resized or
+# moved. The nets routed again are the changed ones (670 after the logic change on run 026's
+# trial), those of the repair buffers, and the few held nets that the router may have to take
+# up.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 400
 
 [[goal]]
 figure = "cells_removed"
@@ -42,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 750
