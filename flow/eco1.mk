@@ -20,7 +20,7 @@ ECO1_ODB         = $(ECO1_BUILD)/eco.odb
 
 .PHONY: drc-seeds-eco1 eco1-rtl eco1-synth eco1-stages eco1 eco1-design check-eco1-design check-eco1-design-broken \
         bench-eco1 function-eco1 signoff-run-eco1 signoff-eco1 own-checks-eco1 own-checks-broken-eco1 \
-        handoff handoff-1.0 eco1-done eco1-folder
+        handoff handoff-1.0 eco1-done eco1-folder check-cone-equiv-eco1 check-cone-equiv-eco1-broken
 
 # The stage macro keeps its stamps and logs in $(FLOW_BUILD), which for these targets is ECO 1's
 # folder. private keeps that value from the 1.0 stages that they depend on.
@@ -123,11 +123,35 @@ eco1-done:
 	@test -f $(ECO1_BUILD)/eco1_final.stamp -a -f $(ECO1_BUILD)/synth.stamp || \
 	  { echo "eco1: no finished ECO 1 database in $(ECO1_BUILD), run make eco1"; exit 1; }
 
+ECO1_OWN_CHECKS = check-cone-equiv-eco1 check-cone-equiv-eco1-broken
+
 own-checks-eco1: eco1
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks check-cone-equiv-eco1
 
 own-checks-broken-eco1: eco1
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks-broken
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks-broken check-cone-equiv-eco1-broken
+
+# Write-buffer parity registers, proved by our own check
+# Sign-off's equivalence check left the parity bits of bank 0's write-buffer words undecided on
+# run 026's trial: each is an XOR of 63 register bits, built as differently shaped trees by the
+# 1.0 synthesis and by that of the patched RTL. checks/cone_equiv.py proves every bank's, by BDD.
+ECO1_PARITY  = $(foreach bank,0 1 2 3,$(foreach slot,0 1 2 3 4 5,dir_array.bank[$(bank)].slot[$(slot)].word_q[63]))
+CONE_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CONE_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(CONE_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz) \
+                 $(CONE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+               $(CONE_LIB_DIR)/fakeram_256x64.lib $(CONE_LIB_DIR)/fakeram_256x128.lib
+CONE_EQUIV   = python3 checks/cone_equiv.py --gold $(ECO1_BUILD)/synth/thistle_dir.v \
+                 --gate $(ECO1_BUILD)/final/thistle_dir.v $(CONE_LIBERTY:%=--liberty %) \
+                 --hold scan_en=0 --hold test_mode=0 $(foreach register,$(ECO1_PARITY),--register '$(register)')
+
+check-cone-equiv-eco1: eco1-done
+	$(CONE_EQUIV) --work build/eco1/cone_equiv
+
+# One XOR in the cones turned into an XNOR must fail the check
+check-cone-equiv-eco1-broken: eco1-done
+	@mkdir -p build/eco1
+	! $(CONE_EQUIV) --damage --work build/eco1/cone_equiv_broken > build/eco1/cone_equiv_broken.log
+	grep "^cone_equiv: FAIL" build/eco1/cone_equiv_broken.log | head -3
 
 # The release's hand-off package is ECO 1's, with its match check. handoff-1.0 writes 1.0's
 # into $(FLOW_BUILD)/handoff, for comparison.
@@ -147,7 +171,7 @@ signoff-eco1: final
 	$(call labelled,1.1-flow,eco1); \
 	if [ "$$(cat $(SIGNOFF_STATUS)/1.1-flow)" = 0 ]; then \
 	  $(call labelled,1.1-signoff,signoff-run-eco1) & \
-	  $(call labelled,1.1-checks,$(ECO1_CHECKS) -k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN)) & \
+	  $(call labelled,1.1-checks,$(ECO1_CHECKS) -k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN) $(ECO1_OWN_CHECKS)) & \
 	  wait; \
 	  $(call labelled,1.1-handoff,$(ECO1_CHECKS) -k $(HANDOFF_CHECKS)) & \
 	  $(call labelled,1.1-drc,drc-seeds-eco1) & \

@@ -11,27 +11,33 @@ SS corner (0.63 V, 100 C).
 
 Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (`eco/eco1.patch`) and a functional ECO on the signed-off 1.0 database
-(`flow/eco1.tcl`). It supersedes 1.0, whose bench now shows two faults
-against the interface specification: a miss answered `RETRY` (or `ERROR`)
+(`flow/eco1.tcl`). It supersedes 1.0, whose bench now shows three faults
+against the interface specification. A miss answered `RETRY` (or `ERROR`)
 still advances its bank's victim pointer, so a later miss evicts another line
-than the interface's rule names, and in the first cycle of the synchronized
-core reset a buffered word can still be written to a directory macro and an
-issued read can still enable one. ECO 1 advances the pointer only for a
-response with the victim flag and holds every macro enable low through the
-synchronized reset. The specification's RTL freeze section and the
+than the interface's rule names. In the first cycle of the synchronized core
+reset a buffered word can still be written to a directory macro and an issued
+read can still enable one. The invalidation of a coarse victim leaves out the
+requester of the miss, whose copy of the evicted line then outlives the entry
+(ECO1-S1, found while the change was reviewed). ECO 1 advances the pointer
+only for a response with the victim flag, holds every macro enable low
+through the synchronized reset, and adds the requester to a coarse victim's
+destinations and ack count. The specification's RTL freeze section and the
 integration notes give the change, and the design review the two readings
 of it.
 
-Release 1.1 is not signed off yet. Its bench passes on the patched RTL but
-for one run, `coarse_victim`, which shows a third fault found while the
-change was reviewed (ECO1-S1: the requester of a miss is left out of its
-coarse victim's invalidation). That fault is in both releases, needs a change
-to the destination logic of all 256 nodes, and holds back the release. The
-layout ECO has been run only on the routed database of a build of 750acc6
-(run 025, with `flow/eco1.tcl` of commit 8a35838), not yet in one
-`make signoff` from a clean checkout. On that trial, sign-off's equivalence
-check against the patched RTL's netlist left two write-buffer parity
-registers undecided, which is open as well.
+Release 1.1 is not signed off yet. Its bench, coverage and mutants pass on
+the patched RTL (`make function-eco1`). The layout ECO has been run only on a
+stand-in, the routed database of a build of 750acc6 (runs 025 and 026), not
+yet in one `make signoff` from a clean checkout. On that stand-in, sign-off's
+equivalence check proves the change and leaves the parity bits of five
+write-buffer words undecided, which the signoff command's SAT engine cannot
+settle for XOR trees that the two syntheses shaped differently. That item is
+open in `tb/pending` with a reason that starts with 'tool:', and our own
+check, `make check-cone-equiv-eco1` (`checks/cone_equiv.py`), stands in for
+it: it proves all 24 write-buffer parity registers of the ECO's netlist equal
+to the patched RTL's netlist by BDD, and fails on a copy with one XOR turned
+into an XNOR. With that item open, the ECO's release run cannot end SIGNOFF
+PASS.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
 from a clean checkout (run 023). On its final database the whole sign-off
@@ -124,11 +130,11 @@ that it must reject, and `make check-docs`. Other targets:
 | `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, its hand-off package and DRC on five more draws of windows (outside CI; not yet run from a clean checkout in this form) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (the parity-register proof among them), its hand-off package and DRC on five more draws of windows (outside CI; not yet run from a clean checkout in this form) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
-| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit (`make own-checks-eco1` on ECO 1's database) |
+| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit (`make own-checks-eco1` on ECO 1's database, with the parity-register proof) |
 
 Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
@@ -136,12 +142,12 @@ the content of its inputs changes.
 ## Open items
 
 `tb/pending` holds the open items. Run 023's sign-off run had none. Since
-then the bench checks the victim pointer and the macro enables in reset,
-which release 1.0 gets wrong and ECO 1 fixes, so against 1.0 the runs that
-show those faults are open, and with the workload run the goals that it
-measures. The run `coarse_victim` shows ECO1-S1 of the design review (the
-requester left out of its coarse victim's invalidation), a fault of both
-releases that is left for the next RTL change, so it is open against both.
+then the bench checks the victim pointer, the macro enables in reset and
+the coarse victim's requester, which release 1.0 gets wrong and ECO 1
+fixes, so against 1.0 the runs that show those faults are open, and with the
+workload run the goals that it measures. Against 1.1 the equivalence check's
+undecided parity registers are open, as a fault of the signoff command (see
+above).
 The cell count is 1.5 times the requirements' estimate of about
 48,000; the requirements give that figure as an estimate and the pending
 table's depth as the way to approach it, the depth is at the lowest allowed,
@@ -160,11 +166,11 @@ Two builds of one commit did not always give the same database. Run 024
 found where they part: `optimize_mirroring`, at the end of the placement and
 clock-tree sessions, now and then flipped a few cells differently, and now
 runs in a session of its own, after which placement and the clock tree
-repeat byte for byte. The repairs in the global-route stage still took
-another course in one run of four from the same input, and are not pinned
-yet. The mirroring change makes a build of this commit part from run 023's
-database at the clock tree, so release 1.0's figures above are those of
-commit c6561e0's flow.
+repeat byte for byte. The repairs in the global-route stage took another
+course in one run of four from the same input on eight threads, and now run
+on one. The mirroring change makes a build of this commit part from run
+023's database at the clock tree, so release 1.0's figures above are those
+of commit c6561e0's flow.
 
 The signoff command's own `record` figures are in `runs/signoff.csv`,
 written by the `--record` run on run 023's database.
