@@ -727,7 +727,10 @@ if {$step eq "logic"} {
   # tree reaches no further west than about x = 80 um, and the middle would put up to
   # 150 um of wire into the enable's path. So does a gate in front of alloc_mask, whose old
   # input already crosses that distance. The buffers of lookup_node start at the register.
-  foreach pass {1 2} {
+  # The first pass places the cells with pins on 1.0 cells, and the later ones take the new
+  # cells placed so far into the middle as well, so that a decoder gate sits among its 16
+  # loads.
+  foreach pass {1 2 3} {
     foreach inst $new_cells {
       set xs {}
       set ys {}
@@ -743,12 +746,14 @@ if {$step eq "logic"} {
           if {[$iterm isOutputSignal]} { lassign [location $iterm] xs ys }
         }
       }
+      set pinned [llength $xs]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[llength $xs] || $net eq "NULL" || [$net isSpecial]} continue
+        if {$pinned || $net eq "NULL" || [$net isSpecial]} continue
         foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
-          if {$pass == 1 && [string match eco1_* [[$other getInst] getName]]} continue
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+          if {[string match eco1_* [$other_inst getName]] && ($pass == 1 || [$other_inst getPlacementStatus] ne "PLACED")} continue
           lassign [location $other] px py
           lappend xs $px
           lappend ys $py
@@ -841,11 +846,13 @@ if {$step eq "logic"} {
 
   # The repairs act on the change alone
   # Every net that the change left alone is dont_touch meanwhile, and so is every cell of
-  # 1.0, so that the repairs buffer changed nets and size new cells only. The margins cover
-  # the estimate of the changed nets, and 1.0 met sign-off with less (setup +8.6 ps at SS,
-  # hold +6.0 ps at FF), so the repairs would otherwise rework 1.0 paths that need nothing
-  # and send their nets to the router. A resized 1.0 cell would also be legalized again and
-  # could move (run 026's first trial resized three at SS).
+  # 1.0 without a pin on a changed net. The margins cover the estimate of the changed nets,
+  # and 1.0 met sign-off with less (setup +8.6 ps at SS, hold +6.0 ps at FF), so the
+  # repairs would otherwise rework 1.0 paths that need nothing and send their nets to the
+  # router. A 1.0 cell on a changed net must stay free, or repair_design cannot buffer the
+  # net in front of it (RSZ-3006 on a reset-tree net in run 026), but it may not move: setup
+  # repair only swaps threshold voltages and adds buffers, and a 1.0 cell that comes out of
+  # the repairs at another width gets its old master back.
   set base_cells {}
   foreach name [split [string trim [read_file $build/eco1/base_cells.txt]] \n] {
     dict set base_cells $name 1
@@ -860,31 +867,50 @@ if {$step eq "logic"} {
     $net setDoNotTouch 1
     lappend touch_free $net
   }
-  set held_cells 0
+  set free_cells 0
   foreach inst [$block getInsts] {
     if {![dict exists $base_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set on_change 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $changed_nets [$net getName]]} { set on_change 1 }
+    }
+    if {$on_change} {
+      incr free_cells
+      continue
+    }
     $inst setDoNotTouch 1
     lappend touch_free $inst
-    incr held_cells
   }
-  puts "eco1: $step: $held_cells cells of 1.0 held"
+  puts "eco1: $step: $free_cells cells of 1.0 free to change"
 
   global_route -start_incremental
   if {$step eq "setup"} {
     repair_design -slew_margin 10 -cap_margin 5
     # A pin swap or a clone on a free cell can move a pin of a dont_touch net, which
     # stops the repair (ODB-0372), and so can taking out a buffer.
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -sequence vt_swap,buffer -verbose
   } else {
     repair_timing -hold -hold_margin 12 -verbose
   }
   foreach object $touch_free {
     $object setDoNotTouch 0
   }
+
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} continue
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+    if {[[$inst getMaster] getWidth] != [$old_master getWidth]} {
+      $inst swapMaster $old_master
+      incr restored
+    }
+  }
+  puts "eco1: $step: $restored resized cells of 1.0 given their old master back"
   report_state repaired $corner
 
-  # Only new and resized cells are legalized
+  # Only new cells, and new cells of earlier sessions that were resized, are legalized
   set locked {}
   set new_cells 0
   set resized 0
@@ -894,6 +920,10 @@ if {$step eq "logic"} {
       incr new_cells
     } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
       incr resized
+      if {[dict exists $base_cells $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -908,9 +938,9 @@ if {$step eq "logic"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} continue
-    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} { incr moved }
+    if {[lrange [dict get $cells_before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} { incr moved }
   }
-  if {$moved} { error "eco1: $step: $moved cells of 1.0 resized or moved" }
+  if {$moved} { error "eco1: $step: $moved cells of 1.0 moved" }
 
   # A net is routed again when a cell on it is new, resized or moved, or its pins changed
   set reroute {}
