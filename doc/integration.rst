@@ -249,9 +249,12 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
 connection are unchanged. On a routed 1.0 database (run 026, a trial on
-build A's routed database) the change added 356 cells and 8 repair buffers,
-removed 28, moved or resized no other cell and changed no clock net. The
-figures of release 1.1 itself will come from its sign-off run.
+build A's routed database) the change added 356 cells and the setup repair
+14 buffers, 28 cells were removed, no other cell moved and no clock net
+changed, and the new paths kept +22.1 ps of setup at SS and +18.0 ps of
+hold at FF. That trial's route of the changed nets was stopped with
+violations left. The figures of release 1.1 itself will come from its
+sign-off run.
 
 Register programming
 --------------------

@@ -989,11 +989,16 @@ if {$step eq "logic"} {
   # A new cell can sit under a held wire that leaves its pin no access, and the router then
   # ends with a short against that wire (route.odb with ECO 1: one short on M2 between a
   # repair buffer's output and net9904). The held signal nets named in the violations are
-  # taken up and the route is tried again.
+  # taken up and the route is tried again. With the coarse-victim change's 256 gates among
+  # the alloc_mask registers, whose outputs fan out to every pending entry, the first try on
+  # build A's database had 18 to 22 violations from the ninth round on and 41 after the
+  # twentieth (run 026), so a try stops after twelve rounds and there are four.
+  # A route that still has violations stops the stage.
   read_db $build/eco1_repair.odb
   set block [ord::get_db_block]
   set taken {}
-  for {set try 1} {$try <= 3} {incr try} {
+  set tries 4
+  for {set try 1} {$try <= $tries} {incr try} {
     write_def $build/eco1/route.def
     write_guides $build/eco1/route.guide
     file delete $build/reports/eco1_drc.rpt $build/eco1/route_wires.txt
@@ -1020,7 +1025,7 @@ if {$step eq "logic"} {
       lappend again $name
     }
     puts "eco1: route try $try, $violations violations, held nets in them: [join $again { }]"
-    if {!$violations || ![llength $again] || $try == 3} break
+    if {!$violations || ![llength $again] || $try == $tries} break
     foreach name $again {
       odb::dbWire_destroy [[$block findNet $name] getWire]
       lappend taken $name
@@ -1047,6 +1052,10 @@ if {$step eq "logic"} {
 
   check_antennas -report_file $build/reports/eco1_antennas.rpt
   puts "eco1: $violations violations after detailed route"
+  if {$violations} {
+    write_db $build/eco1_route_violations.odb
+    error "eco1: the changed nets keep $violations violations after $try tries, see eco1_route_violations.odb"
+  }
   write_db $build/eco.odb
 
 } elseif {$step eq "route_scratch"} {
@@ -1075,7 +1084,7 @@ if {$step eq "logic"} {
   }
   puts "eco1: $held nets held as special wiring with $shapes shapes, [llength $routed] nets to route"
 
-  detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 12 -verbose 1
 
   set out [open $build/eco1/route_wires.txt w]
   foreach net $routed {

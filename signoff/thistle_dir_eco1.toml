@@ -26,11 +26,12 @@ reason = "ECO 1 changes logic inside the signed-off 1.0 layout: the controller's
 # and an inverter beside each of the eight lookup_node registers, 16 low and 16 high decoder
 # gates, one leaf gate in the has-destinations reduction and one gate in front of each of the
 # 256 alloc_mask registers. That is 356, and the repairs of the changed paths may add up to
-# 44 buffers (8 at SS on run 026's trial). The old next-state logic of the eight pointer
+# 44 buffers (14 at SS in run 026's last trial). The old next-state logic of the eight pointer
 # registers is swept, 28 cells in build A's routed database. No 1.0 cell is resized or
 # moved. The nets routed again are the changed ones (670 after the logic change on run 026's
-# trial), those of the repair buffers, and the few held nets that the router may have to take
-# up.
+# trial), those of the repair buffers (27 at SS there), and the held nets that the router
+# has to take up where a new gate's pins have no access (16 after the first of that trial's
+# route tries, and up to four tries).
 [[goal]]
 figure = "cells_added"
 max = 400
@@ -45,4 +46,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 750
+max = 850

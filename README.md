@@ -28,7 +28,10 @@ of it.
 Release 1.1 is not signed off yet. Its bench, coverage and mutants pass on
 the patched RTL (`make function-eco1`). The layout ECO has been run only on a
 stand-in, the routed database of a build of 750acc6 (runs 025 and 026), not
-yet in one `make signoff` from a clean checkout. On that stand-in, sign-off's
+yet in one `make signoff` from a clean checkout, and with the coarse-victim
+change its route of the changed nets has not yet ended clean: two tries on
+the stand-in left 41 and 45 violations against held wires, and the route step
+now takes those nets up over four tries. On that stand-in, sign-off's
 equivalence check proves the change and leaves the parity bits of five
 write-buffer words undecided, which the signoff command's SAT engine cannot
 settle for XOR trees that the two syntheses shaped differently. That item is
