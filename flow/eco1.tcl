@@ -1025,7 +1025,63 @@ if {$step eq "logic"} {
       lappend again $name
     }
     puts "eco1: route try $try, $violations violations, held nets in them: [join $again { }]"
-    if {!$violations || ![llength $again] || $try == $tries} break
+
+    # Clock wires are never taken up, so a new cell with a pin under one can get no access
+    # there (run 026: a decoder gate's output shorted to a pending entry's clock leaf on M2
+    # in every try). Such a cell moves one cell width east of its site, which stays blocked
+    # while the legalizer finds it a place with every other cell locked.
+    set moved {}
+    set pattern {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    foreach {- first second x0 y0 x1 y1} [regexp -all -inline $pattern $report] {
+      set pair [list [$block findNet $first] [$block findNet $second]]
+      if {"NULL" in $pair} continue
+      set clocked 0
+      set routed {}
+      foreach net $pair {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set clocked 1 }
+        if {[$net getWire] eq "NULL"} { lappend routed $net }
+      }
+      if {!$clocked} continue
+      set margin [ord::microns_to_dbu 0.3]
+      set box [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+        [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+      foreach net $routed {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![string match eco1_* [$inst getName]] || $inst in $moved} continue
+          set pin [$iterm getBBox]
+          if {[$pin xMax] < [lindex $box 0] || [$pin xMin] > [lindex $box 2] || \
+              [$pin yMax] < [lindex $box 1] || [$pin yMin] > [lindex $box 3]} continue
+          lappend moved $inst
+        }
+      }
+    }
+    if {[llength $moved]} {
+      set blockages {}
+      foreach inst $moved {
+        set cell [$inst getBBox]
+        lappend blockages [odb::dbBlockage_create $block [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [$cell getDX]}] $y
+      }
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {$inst in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+      }
+      check_placement -verbose
+      puts "eco1: moved from under clock wires: [join [lmap inst $moved {$inst getName}] { }]"
+    }
+
+    if {!$violations || (![llength $again] && ![llength $moved]) || $try == $tries} break
     foreach name $again {
       odb::dbWire_destroy [[$block findNet $name] getWire]
       lappend taken $name

@@ -105,8 +105,32 @@ to 6, at 20.8 GB, when it was stopped: the release build's detailed route
 had been held for 17 min meanwhile, and the two would not fit in memory
 together. No route try has taken up the held nets named in violations on
 this change, so the route step now stops a try after 12 rounds, makes four,
-and stops the stage if violations remain. Whether the change routes clean
-is open.
+and stops the stage if violations remain.
+
+The release build's detailed route (below) then gave a stand-in from the
+flow of this commit, and C ran on it with the route step of commit 01bb946
+(11 threads). Logic as before (356 cells, 28 removed); setup repair added 22
+cells, resized 3 and sent 39 nets to the router, with +9.0 ps through the
+new cells before it and +18.5 ps after; hold at FF kept +19.9 ps through
+them and needed nothing. The route tries went:
+
+=====  ==========  ===========  =============================================
+try    nets        violations   held nets named, taken up for the next try
+=====  ==========  ===========  =============================================
+1      695         26 (shorts,  21 (``_009502_``, ``net12449``,
+                   25 on M2)    ``pipeline.destinations6[118]`` and more)
+2      716         6            1 (``_048755_``); the sixth, a short on M2
+                                between the decoder net ``eco1_victim_net_99``
+                                and the clock leaf of pending entry 11's
+                                mask, was also in try 1
+3      TRY3NETS    TRY3VIOL     TRY3HELD
+=====  ==========  ===========  =============================================
+
+Clock nets are never taken up, so a short against a clock wire at a new
+cell's pin would stay. The route step now moves such a cell one cell width
+east, with its old site blocked and every other cell locked, before the next
+try; on that database it moved ``eco1_victim_99`` by 2.0 um east and one
+row up. That move has not been routed yet.
 
 Equivalence
 -----------
@@ -132,7 +156,23 @@ its clock tree, in a folder of its own, gave the same cells, masters,
 places, orientations, connections, pin order and guides; the two databases
 differ in 1,107 bytes of their files. Both took the course of runs 018 and
 023: -255.5 ps at SS before repair, +12.8 ps after it, 5.9% hold buffers.
-Detailed route was not run twice.
+Its detailed route ended with 0 violations after 8 rounds, and the build
+was then stopped before its timing ECO, which could not have ended within
+the session. Detailed route was not run twice. The stage times, with other
+work beside them (the bench, synthesis of the patched RTL, the trials and a
+CI rehearsal):
+
+=============  ==========================================================
+stage          time
+=============  ==========================================================
+synthesis      4.0 min
+floorplan      0.3 min
+placement      17.2 min
+clock tree     17.4 min
+global route   52.8 min (repairs on one thread)
+detailed       2 h 27.9 min, of which 17.3 min held while a trial routed,
+route          on 11 threads
+=============  ==========================================================
 
 Not run
 -------
