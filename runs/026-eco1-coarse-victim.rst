@@ -123,14 +123,23 @@ try    nets        violations   held nets named, taken up for the next try
                                 between the decoder net ``eco1_victim_net_99``
                                 and the clock leaf of pending entry 11's
                                 mask, was also in try 1
-3      TRY3NETS    TRY3VIOL     TRY3HELD
+3      717         1            none; the short of try 2 against the clock
+                                leaf, again
 =====  ==========  ===========  =============================================
 
-Clock nets are never taken up, so a short against a clock wire at a new
-cell's pin would stay. The route step now moves such a cell one cell width
-east, with its old site blocked and every other cell locked, before the next
-try; on that database it moved ``eco1_victim_99`` by 2.0 um east and one
-row up. That move has not been routed yet.
+The three tries took 26.5, 13.5 and 12.3 min, and their scratch sessions
+peaked at 19.4, 17.2 and 17.3 GB. With no held net left to take up, that script stopped the stage
+("the changed nets keep 1 violations after 3 tries"), 22 held nets having
+been taken up. Clock nets are never taken up, so a short against a clock
+wire at a new cell's pin stays. The route step now moves such a cell one
+cell width east, with its old site blocked and every other cell locked,
+before the next try; on that database it moved ``eco1_victim_99`` by 2.0 um
+east and one row up. A fourth try, run by a test script that takes the
+same nets up, applies the route step's move (from commit 5dbcbd2) to try
+3's report and starts the same scratch session, routed the 717 nets with 0
+violations after 7 rounds (10.6 min, 17.0 GB at most). The route step
+itself, with its splice of the wires and antenna check, has not yet run
+with the move.
 
 Equivalence
 -----------
@@ -177,5 +186,5 @@ route          on 11 threads
 Not run
 -------
 
-A route of the change that ends clean, the ECO on a real 1.0 final
-database, and the ECO's sign-off run.
+The route step from start to end with the move, the ECO on a real 1.0
+final database, and the ECO's sign-off run.

@@ -329,17 +329,17 @@ the macros and taps.
      - 8a35838
    * - 026
      - eco1-coarse-victim
-     - ECO 1 with the coarse-victim change on build A's routed database: logic change and repairs, scratch route stopped with violations; global route repeated from the release build's clock tree
+     - ECO 1 with the coarse-victim change on build A's routed database and on the release build's: logic change, repairs and route tries; global route repeated from the release build's clock tree
      - +22.1 ps through the new cells (SS, extracted and estimated)
      - not kept
      - +18.0 ps through the new cells (FF)
      - 0
-     - 41 (first trial's route), 45 (second's, stopped)
+     - 41 and 45 on build A's; 26, 6, 1 and 0 in four tries on the release build's
      - 356 cells added, 28 removed
      - not kept
      - not kept
      - not kept
-     - 1273951, e44c6a2
+     - 1273951 to 5dbcbd2
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -27,11 +27,14 @@ of it.
 
 Release 1.1 is not signed off yet. Its bench, coverage and mutants pass on
 the patched RTL (`make function-eco1`). The layout ECO has been run only on a
-stand-in, the routed database of a build of 750acc6 (runs 025 and 026), not
-yet in one `make signoff` from a clean checkout, and with the coarse-victim
-change its route of the changed nets has not yet ended clean: two tries on
-the stand-in left 41 and 45 violations against held wires, and the route step
-now takes those nets up over four tries. On that stand-in, sign-off's
+stand-in, routed databases of 1.0 before its timing ECO (runs 025 and 026),
+not yet in one `make signoff` from a clean checkout. With the coarse-victim
+change, its route of the changed nets took three tries on the routed
+database of a clean build of this flow (run 026): 26, 6 and 1 violation, the
+held nets named in them taken up for the next try, and the last a short
+against a clock wire at a new gate's pin. The route step now moves such a
+gate before its next try, and a fourth try so made routed clean. On build
+A's database, sign-off's
 equivalence check proves the change and leaves the parity bits of five
 write-buffer words undecided, which the signoff command's SAT engine cannot
 settle for XOR trees that the two syntheses shaped differently. That item is
