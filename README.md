@@ -26,24 +26,25 @@ integration notes give the change, and the design review the two readings
 of it.
 
 Release 1.1 is not signed off yet. Its bench, coverage and mutants pass on
-the patched RTL (`make function-eco1`). The layout ECO has been run only on a
-stand-in, routed databases of 1.0 before its timing ECO (runs 025 and 026),
-not yet in one `make signoff` from a clean checkout. With the coarse-victim
-change, its route of the changed nets took three tries on the routed
-database of a clean build of this flow (run 026): 26, 6 and 1 violation, the
-held nets named in them taken up for the next try, and the last a short
-against a clock wire at a new gate's pin. The route step now moves such a
-gate before its next try, and a fourth try so made routed clean. On build
-A's database, sign-off's
-equivalence check proves the change and leaves the parity bits of five
-write-buffer words undecided, which the signoff command's SAT engine cannot
-settle for XOR trees that the two syntheses shaped differently. That item is
-open in `tb/pending` with a reason that starts with 'tool:', and our own
-check, `make check-cone-equiv-eco1` (`checks/cone_equiv.py`), stands in for
-it: it proves all 24 write-buffer parity registers of the ECO's netlist equal
-to the patched RTL's netlist by BDD, and fails on a copy with one XOR turned
-into an XNOR. With that item open, the ECO's release run cannot end SIGNOFF
-PASS.
+the patched RTL (`make function-eco1`). The layout ECO has been run only on
+stand-ins, routed databases of 1.0 before its timing ECO (runs 025 and 026),
+and not yet in one `make signoff` from a clean checkout; a clean build of
+this flow has its stages saved through detailed route (run 026). With the
+coarse-victim change, the route of the changed nets on that build's routed
+database took three tries: 26, 6 and 1 violation, the held nets named in them
+taken up for the next try, and the last a short against a clock wire at a new
+gate's pin. The route step now moves such a gate before its next try, and a
+fourth try so made routed clean.
+
+On build A's routed database, sign-off's equivalence check proves the change
+and leaves the parity bits of five write-buffer words undecided, which the
+signoff command's SAT engine cannot settle for XOR trees that the two
+syntheses shaped differently. That item is open in `tb/pending` with a
+reason that starts with 'tool:', and our own check, `make
+check-cone-equiv-eco1` (`checks/cone_equiv.py`), stands in for it: it proves
+all 24 write-buffer parity registers of the ECO's netlist equal to the
+patched RTL's netlist by BDD, and fails on a copy with one XOR turned into an
+XNOR. With that item open, the ECO's release run cannot end SIGNOFF PASS.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
 from a clean checkout (run 023). On its final database the whole sign-off
