@@ -1028,8 +1028,11 @@ if {$step eq "logic"} {
 
     # Clock wires are never taken up, so a new cell with a pin under one can get no access
     # there (run 026: a decoder gate's output shorted to a pending entry's clock leaf on M2
-    # in every try). Such a cell moves one cell width east of its site, which stays blocked
-    # while the legalizer finds it a place with every other cell locked.
+    # in every try). Nor can taking up held nets help a short between two of the changed
+    # nets themselves at a new cell's pin (run 027: a decoder net at an alloc_mask AO21's A2
+    # pin against a count-stage net, left by try 2 with no held net in it). Such a cell
+    # moves one cell width east of its site, which stays blocked while the legalizer finds
+    # it a place with every other cell locked.
     set moved {}
     set pattern {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
     foreach {- first second x0 y0 x1 y1} [regexp -all -inline $pattern $report] {
@@ -1041,7 +1044,7 @@ if {$step eq "logic"} {
         if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set clocked 1 }
         if {[$net getWire] eq "NULL"} { lappend routed $net }
       }
-      if {!$clocked} continue
+      if {!$clocked && [llength $routed] < 2} continue
       set margin [ord::microns_to_dbu 0.3]
       set box [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
         [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
@@ -1078,7 +1081,7 @@ if {$step eq "logic"} {
         odb::dbBlockage_destroy $blockage
       }
       check_placement -verbose
-      puts "eco1: moved from under clock wires: [join [lmap inst $moved {$inst getName}] { }]"
+      puts "eco1: moved off shorts at their pins: [join [lmap inst $moved {$inst getName}] { }]"
     }
 
     if {!$violations || (![llength $again] && ![llength $moved]) || $try == $tries} break
