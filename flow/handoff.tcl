@@ -95,8 +95,10 @@ if {$step eq "power"} {
   puts $summary "thistle_dir power and static IR drop, written by flow/handoff.tcl"
   puts $summary "database sha256 $digest"
 
-  if {[string first "\"$digest\"" $text] >= 0} {
-    regexp {"name": "total",\s*"status": "\w+",\s*"text": "([^"]*)"} $text -> workload
+  # A record of this database whose power check failed (1.0's, whose workload run fails on
+  # its victim pointer fault) has no total, and the stated activity stands in.
+  if {[string first "\"$digest\"" $text] >= 0 && \
+      [regexp {"name": "total",\s*"status": "\w+",\s*"text": "([^"]*)"} $text -> workload]} {
     puts $summary "source sign-off run $::env(HANDOFF_SIGNOFF)"
     puts $summary "activity $workload"
     puts $summary ""
@@ -155,7 +157,7 @@ if {$step eq "power"} {
     error "handoff: no total in the power report"
   }
   set power [expr {$watts * 1000.0}]
-  puts $summary "source OpenSTA report_power at TT on the final database and its SPEF, no sign-off record of it in $::env(HANDOFF_SIGNOFF)"
+  puts $summary "source OpenSTA report_power at TT on the final database and its SPEF, no sign-off power figure of it in $::env(HANDOFF_SIGNOFF)"
   puts $summary "activity 0.1 and duty 0.5 on the inputs and as the global default, clocks propagated, macros as their Liberty states"
   puts $summary ""
   puts $summary $table
