@@ -18,13 +18,13 @@ ECO1_STEPS       = logic setup hold_FF route
 ECO1_ROUTE_STEPS = route
 ECO1_ODB         = $(ECO1_BUILD)/eco.odb
 
-.PHONY: drc-seeds-eco1 eco1-rtl eco1-synth eco1-stages eco1 eco1-design check-eco1-design check-eco1-design-broken \
+.PHONY: drc-seeds-eco1 eco1-rtl eco1-synth eco1-stages eco1-vt eco1 eco1-design check-eco1-design check-eco1-design-broken \
         bench-eco1 function-eco1 signoff-run-eco1 signoff-eco1 own-checks-eco1 own-checks-broken-eco1 \
         handoff handoff-1.0 eco1-done eco1-folder check-cone-equiv-eco1 check-cone-equiv-eco1-broken
 
 # The stage macro keeps its stamps and logs in $(FLOW_BUILD), which for these targets is ECO 1's
 # folder. private keeps that value from the 1.0 stages that they depend on.
-eco1-rtl eco1-stages eco1: private FLOW_BUILD = $(ECO1_BUILD)
+eco1-rtl eco1-stages eco1-vt eco1: private FLOW_BUILD = $(ECO1_BUILD)
 
 # Patched RTL
 # The patch is applied to a copy of rtl/ with no fuzz. A hunk that fails, or that lands with an
@@ -54,7 +54,9 @@ eco1-synth: eco1-rtl
 # ECO 1's folder. The scripts that it sources or runs are inputs too.
 ECO1_INPUTS       = $(ECO1_BASE)/final.stamp flow/eco1.tcl flow/route_layers.tcl flow/extract.tcl \
                     $(ECO1_BUILD)/synth/thistle_dir.v $(SDC_INPUTS)
-ECO1_FINAL_INPUTS = $(ECO1_BUILD)/eco1.stamp flow/finish.tcl $(SDC_INPUTS)
+ECO1_VT           = $(ECO1_BUILD)/vt
+ECO1_VT_INPUTS    = $(ECO1_BUILD)/eco1.stamp flow/eco.tcl flow/extract.tcl flow/route_layers.tcl $(SDC_INPUTS)
+ECO1_FINAL_INPUTS = $(ECO1_BUILD)/eco1_vt.stamp flow/finish.tcl $(SDC_INPUTS)
 
 eco1-stages: final eco1-synth
 	@test -n "$(strip $(ECO1_STEPS))" || { echo "eco1: ECO1_STEPS names no session of flow/eco1.tcl"; exit 1; }
@@ -71,12 +73,27 @@ eco1-stages: final eco1-synth
 	  $(ECO1_STEPS) / $(ECO1_ROUTE_STEPS) / $(ECO1_ODB))
 	@grep "^eco1:" $(ECO1_BUILD)/logs/eco1.log
 
-# Finish and stream, as the 1.0 final stage. finish.tcl reads $(FLOW_BUILD)/eco.odb, so the ECO's
-# database is linked under that name unless it has it already.
-eco1: eco1-stages
+# Setup again on the routed result, by threshold-voltage swaps alone: the vt and vt_apply
+# sessions of the 1.0 timing ECO (flow/eco.tcl), in a folder of their own that starts from a
+# copy of ECO 1's routed database. Run 027: the routed ECO read -12.8 ps at SS on its
+# extraction where the repair had read +21.9 ps through the new cells, on a held net of the
+# pending table (net23603, 30 loads) that the route step took up and routed again.
+eco1-vt: eco1-stages
+	$(call flow_stage,eco1_vt,$(ECO1_VT_INPUTS),$(ECO1_VT)/eco.odb,\
+	  rm -rf $(ECO1_VT) && mkdir -p $(ECO1_VT)/logs && cp $(ECO1_ODB) $(ECO1_VT)/eco_routed.odb && \
+	  FLOW_BUILD=$(ECO1_VT) ECO_STEP=vt $(OPENROAD) flow/eco.tcl && \
+	  FLOW_BUILD=$(ECO1_VT) ECO_STEP=vt_apply $(OPENROAD) flow/eco.tcl,\
+	  vt vt_apply)
+	@grep "^eco:" $(ECO1_BUILD)/logs/eco1_vt.log
+
+# Finish and stream, as the 1.0 final stage, on the swapped database. finish.tcl reads
+# $(FLOW_BUILD)/eco.odb and writes final/ and reports/ beside it, so it runs in the swaps'
+# folder, and its results are moved to ECO 1's.
+eco1: eco1-vt
 	$(call flow_stage,eco1_final,$(ECO1_FINAL_INPUTS),$(ECO1_FINAL)/thistle_dir.gds,\
-	  { [ $(notdir $(ECO1_ODB)) = eco.odb ] || ln -sfn $(notdir $(ECO1_ODB)) $(ECO1_BUILD)/eco.odb; } && \
-	  FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) flow/finish.tcl && \
+	  FLOW_BUILD=$(ECO1_VT) $(OPENROAD) flow/finish.tcl && \
+	  rm -rf $(ECO1_FINAL) && mv $(ECO1_VT)/final $(ECO1_FINAL) && \
+	  mkdir -p $(ECO1_BUILD)/reports && cp $(ECO1_VT)/reports/final_*.rpt $(ECO1_BUILD)/reports/ && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(ECO1_FINAL)/thistle_dir.lyt --reference-dir $(ECO1_FINAL) --lef-files $(STREAM_LEFS) && \
 	  GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=thistle_dir -rd in_def=$(ECO1_FINAL)/thistle_dir.def \
