@@ -248,14 +248,15 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   multicast and a pending entry, and its miss has the victim flag set.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
-connection are unchanged. On a routed 1.0 database (run 026, a trial on
-build A's routed database) the change added 356 cells and the setup repair
-14 buffers, 28 cells were removed, no other cell moved and no clock net
-changed, and the new paths kept +22.1 ps of setup at SS and +18.0 ps of
-hold at FF. On the routed database of a clean build of this flow, the
-changed nets routed clean in the fourth try, with 22 untouched nets routed
-again beside them. The figures of release 1.1 itself will come from its
-sign-off run.
+connection are unchanged. In run 027, on the final database of a clean
+1.0 build, the ECO added 373 cells and removed 28, resized 109 (104 of them
+threshold-voltage swaps after its route), moved no 1.0 cell and changed no
+clock cell, and routed 733 nets again. Setup at SS went from +8.6 ps to
++10.2 ps and hold at FF from +6.0 ps to +4.7 ps; the clock's insertion
+delay at SS went from 342.5 ps to 346.6 ps and its skew from 52.6 ps to
+54.5 ps. Its route is not yet clean (89 violations by sign-off's routing
+check, four of them shorts), so release 1.1 is not signed off, and these
+figures may move when it is.
 
 Register programming
 --------------------

@@ -1,3 +1,121 @@
+thistle-dir release 1.1
+=======================
+
+Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
+(``eco/eco1.patch``) and a functional ECO on the signed-off 1.0 layout
+(``flow/eco1.tcl``). Its figures come from run 027: ``make signoff`` from a
+clean checkout rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of
+0717e09, at which the stages through detailed route were made), and ECO 1's
+stages of commit 4ed9c2e ran on that build's final database.
+
+Release 1.1 is not signed off. ECO 1's sign-off run on that database
+(``runs/027/signoff_eco1.txt``) ended SIGNOFF FAIL with 24 checks passing:
+the spliced route of the changed nets has 89 violations by sign-off's
+routing check, four of them shorts that LVS sees too, and 24 DRC markers
+outside the stock rules, although the scratch route that made it ended
+with 0 violations. The equivalence check is open on its 'tool:' row. No
+``--record`` or ``--release`` run was made. The figures below are that
+run's and are given to show where the ECO stands.
+
+The change
+----------
+
+The integration notes give the change as the controller sees it, and the
+specification's RTL freeze section lists it. In short:
+
+- A bank's victim pointer advances only for a response with the victim flag
+  set. In 1.0 a miss that took a victim moved it even when the miss was
+  answered ``RETRY`` or ``ERROR``.
+- No directory or pool macro is enabled while the synchronized core reset
+  is asserted. In 1.0 the first cycle of that reset could still write a
+  buffered word or enable a macro for a read.
+- When a miss evicts a coarse line whose marked groups hold the requester,
+  the requester now gets the victim's invalidation and is counted in its
+  acks (ECO1-S1 of the design review). In 1.0 its copy outlived the entry.
+
+Pins, port budgets, clocks, scan chains, registers and the supply
+connection do not change.
+
+ECO 1's figures
+---------------
+
+The figures of ECO 1's sign-off run and own checks on its database, beside
+those of 1.0 rebuilt in the same run (both run 027), at SS with OCV and
+33 ps of setup uncertainty unless stated:
+
+==============================  ============================  ============================
+figure                          1.0                           1.1
+==============================  ============================  ============================
+setup, worst slack (func)       +8.6 ps SS, +168.1 ps TT,     +10.2 ps SS, +165.8 ps TT,
+                                +228.4 ps FF                  +228.2 ps FF
+hold, worst slack               +15.9 ps SS, +13.3 ps TT,     +11.7 ps SS, +10.1 ps TT,
+                                +6.0 ps FF                    +4.7 ps FF
+clock ``clk`` at SS             skew 52.6 ps,                 skew 54.5 ps,
+                                insertion 342.5 ps            insertion 346.6 ps
+cells                           84,940, 11,799.8 um2          85,285, 11,836.0 um2
+hold buffers, SLVT              6.3%, 10.2%                   6.3%, 10.2%
+wire                            855,620 um                    860,856 um
+routing check violations        0                             89 (not met)
+LVS shorts, DRC markers         0, 0                          4, 24 (not met)
+power on the workload, TT       not measured (its             127.9 mW, 104.2 mW in
+                                workload run fails)           the macros
+hashed rate, latency            not measured                  0.952 a cycle, 8
+gate-level bench runs           13 of 24 pass                 24 of 24 pass
+==============================  ============================  ============================
+
+The ECO itself, by sign-off's frozen figures against 1.0's final database:
+373 cells added (356 for the change and 17 in the setup repair), 28
+removed, 109 resized (5 in the setup repair and 104 threshold-voltage
+swaps on the routed result), 0 moved, and 733 nets routed again, within
+the goals set from the patch (400, 30, 0 and 850). The ports, pins, pin
+order, outline and clock tree are 1.0's. On its own views the ECO's setup
+session read +21.9 ps at SS through the new cells, and its hold session
++22.4 ps at FF; the routed result read -12.8 ps at SS on the pending
+table's ``net23603``, a held net that the route step took up and routed
+again, and the swaps brought it to +10.2 ps at sign-off.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the package from ECO 1's database into
+``build/eco1/flow/handoff`` and runs its match check on it. The files are
+those of release 1.0 (listed below); the netlist, GDS, SPEF, timing views,
+clock report and power summary are ECO 1's.
+Run 027 began the package from ECO 1's database; its match check had not
+reported when these notes were written. The 1.0 package of the same run
+matched its database, and its damaged copy failed.
+
+Known weaknesses
+----------------
+
+- Sign-off's equivalence check leaves the next states of a few write-buffer
+  parity registers undecided (bank 0's ``word_q[63]``, slots 0 to 4, on
+  run 026's trial): each is an XOR of 63 register bits that the two
+  syntheses build as differently shaped trees. The item is open in
+  ``tb/pending`` as a fault of the signoff command, and our own check
+  ``make check-cone-equiv-eco1`` proves all 24 write-buffer parity
+  registers equal by BDD. While it is open the release run cannot end
+  SIGNOFF PASS.
+- The changed nets are routed in a scratch session with every other net
+  held as special wiring, and their wires are then built in the database.
+  Where a new gate's pin had no access, held nets named in the violations
+  were taken up and routed again, and a new gate with a pin in a short
+  that no held net explains was moved by one cell width (run 027: 13 held
+  nets taken up, one AO21 moved by 0.8 um). The scratch route ended with 0
+  violations, yet sign-off's routing check finds 89 on the database, four
+  of them shorts: the router did not see there what it sees on the spliced
+  result. This keeps 1.1 from signing off, and its cause is not yet known.
+- Two clean builds were shown to give the same database only through
+  global route (run 026). Run 027's rebuild printed run 023's figures at
+  every stage, but its databases were not compared byte for byte with
+  another detailed route. The timing ECO's first route try, which stops on
+  DRT-1231, is still made.
+- Mutant 95 of the draw on the patched RTL, the reset term of one
+  write-buffer slot's valid held at 0, survives: the next cycle of any
+  legal reset clears what it lets in, and no macro is enabled meanwhile.
+- The weaknesses of release 1.0 below stand, but for its two points found
+  by reading, which ECO 1 fixes.
+
 thistle-dir release 1.0
 =======================
 

@@ -340,6 +340,19 @@ the macros and taps.
      - not kept
      - not kept
      - 1273951 to 5dbcbd2
+   * - 027
+     - clean-signoff
+     - one ``make signoff`` from a clean checkout: 1.0 rebuilt and signed off, then ECO 1 on its final database with a route-step move and threshold-voltage swaps after the route
+     - +10.2 ps (ECO 1, sign-off)
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 89 by sign-off's routing check on ECO 1's database (its scratch route: 15 and 0 in two tries)
+     - 11,836.0 um2
+     - 85,285
+     - 56.6%
+     - 10.2%
+     - ab3aa93 (1.0), 4ed9c2e to 199c710 (ECO 1)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

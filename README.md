@@ -25,26 +25,37 @@ destinations and ack count. The specification's RTL freeze section and the
 integration notes give the change, and the design review the two readings
 of it.
 
-Release 1.1 is not signed off yet. Its bench, coverage and mutants pass on
-the patched RTL (`make function-eco1`). The layout ECO has been run only on
-stand-ins, routed databases of 1.0 before its timing ECO (runs 025 and 026),
-and not yet in one `make signoff` from a clean checkout; a clean build of
-this flow has its stages saved through detailed route (run 026). With the
-coarse-victim change, the route of the changed nets on that build's routed
-database took three tries: 26, 6 and 1 violation, the held nets named in them
-taken up for the next try, and the last a short against a clock wire at a new
-gate's pin. The route step now moves such a gate before its next try, and a
-fourth try so made routed clean.
+Release 1.1 is not signed off. Run 027 (`runs/027-clean-signoff.rst`) is
+one `make signoff` from a clean checkout: it rebuilt 1.0 with every figure
+of run 023, and ran ECO 1 on that build's final database. The figures of
+release 1.1 below come from it, with ECO 1's stages of commit 199c710 on
+the 1.0 stages of ab3aa93 (through detailed route made at 0717e09, whose
+1.0 stage inputs are the same). ECO 1's first route try left a short
+between two of the changed nets at a new gate's pin, and its routed result
+missed setup at SS by 12.8 ps on a held net that the route step had taken
+up and routed again; the route step now moves such a gate, and a stage of
+threshold-voltage swaps on the routed result (104 cells) follows it, so the
+ECO's stages ran in two further `make signoff-eco1` runs in the same
+folder. ECO 1's sign-off run (run 027) ended SIGNOFF FAIL. Setup, hold,
+clocks, power, IR drop, the bench on the gate netlists, the frozen ports,
+pins, pin order, outline and clock tree, and the ECO's goals (373 cells
+added, 28 removed, 0 moved, 733 nets routed again) passed, and so did our
+own checks on its database. But the spliced route of the changed nets has
+89 violations by sign-off's routing check (85 corner spacings and 4
+shorts, each short at a via of a changed net on a held net's M2 wire),
+which LVS and DRC see too, although the scratch route that made it ended
+with 0. The ECO's route is therefore the open item of release 1.1, and
+no `--record` or `--release` run was made.
 
-On build A's routed database, sign-off's equivalence check proves the change
-and leaves the parity bits of five write-buffer words undecided, which the
-signoff command's SAT engine cannot settle for XOR trees that the two
-syntheses shaped differently. That item is open in `tb/pending` with a
-reason that starts with 'tool:', and our own check, `make
-check-cone-equiv-eco1` (`checks/cone_equiv.py`), stands in for it: it proves
-all 24 write-buffer parity registers of the ECO's netlist equal to the
-patched RTL's netlist by BDD, and fails on a copy with one XOR turned into an
-XNOR. With that item open, the ECO's release run cannot end SIGNOFF PASS.
+Sign-off's equivalence check leaves the parity bits of a few write-buffer
+words undecided on ECO 1's netlist, which the signoff command's SAT engine
+cannot settle for XOR trees that the two syntheses shaped differently.
+That item is open in `tb/pending` with a reason that starts with 'tool:',
+and our own check, `make check-cone-equiv-eco1` (`checks/cone_equiv.py`),
+stands in for it: it proves all 24 write-buffer parity registers of the
+ECO's netlist equal to the patched RTL's netlist by BDD, and fails on a
+copy with one XOR turned into an XNOR. With that item open, the ECO's
+release run cannot end SIGNOFF PASS.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
 from a clean checkout (run 023). On its final database the whole sign-off
@@ -134,10 +145,10 @@ that it must reject, and `make check-docs`. Other targets:
 | `make final` | everything to the ECO, then fill, extraction and the GDS |
 | `make eco1-rtl` | the patched RTL of release 1.1 in `build/eco1/rtl` |
 | `make eco1-synth` | synthesis of the patched RTL with the 1.0 settings; the netlist that sign-off's equivalence check compares ECO 1 with |
-| `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, fill and the GDS, in `build/eco1/flow` |
+| `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, threshold-voltage swaps on the routed result, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (the parity-register proof among them), its hand-off package and DRC on five more draws of windows (outside CI; not yet run from a clean checkout in this form) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (the parity-register proof among them), its hand-off package and DRC on five more draws of windows (outside CI; run 027 ran it from a clean checkout, with ECO 1's stages redone after two fixes) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
@@ -152,7 +163,8 @@ the content of its inputs changes.
 then the bench checks the victim pointer, the macro enables in reset and
 the coarse victim's requester, which release 1.0 gets wrong and ECO 1
 fixes, so against 1.0 the runs that show those faults are open, and with the
-workload run the goals that it measures. Against 1.1 the equivalence check's
+workload run the goals, gate-level runs, power, IR drop and record figures
+that depend on it (run 027). Against 1.1 the equivalence check's
 undecided parity registers are open, as a fault of the signoff command (see
 above).
 The cell count is 1.5 times the requirements' estimate of about
