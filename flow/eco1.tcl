@@ -7,6 +7,7 @@
 #   hold_FF  FF: hold
 #   route    the changed nets routed beside the wires of the rest
 #   route_scratch  the router's own session, which route starts
+#   route_check    the check of each route try's wires, which route starts
 # flow/finish.tcl then fills and writes the final database, netlist and parasitics.
 set flow_dir [file dirname [file normalize [info script]]]
 set base $::env(FLOW_BUILD)
@@ -318,6 +319,96 @@ proc hold_net {net} {
   odb::dbWire_destroy $wire
   $net setSpecial
   return $shapes
+}
+
+# The route step's check of its own wires: drt::check_drc, the check that sign-off's routing
+# check runs, on a copy of the database in a session of its own, in windows of 20 um that
+# hold the shapes of the nets routed in this try, each window 1 um wider on every side. It
+# writes the markers that name a routed net, each once, to reports/eco1_check_<try>.rpt and
+# returns them as type, nets, layer and box. A window cuts the wires that cross its edge,
+# and the check reads the cut ends as end-of-line and spacing faults of a single net, so a
+# marker of one net within 0.5 um of a window's edge, away from the die's, is left out; a
+# real one lies over 1 um inside the next window, which is checked too.
+proc route_check {try routing} {
+  global build flow_dir
+  set block [ord::get_db_block]
+  set size [ord::microns_to_dbu 20]
+  set halo [ord::microns_to_dbu 1]
+  set squares {}
+  dict for {name -} $routing {
+    set path_itr [odb::dbWirePathItr]
+    $path_itr begin [[$block findNet $name] getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        for {set i [expr {([$shape xMin] - $halo) / $size}]} {$i <= ([$shape xMax] + $halo) / $size} {incr i} {
+          for {set j [expr {([$shape yMin] - $halo) / $size}]} {$j <= ([$shape yMax] + $halo) / $size} {incr j} {
+            dict set squares $i,$j 1
+          }
+        }
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set windows {}
+  foreach key [lsort -dictionary [dict keys $squares]] {
+    lassign [split $key ,] i j
+    lappend windows [list [expr {max([$die xMin], $i * $size - $halo)}] [expr {max([$die yMin], $j * $size - $halo)}] \
+      [expr {min([$die xMax], ($i + 1) * $size + $halo)}] [expr {min([$die yMax], ($j + 1) * $size + $halo)}]]
+  }
+  set out [open $build/eco1/route_check_windows.txt w]
+  puts $out [join $windows \n]
+  close $out
+  file delete -force $build/eco1/check
+  file mkdir $build/eco1/check
+  write_db $build/eco1/route_check.odb
+  set ::env(ECO1_STEP) route_check
+  if {[catch {
+    exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/eco1.tcl > $build/logs/eco1_route_check_$try.log 2>@1
+  }]} {
+    error "eco1: the check of route try $try failed, see $build/logs/eco1_route_check_$try.log"
+  }
+  set edge [ord::microns_to_dbu 0.5]
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  set markers {}
+  set seen {}
+  set edges 0
+  set out [open $build/reports/eco1_check_$try.rpt w]
+  set count 0
+  foreach window $windows {
+    incr count
+    set text [read_file $build/eco1/check/window_$count.rpt]
+    set found [regexp -all -inline $pattern $text]
+    if {[llength $found] / 8 != [regexp -all {violation type:} $text]} {
+      error "eco1: markers of window $count that do not parse, see $build/eco1/check/window_$count.rpt"
+    }
+    lassign $window wx0 wy0 wx1 wy1
+    foreach {- type srcs x0 y0 x1 y1 layer} $found {
+      set nets [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]]
+      set routed 0
+      foreach name $nets {
+        if {[dict exists $routing $name]} { set routed 1 }
+      }
+      if {!$routed} continue
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] bx0 by0 bx1 by1
+      if {[llength $nets] == 1 && (($wx0 > [$die xMin] && $bx0 - $wx0 < $edge) || ($wx1 < [$die xMax] && $wx1 - $bx1 < $edge) || \
+          ($wy0 > [$die yMin] && $by0 - $wy0 < $edge) || ($wy1 < [$die yMax] && $wy1 - $by1 < $edge))} {
+        incr edges
+        continue
+      }
+      set key [list $type $nets $layer $x0 $y0 $x1 $y1]
+      if {[dict exists $seen $key]} continue
+      dict set seen $key 1
+      puts $out "violation type: $type\n\tsrcs: [join [lmap name $nets {string cat net: $name}] { }]\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+      lappend markers $type $nets $layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $out
+  puts "eco1: route try $try: [llength $windows] windows checked, [expr {[llength $markers] / 4}] markers name a routed net,\
+    $edges of one net at a window's edge left out"
+  return $markers
 }
 
 # Nets with wires are extracted in a session of their own; the nets without wires keep the
@@ -983,22 +1074,41 @@ if {$step eq "logic"} {
   # The router routes every regular net that reaches into one of its workers, and the timing
   # ECO's route stopped on pins of untouched nets that reached past a worker's edge without
   # an access point in it (DRT-1231). The changed nets are therefore routed in a scratch
-  # session (route_scratch) where every other net is held as special wiring, and their
-  # wires are built again here step by step. The scratch session reads the DEF, since the
-  # router is known to crash on nets made special in a database read from an odb file.
-  # A new cell can sit under a held wire that leaves its pin no access, and the router then
-  # ends with a short against that wire (route.odb with ECO 1: one short on M2 between a
-  # repair buffer's output and net9904). The held signal nets named in the violations are
-  # taken up and the route is tried again. With the coarse-victim change's 256 gates among
-  # the alloc_mask registers, whose outputs fan out to every pending entry, the first try on
-  # build A's database had 18 to 22 violations from the ninth round on and 41 after the
-  # twentieth (run 026), so a try stops after twelve rounds and there are four.
-  # A route that still has violations stops the stage.
+  # session (route_scratch) that holds the other nets, and their wires are built again here
+  # step by step. The scratch session reads the DEF, since the router is known to crash on
+  # nets made special in a database read from an odb file.
+  # The router's checks do not see every violation against special wiring. In run 027 the
+  # scratch route of ECO 1 ended with no violation, yet sign-off's routing check found 89 on
+  # the spliced database, each between a changed net and a held one: 85 corner spacings on
+  # M2 to M4 and 4 shorts where a via's M2 enclosure lay on a held M2 wire. drt::check_drc
+  # found 12 and 48 markers in two windows of that database, and none in the same windows
+  # once the held nets were made special, or given type POWER as well. With the held nets
+  # kept as regular wires of type FIXED it found all of them, but the router then takes
+  # every such net in: with all held nets so kept it used 30 GB in a third of its first
+  # round, and with the 17,412 that pass within 0.5 um of a guide of a changed net, 14 min
+  # and 6,600 violations in its first round, over 367,879 um of wire.
+  # So each try's wires are built here and checked on this database by drt::check_drc, the
+  # check of sign-off's routing, in windows around the routed nets (route_check), and the
+  # check decides. A held net in a marker of the check, or in a violation of the scratch
+  # route, is taken up and routed with the changed nets in the next try. A clock net is never
+  # taken up; where a marker names one, its wires in the marker's window are drawn as
+  # obstructions in the scratch session from then on, since the router's checks do see the
+  # corner spacing to an obstruction. A new cell whose pin meets a clock wire, or two changed
+  # nets, in a short moves (see below). A try stops after twelve rounds (run 026: 18 to 22
+  # violations from the ninth round on and 41 after the twentieth), and there are five. A
+  # route that still has markers after its last try stops the stage.
   read_db $build/eco1_repair.odb
   set block [ord::get_db_block]
+  file delete $build/eco1/route_guard.txt
   set taken {}
-  set tries 4
+  set tries 5
   for {set try 1} {$try <= $tries} {incr try} {
+    set routing {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set routing [$net getName] 1
+      }
+    }
     write_def $build/eco1/route.def
     write_guides $build/eco1/route.guide
     file delete $build/reports/eco1_drc.rpt $build/eco1/route_wires.txt
@@ -1015,16 +1125,60 @@ if {$step eq "logic"} {
     foreach line [split [read_file $build/logs/eco1_route_scratch.log] \n] {
       if {[string match "eco1:*" $line]} { puts $line }
     }
-    set report ""
-    if {[file exists $build/reports/eco1_drc.rpt]} { set report [read_file $build/reports/eco1_drc.rpt] }
+    if {![file exists $build/reports/eco1_drc.rpt]} { error "eco1: the scratch route wrote no violation report" }
+    set report [read_file $build/reports/eco1_drc.rpt]
     set violations [regexp -all -line {^violation type} $report]
-    set again {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+
+    # The routed wires
+    set spliced {}
+    foreach line [split [string trim [read_file $build/eco1/route_wires.txt]] \n] {
+      lassign $line name steps
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK" || $name in $again} continue
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} { error "eco1: $name is not a net without wires" }
+      if {[wire_steps [build_wire $net $steps]] ne $steps} { error "eco1: the wire of $name came out unlike the scratch one" }
+      lappend spliced $net
+    }
+    set left 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr left
+      }
+    }
+    if {$left} { error "eco1: $left nets still without wires" }
+    puts "eco1: route try $try: wires of [llength $spliced] nets built from the scratch route"
+
+    # The check of the real wires
+    set markers [route_check $try $routing]
+    set checked [expr {[llength $markers] / 4}]
+    set check_text [read_file $build/reports/eco1_check_$try.rpt]
+
+    # Held nets named in the scratch route's violations or in the check's markers
+    set again {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} "$report\n$check_text"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $routing $name] || [$net getWire] eq "NULL" || \
+          [$net getSigType] eq "CLOCK" || $name in $again} continue
       lappend again $name
     }
-    puts "eco1: route try $try, $violations violations, held nets in them: [join $again { }]"
+    puts "eco1: route try $try, $violations violations in the scratch route, $checked markers on the wires\
+      here, held nets in them: [join $again { }]"
+
+    # A clock net in a marker is drawn as obstructions in the marker's window, 1 um wider on
+    # every side, in the tries that follow
+    set guards 0
+    set halo [ord::microns_to_dbu 1]
+    foreach {type nets layer box} $markers {
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $routing $name]} continue
+        lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        set out [open $build/eco1/route_guard.txt a]
+        puts $out [list $name [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+        close $out
+        incr guards
+      }
+    }
+    if {$guards} { puts "eco1: route try $try: $guards windows of clock wires drawn as obstructions from now on" }
 
     # Clock wires are never taken up, so a new cell with a pin under one can get no access
     # there (run 026: a decoder gate's output shorted to a pending entry's clock leaf on M2
@@ -1035,20 +1189,20 @@ if {$step eq "logic"} {
     # it a place with every other cell locked.
     set moved {}
     set pattern {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
-    foreach {- first second x0 y0 x1 y1} [regexp -all -inline $pattern $report] {
+    foreach {- first second x0 y0 x1 y1} [regexp -all -inline $pattern "$report\n$check_text"] {
       set pair [list [$block findNet $first] [$block findNet $second]]
       if {"NULL" in $pair} continue
       set clocked 0
-      set routed {}
+      set changed {}
       foreach net $pair {
-        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set clocked 1 }
-        if {[$net getWire] eq "NULL"} { lappend routed $net }
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $routing [$net getName]]} { set clocked 1 }
+        if {[dict exists $routing [$net getName]]} { lappend changed $net }
       }
-      if {!$clocked && [llength $routed] < 2} continue
+      if {!$clocked && [llength $changed] < 2} continue
       set margin [ord::microns_to_dbu 0.3]
       set box [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
         [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
-      foreach net $routed {
+      foreach net $changed {
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           if {![string match eco1_* [$inst getName]] || $inst in $moved} continue
@@ -1058,6 +1212,15 @@ if {$step eq "logic"} {
           lappend moved $inst
         }
       }
+    }
+
+    # The check decides: the scratch route's violations are the router's view of special
+    # wiring and obstructions, and any of them between two routed nets is a marker here too
+    if {!$checked || (![llength $again] && ![llength $moved] && !$guards) || $try == $tries} break
+
+    # Route again: this try's wires come out, and so do those of the held nets named above
+    foreach net $spliced {
+      odb::dbWire_destroy [$net getWire]
     }
     if {[llength $moved]} {
       set blockages {}
@@ -1083,8 +1246,6 @@ if {$step eq "logic"} {
       check_placement -verbose
       puts "eco1: moved off shorts at their pins: [join [lmap inst $moved {$inst getName}] { }]"
     }
-
-    if {!$violations || (![llength $again] && ![llength $moved]) || $try == $tries} break
     foreach name $again {
       odb::dbWire_destroy [[$block findNet $name] getWire]
       lappend taken $name
@@ -1092,28 +1253,11 @@ if {$step eq "logic"} {
   }
   puts "eco1: [llength $taken] held nets taken up and routed again: [join $taken { }]"
 
-  set spliced 0
-  foreach line [split [string trim [read_file $build/eco1/route_wires.txt]] \n] {
-    lassign $line name steps
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} { error "eco1: $name is not a net without wires" }
-    if {[wire_steps [build_wire $net $steps]] ne $steps} { error "eco1: the wire of $name came out unlike the scratch one" }
-    incr spliced
-  }
-  set left 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr left
-    }
-  }
-  if {$left} { error "eco1: $left nets still without wires" }
-  puts "eco1: wires of $spliced nets built from the scratch route"
-
   check_antennas -report_file $build/reports/eco1_antennas.rpt
-  puts "eco1: $violations violations after detailed route"
-  if {$violations} {
+  puts "eco1: $violations violations in the last scratch route, $checked markers on the wires here"
+  if {$checked} {
     write_db $build/eco1_route_violations.odb
-    error "eco1: the changed nets keep $violations violations after $try tries, see eco1_route_violations.odb"
+    error "eco1: the changed nets keep $checked markers after $try tries, see eco1_route_violations.odb"
   }
   write_db $build/eco.odb
 
@@ -1129,19 +1273,56 @@ if {$step eq "logic"} {
   source $flow_dir/route_layers.tcl
 
   set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed $net
+    }
+  }
+  # A clock wire that a marker of the check named in an earlier try is drawn again as
+  # obstructions within the marker's window: the router's checks see the spacing to an
+  # obstruction, which they miss against special wiring (see the route step).
+  set obstructions 0
+  if {[file exists $build/eco1/route_guard.txt]} {
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach entry [split [string trim [read_file $build/eco1/route_guard.txt]] \n] {
+      lassign $entry name wx0 wy0 wx1 wy1
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco1: the clock net $name has no wires here" }
+      $path_itr begin [$net getWire]
+      while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape xMax] < $wx0 || [$shape xMin] > $wx1 || [$shape yMax] < $wy0 || [$shape yMin] > $wy1} continue
+          if {[$shape isVia]} {
+            set point [$path_shape cget -point]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach box [$via getBoxes] {
+              if {[$box getTechLayer] eq "NULL"} continue
+              odb::dbObstruction_create $block [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] \
+                [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+              incr obstructions
+            }
+          } else {
+            odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            incr obstructions
+          }
+        }
+      }
+    }
+  }
   set held 0
   set shapes 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed $net }
-      continue
-    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     incr shapes [hold_net $net]
     $net clearGuides
     incr held
   }
-  puts "eco1: $held nets held as special wiring with $shapes shapes, [llength $routed] nets to route"
+  puts "eco1: $held nets held as special wiring with $shapes shapes, $obstructions obstructions over clock wires,\
+    [llength $routed] nets to route"
 
   detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 12 -verbose 1
 
@@ -1152,6 +1333,18 @@ if {$step eq "logic"} {
   }
   close $out
 
+} elseif {$step eq "route_check"} {
+
+  # drt::check_drc in each window of the route step on its database
+  read_db $build/eco1/route_check.odb
+  set count 0
+  foreach box [split [string trim [read_file $build/eco1/route_check_windows.txt]] \n] {
+    incr count
+    drt::check_drc -box $box -output_file $build/eco1/check/window_$count.rpt
+    if {![file exists $build/eco1/check/window_$count.rpt]} { error "eco1: check_drc wrote no report for window $count" }
+  }
+  puts "eco1: $count windows checked"
+
 } else {
-  error "eco1: ECO1_STEP is $step, not logic, setup, hold_FF, route or route_scratch"
+  error "eco1: ECO1_STEP is $step, not logic, setup, hold_FF, route, route_scratch or route_check"
 }
