@@ -1093,10 +1093,14 @@ if {$step eq "logic"} {
   # route, is taken up and routed with the changed nets in the next try. A clock net is never
   # taken up; where a marker names one, its wires in the marker's window are drawn as
   # obstructions in the scratch session from then on, since the router's checks do see the
-  # corner spacing to an obstruction. A new cell whose pin meets a clock wire, or two changed
-  # nets, in a short moves (see below). A try stops after twelve rounds (run 026: 18 to 22
-  # violations from the ninth round on and 41 after the twentieth), and there are five. A
-  # route that still has markers after its last try stops the stage.
+  # corner spacing to an obstruction. On run 027's repaired database this alone went from
+  # 118 markers in try 1 to 99 in try 2: none came back at the 13 clock windows, but the 80
+  # nets taken up were routed as blind to their own held neighbours. So the scratch session
+  # also draws every held wire near the change as obstructions, from the first try on. A new
+  # cell whose pin meets a clock wire, or two changed nets, in a marker moves (see below). A
+  # try stops after twelve rounds (run 026: 18 to 22 violations from the ninth round on and
+  # 41 after the twentieth), and there are five. A route that still has markers after its
+  # last try stops the stage.
   read_db $build/eco1_repair.odb
   set block [ord::get_db_block]
   file delete $build/eco1/route_guard.txt
@@ -1278,40 +1282,80 @@ if {$step eq "logic"} {
       lappend routed $net
     }
   }
-  # A clock wire that a marker of the check named in an earlier try is drawn again as
-  # obstructions within the marker's window: the router's checks see the spacing to an
-  # obstruction, which they miss against special wiring (see the route step).
-  set obstructions 0
-  if {[file exists $build/eco1/route_guard.txt]} {
-    set path_itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach entry [split [string trim [read_file $build/eco1/route_guard.txt]] \n] {
-      lassign $entry name wx0 wy0 wx1 wy1
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco1: the clock net $name has no wires here" }
-      $path_itr begin [$net getWire]
-      while {[$path_itr getNextPath $path]} {
-        while {[$path_itr getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape xMax] < $wx0 || [$shape xMin] > $wx1 || [$shape yMax] < $wy0 || [$shape yMin] > $wy1} continue
-          if {[$shape isVia]} {
-            set point [$path_shape cget -point]
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            foreach box [$via getBoxes] {
-              if {[$box getTechLayer] eq "NULL"} continue
-              odb::dbObstruction_create $block [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] \
-                [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
-              incr obstructions
-            }
-          } else {
-            odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            incr obstructions
-          }
+  # The held wires near the change are drawn again as obstructions, since the router's
+  # checks see corner spacing and end-of-line keep-outs against an obstruction, which they
+  # miss against special wiring (see the route step): every held wire or via with a shape
+  # on a layer in a square of 1 um that comes within 0.5 um of a guide of a net to route on
+  # that layer, and every held clock wire in the window of a marker of an earlier try.
+  set size [ord::microns_to_dbu 1]
+  set margin [ord::microns_to_dbu 0.5]
+  set near {}
+  foreach net $routed {
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $margin) / $size}]} {$i <= ([$box xMax] + $margin) / $size} {incr i} {
+        for {set j [expr {([$box yMin] - $margin) / $size}]} {$j <= ([$box yMax] + $margin) / $size} {incr j} {
+          dict set near $layer,$i,$j 1
         }
       }
     }
+  }
+  set windows {}
+  if {[file exists $build/eco1/route_guard.txt]} {
+    foreach entry [split [string trim [read_file $build/eco1/route_guard.txt]] \n] {
+      dict lappend windows [lindex $entry 0] [lrange $entry 1 4]
+    }
+  }
+  set obstructions 0
+  set drawn 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set guarded {}
+    if {[dict exists $windows [$net getName]]} { set guarded [dict get $windows [$net getName]] }
+    set count $obstructions
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        set close 0
+        foreach window $guarded {
+          lassign $window wx0 wy0 wx1 wy1
+          if {[$shape xMax] >= $wx0 && [$shape xMin] <= $wx1 && [$shape yMax] >= $wy0 && [$shape yMin] <= $wy1} { set close 1 }
+        }
+        for {set i [expr {[$shape xMin] / $size}]} {!$close && $i <= [$shape xMax] / $size} {incr i} {
+          for {set j [expr {[$shape yMin] / $size}]} {!$close && $j <= [$shape yMax] / $size} {incr j} {
+            foreach layer $layers {
+              if {[dict exists $near $layer,$i,$j]} { set close 1 }
+            }
+          }
+        }
+        if {!$close} continue
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq "NULL"} continue
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] \
+              [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+            incr obstructions
+          }
+        } else {
+          odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          incr obstructions
+        }
+      }
+    }
+    if {$obstructions > $count} { incr drawn }
   }
   set held 0
   set shapes 0
@@ -1321,8 +1365,8 @@ if {$step eq "logic"} {
     $net clearGuides
     incr held
   }
-  puts "eco1: $held nets held as special wiring with $shapes shapes, $obstructions obstructions over clock wires,\
-    [llength $routed] nets to route"
+  puts "eco1: $held nets held as special wiring with $shapes shapes, $obstructions obstructions over the wires of\
+    $drawn of them near the change, [llength $routed] nets to route"
 
   detailed_route -output_drc $build/reports/eco1_drc.rpt -droute_end_iter 12 -verbose 1
 
