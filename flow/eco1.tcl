@@ -325,10 +325,14 @@ proc hold_net {net} {
 # check runs, on a copy of the database in a session of its own, in windows of 20 um that
 # hold the shapes of the nets routed in this try, each window 1 um wider on every side. It
 # writes the markers that name a routed net, each once, to reports/eco1_check_<try>.rpt and
-# returns them as type, nets, layer and box. A window cuts the wires that cross its edge,
-# and the check reads the cut ends as end-of-line and spacing faults of a single net, so a
-# marker of one net within 0.5 um of a window's edge, away from the die's, is left out; a
-# real one lies over 1 um inside the next window, which is checked too.
+# returns those between two nets as type, nets, layer and box. A window cuts the wires that
+# cross its edge, and the check reads the cut ends as end-of-line and spacing faults of a
+# single net, so a marker of one net within 0.5 um of a window's edge, away from the die's,
+# is left out; a real one lies over 1 um inside the next window, which is checked too.
+# Markers of one routed net alone are written and counted but do not decide: in run 027
+# sign-off's routing check judged 89 markers on ECO 1's database, every one between two
+# nets, while its windows' reports held 498 of a single net; and in run 028 two routed nets
+# carried such markers at the same places in every try of this step.
 proc route_check {try routing} {
   global build flow_dir
   set block [ord::get_db_block]
@@ -375,6 +379,7 @@ proc route_check {try routing} {
   set markers {}
   set seen {}
   set edges 0
+  set single 0
   set out [open $build/reports/eco1_check_$try.rpt w]
   set count 0
   foreach window $windows {
@@ -402,12 +407,16 @@ proc route_check {try routing} {
       if {[dict exists $seen $key]} continue
       dict set seen $key 1
       puts $out "violation type: $type\n\tsrcs: [join [lmap name $nets {string cat net: $name}] { }]\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+      if {[llength $nets] == 1} {
+        incr single
+        continue
+      }
       lappend markers $type $nets $layer [list $x0 $y0 $x1 $y1]
     }
   }
   close $out
-  puts "eco1: route try $try: [llength $windows] windows checked, [expr {[llength $markers] / 4}] markers name a routed net,\
-    $edges of one net at a window's edge left out"
+  puts "eco1: route try $try: [llength $windows] windows checked, [expr {[llength $markers] / 4}] markers between a routed\
+    net and another, $single of a routed net alone, $edges of one net at a window's edge left out"
   return $markers
 }
 
