@@ -17,6 +17,14 @@ with 0 violations. The equivalence check is open on its 'tool:' row. No
 ``--record`` or ``--release`` run was made. The figures below are that
 run's and are given to show where the ECO stands.
 
+Run 028 (``runs/028-eco1-route.rst``) made ECO 1's route again in the
+same folder with the route step of commit d547c55, which checks each try's
+wires in the database with the router's own check and draws the held
+wires near the change as obstructions in the scratch route. After three
+tries 10 markers were left, each between two changed nets, and none
+against a held net; the route had not yet passed its own check, so the
+ECO's later stages and its sign-off were not run again.
+
 The change
 ----------
 
@@ -98,13 +106,15 @@ Known weaknesses
   SIGNOFF PASS.
 - The changed nets are routed in a scratch session with every other net
   held as special wiring, and their wires are then built in the database.
-  Where a new gate's pin had no access, held nets named in the violations
-  were taken up and routed again, and a new gate with a pin in a short
-  that no held net explains was moved by one cell width (run 027: 13 held
-  nets taken up, one AO21 moved by 0.8 um). The scratch route ended with 0
-  violations, yet sign-off's routing check finds 89 on the database, four
-  of them shorts: the router did not see there what it sees on the spliced
-  result. This keeps 1.1 from signing off, and its cause is not yet known.
+  The router's checks do not see corner spacings and via-enclosure shorts
+  against special wiring (run 028: ``drt::check_drc`` found 12 and 48
+  markers in two windows of run 027's database, and none once the held
+  nets were special), which is why run 027's route, 0 violations in its
+  scratch session, had 89 by sign-off's routing check. The route step now
+  checks each try in the database and draws the held wires near the change
+  as obstructions; in run 028 the markers fell from 48 to 10 in three
+  tries, all of the last between changed nets, and the route is not yet
+  clean. This keeps 1.1 from signing off.
 - Two clean builds were shown to give the same database only through
   global route (run 026). Run 027's rebuild printed run 023's figures at
   every stage, but its databases were not compared byte for byte with

@@ -353,6 +353,19 @@ the macros and taps.
      - 56.6%
      - 10.2%
      - ab3aa93 (1.0), 4ed9c2e to 199c710 (ECO 1)
+   * - 028
+     - eco1-route
+     - ECO 1's route made again in run 027's folder, each try's wires checked on the database by the router's own check, with the held wires near the change drawn as obstructions in the scratch route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 10 markers between two changed nets after try 3 (try 1: 48; run 027: 89 by sign-off)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - d547c55 (ECO 1's route), run 027's 1.0 stages
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -30,22 +30,29 @@ one `make signoff` from a clean checkout: it rebuilt 1.0 with every figure
 of run 023, and ran ECO 1 on that build's final database. The figures of
 release 1.1 below come from it, with ECO 1's stages of commit 199c710 on
 the 1.0 stages of ab3aa93 (through detailed route made at 0717e09, whose
-1.0 stage inputs are the same). ECO 1's first route try left a short
-between two of the changed nets at a new gate's pin, and its routed result
-missed setup at SS by 12.8 ps on a held net that the route step had taken
-up and routed again; the route step now moves such a gate, and a stage of
-threshold-voltage swaps on the routed result (104 cells) follows it, so the
-ECO's stages ran in two further `make signoff-eco1` runs in the same
-folder. ECO 1's sign-off run (run 027) ended SIGNOFF FAIL. Setup, hold,
-clocks, power, IR drop, the bench on the gate netlists, the frozen ports,
-pins, pin order, outline and clock tree, and the ECO's goals (373 cells
-added, 28 removed, 0 moved, 733 nets routed again) passed, and so did our
-own checks on its database. But the spliced route of the changed nets has
-89 violations by sign-off's routing check (85 corner spacings and 4
-shorts, each short at a via of a changed net on a held net's M2 wire),
-which LVS and DRC see too, although the scratch route that made it ended
-with 0. The ECO's route is therefore the open item of release 1.1, and
-no `--record` or `--release` run was made.
+1.0 stage inputs are the same). ECO 1's sign-off run there ended SIGNOFF
+FAIL: setup, hold, clocks, power, IR drop, the bench on the gate netlists,
+the frozen ports, pins, pin order, outline and clock tree, and the ECO's
+goals (373 cells added, 28 removed, 0 moved, 733 nets routed again)
+passed, and so did our own checks on its database; but the spliced route
+of the changed nets had 89 violations by sign-off's routing check (85
+corner spacings and 4 shorts, each against a held net), which LVS and DRC
+saw too, although the scratch route that made it ended with 0.
+
+Run 028 (`runs/028-eco1-route.rst`) showed why: the router's checks do
+not see corner spacings and via-enclosure shorts against nets held as
+special wiring. ECO 1's route step (commits 791d0cb to d547c55) now checks
+each try's wires in the database with the router's own check, the one
+that sign-off's routing check runs, takes up the held nets that it names,
+and draws the held wires near the change as obstructions in the scratch
+route, whose spacing the router does see. In run 027's folder the
+markers went from 48 between two nets in try 1 to 7 in try 2 and 10 in
+try 3, none of them against a held net from try 3 on: the four shorts
+are gone. Rerouting only the nets of try 3's markers left 8 of them, at
+the A2 and B pins of two new alloc_mask gates (`eco1_mask_225` and
+`eco1_mask_329`), which the router sees but cannot clear. The route is
+therefore still the open item of release 1.1, and no `--record` or
+`--release` run was made.
 
 Sign-off's equivalence check leaves the parity bits of a few write-buffer
 words undecided on ECO 1's netlist, which the signoff command's SAT engine
