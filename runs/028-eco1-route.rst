@@ -146,9 +146,11 @@ between the A2 and B nets of two new alloc_mask gates, ``eco1_mask_225``
 (``eco1_victim_net_92`` and ``pipeline.destinations6[124]``, at (241.2,
 28.5) um) and ``eco1_mask_329`` (``eco1_victim_net_76`` and
 ``pipeline.destinations6[228]``, at (262.4, 91.7) um). Both gates had
-been moved one cell width in tries 2 and 3 without a change, so the
-conflict lies in the AO21x1's own pin access next to its neighbours, not
-in the held wiring. A first version of the rule that keeps the wires of
+been moved one cell width in tries 2 and 3 without a change, and a second
+probe that also mirrored both gates in place (MX to R180) and rerouted
+their 12 nets found the same 8 markers at the same coordinates, so the
+conflict is not at the gates' own pins and not in the held wiring. Where
+the two nets meet there is not yet known. A first version of the rule that keeps the wires of
 the changed nets that no marker names, tried by hand in the same folder,
 stopped with a Tcl error after its first scratch route because its
 script file was replaced while the session ran; it was not run again and

@@ -48,9 +48,10 @@ and draws the held wires near the change as obstructions in the scratch
 route, whose spacing the router does see. In run 027's folder the
 markers went from 48 between two nets in try 1 to 7 in try 2 and 10 in
 try 3, none of them against a held net from try 3 on: the four shorts
-are gone. Rerouting only the nets of try 3's markers left 8 of them, at
-the A2 and B pins of two new alloc_mask gates (`eco1_mask_225` and
-`eco1_mask_329`), which the router sees but cannot clear. The route is
+are gone. Rerouting only the nets of try 3's markers left 8 of them, on
+the A2 and B nets of two new alloc_mask gates (`eco1_mask_225` and
+`eco1_mask_329`), which the router sees but cannot clear, also with both
+gates mirrored. The route is
 therefore still the open item of release 1.1, and no `--record` or
 `--release` run was made.
 
