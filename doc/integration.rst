@@ -187,6 +187,11 @@ coherence.
 - The home agent holds back a writable grant (``DATA_MOD`` or ``UPGRADE``
   with acks not 0, ``DATA_AFTER``, and ``WRITE_OK`` with acks not 0) until
   the named pending entry completes.
+- The AHB master starts no transfer whose address phase is sampled before
+  the fourth rising edge of ``hclk`` after ``hresetn`` rises, since the
+  block's two-flop synchronizer may release its front end only then. A
+  master that leaves reset through three ``hclk`` flops keeps this rule. An
+  earlier transfer can be ignored with an OKAY response.
 
 What the slice does not check
 -----------------------------

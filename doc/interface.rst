@@ -290,6 +290,9 @@ opcode, a read (RDS, RDO, NCR) from the holder of an EC or EM line or the
 owner of an SM line through RDS or NCR, an EVC from the owner of an EM or SM
 line, a WBE from a node that is neither owner nor in a pending mask of the
 line, and any request whose set holds a way with a parity error.
+A request that fails the request checks (request parity, slice field,
+opcode) makes no directory read, so a parity error in its set is neither
+counted in ``PARITY_ERRORS`` nor reported in ``PARITY_WHERE`` for it.
 
 UPG on an SC line is served as RDO with data (``DATA_MOD``), since the
 requester may have lost its copy to an invalidation that crossed the upgrade.
@@ -353,8 +356,8 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   older request in flight evicts is retried too;
 - it would allocate a pending entry and none is left beyond those reserved by
   older requests in flight;
-- its bank's write buffer (six slots) has no free slot when it is issued (its directory
-  read is then not made, and the buffer drains in that cycle);
+- its bank's write buffer is full when it is issued (its directory read is
+  then not made, and the buffer drains in that cycle);
 - it misses and all four ways of its set are busy;
 - it is on a coarse line and is taken in the cycle after an older request on
   the same line that changes the entry, or it is an EVC, WBE or WRI taken in
@@ -364,12 +367,32 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   that holds a way and is on the same line or chose the younger request's
   line as its victim, and that older request was answered RETRY or
   ``WB_OK`` with the entry unchanged, and either had found a change to make
-  or was itself retried under this rule or the coarse rule above. An older
+  or was itself retried under this rule or the coarse rule above. An RDS on a
+  coarse line from a node that the expansion leaves out counts as a change to
+  make, although the entry stays the same. A WBE answered ``WB_OK`` by the
+  pending-mask row, which this rule or the coarse rule would otherwise have
+  retried, passes the rule on like one that was retried. An older
   request retried without a change to make retries none of the younger
   ones. The entry
   that the older request passed on by forwarding is then not the one stored,
   so the younger one is retried too. Such retries can follow one another
   along a run of requests on one set.
+
+For a WBE the pending-mask row comes after a full write buffer and a set
+parity error, and before the busy-line, coarse and chain rules above.
+
+The line's pending entry and the pending masks are read at the count stage
+(c+6). A completion taken in cycle c+5 or earlier therefore no longer retries
+the request, and an acknowledgment taken in c+4 or earlier has cleared the
+WBE's bit.
+
+Each bank's write buffer has six slots. A request that passes the request
+checks is granted its read at issue only when its bank's buffer has room, and
+then reserves a slot until its commit (c+7). A request that changes its entry
+then puts its word in a free slot, or in place of a buffered word of the same
+set and way unless that word drains in the same cycle. A bank drains one word
+in each cycle in which it is not read. At issue the buffer is full when its
+words and reservations make six.
 
 An older request is in flight for a younger one when it was taken in the five
 cycles before it. A way is busy for a younger miss while a valid pending entry
@@ -381,8 +404,11 @@ also when the older request left the line invalid (a WBE, EVC, NCR or WRI
 that forwarded it), and when the older request missed and chose the way for
 the same line. A request whose line lies in a way that an older request in
 flight chose as its victim takes the line as missing, and that way stays busy
-for it. A request retried for a full write buffer made no directory read, so
-it holds no way. Nor does a request that fails the request checks (request
+for it and for younger misses on the set while it is in flight. A request that
+takes its way from a retried older request on the same line, while that way
+still holds another line, counts as having chosen that line as its victim for
+the chain rule, so younger requests on that line are retried. A request
+retried for a full write buffer made no directory read, so it holds no way. Nor does a request that fails the request checks (request
 parity, slice field, opcode), one whose set has a parity error, or a miss
 that finds all four ways busy. Such a request chooses no way, passes no line
 on by forwarding and retries no younger request.
@@ -462,7 +488,9 @@ low in the next cycle, so that no request reads the pool in the flagged
 request's write cycle. A request is flagged when it is an RDS, EVC or WBE on
 a spilled entry, an RDS that would be the fifth sharer of a pointers entry,
 or any RDS, EVC or WBE behind an older request on the same line still in
-flight. A request that was not flagged never writes the pool. A run of pool
+flight. The lines are compared without the slice field, and an older request
+that fails the request checks counts too, so it can drop ``req_ready`` for one
+cycle. A request that was not flagged never writes the pool. A run of pool
 writers is therefore taken at one request every two cycles.
 
 Otherwise ``req_ready`` is low only during reset and the sweep that follows
@@ -517,10 +545,20 @@ address   register            type  fields
 
 All registers reset to zero on ``rst_n``, except ``PRESENT0`` to
 ``PRESENT7``, which reset to all ones, so the slice number must be written
-after every core reset before traffic starts. The counters stop at all ones. ``CONTROL.inject`` inverts the parity bit of
-the next entry that a request writes to a directory macro, and then clears
-itself. A request whose set then holds that entry
+after every core reset before traffic starts. The counters stop at all ones.
+
+``CONTROL.inject`` inverts the parity bit of the next entry that a request
+commits (c+7) after the write is performed, and then clears itself. Which
+word reaches a macro first is not fixed across banks. From the request after
+that one, every request on the same set, those already in flight included,
 is answered ERROR until the next core reset.
+
+A request takes the present-node mask in its fetch cycle (c+4), or in its
+update cycle (c+5) when it takes a coarse entry from a request two cycles
+older. A ``PRESENT`` write is performed in one ``clk`` cycle of its access, so
+a request taken from five cycles before the access starts until its response
+may see either mask. Each request sees one mask whole, and its multicast and
+ack count follow that mask.
 
 Resets
 ------
@@ -566,11 +604,17 @@ reset        minimum length and effect
              ``hclk`` cycles, and the core keeps running.
 ===========  ==============================================================
 
-The front end takes transfers from the third rising edge of ``hclk`` after
-``hresetn`` rises, and a transfer started in that first cycle is served
-normally. The AHB master must therefore leave reset through a synchronizer of
-at least two ``hclk`` flops, as AHB-Lite masters do. A transfer started while
+The front end's synchronizer resolves the rising edge of ``hresetn`` at the
+second or third rising edge of ``hclk`` after it, so transfers are taken from
+the third edge at the earliest and from the fourth in the worst case. A
+transfer is served normally when its address phase is sampled at the fourth
+rising edge or later. The master must not start one earlier, for example by
+leaving reset through three ``hclk`` flops, one more than the block's
+synchronizer. A transfer started while
 the core is in reset or sweeping gets ERROR. A core reset alone ends an access in progress with an ERROR response.
+An access that the core side performed just before its synchronized reset
+may still be answered OKAY, and a write so performed is then undone by the
+reset. Every later access until the sweep ends gets ERROR.
 A write is performed if the core side made the access before its own
 synchronized copy of ``hresetn`` arrived, and never after, so a write dropped
 by ``hresetn`` may still have taken effect.

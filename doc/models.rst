@@ -268,8 +268,10 @@ Decisions
 These points were open in the plan. The models fix them as follows, and the
 specification should state them.
 
-- The busy checks complete at select. By then every older request has
-  passed select, so its pending allocation is known.
+- The busy checks complete at select in the model. By then every older
+  request has passed select, so its pending allocation is known. The block
+  reads the line's pending entry and the pending masks later, at count
+  (c+6), as the interface specification gives under Retry.
 - Reservations are released when a request is retried or commits.
 - A younger request forwards from the youngest older request at fetch,
   update, count, commit or respond (P1). Format and pool index come from an

@@ -103,8 +103,7 @@ c+1    issue     address and read enable to the four macros of the bank,
                  pending entry and write-buffer slot reserved, request
                  parity, slice and opcode checked
 c+2    read      bank mux, four tag compares and parity checks, write-buffer
-                 bypass, pending-table lookup of the line, busy ways of the
-                 set, requester in a pending mask
+                 bypass, busy ways of the set
 c+3    select    same-set forwarding of way and tag, way select or victim
                  choice from the bank's victim pointer, pool address driven
                  for a spilled hit, pool writers flagged
@@ -113,7 +112,8 @@ c+4    fetch     pool vector registered, pointer, coarse and slot formats
 c+5    update    vector chosen (forwarded, pool or expanded), request applied,
                  invalidation mask formed, first half of the old count
 c+6    count     second half of the count, new count and ack count, pointer
-                 extraction, free-vector choice
+                 extraction, free-vector choice, pending-table lookup of the
+                 line, requester in a pending mask
 c+7    commit    RETRY or not, entry and parity to the bank write buffer,
                  vector to the pool, pending entry written, response register
                  loaded
@@ -121,8 +121,9 @@ c+8    respond   ``rsp_valid`` high; a response with the victim flag has
                  advanced its bank's victim pointer from here on
 =====  ========  ==============================================================
 
-Nothing waits after the handshake. The busy checks run beside the read, and
-their outcome is applied at commit. A request is answered RETRY, with its
+Nothing waits after the handshake. The busy ways of the set are found beside
+the read and the line's pending entry at count, and their outcome is applied
+at commit. A request is answered RETRY, with its
 reservations released, when its line has a valid pending entry or an older
 request in flight on that line will allocate one, when no pending entry is
 left beyond those reserved, when its bank's write buffer has no free slot at
@@ -363,8 +364,10 @@ takes no transfer until the reset ends. The core keeps running, so requests,
 multicasts, acknowledgments and completions are not disturbed. An access in
 progress is abandoned. A write whose request level had already reached the
 core side before that side entered reset has been performed, and any other
-has not. An AHB transfer started in the first ``hclk`` cycle after
-``hresetn`` rises is served normally.
+has not. The synchronized reset ends two or three ``hclk`` cycles after
+``hresetn`` rises, so a transfer is served normally when its address phase is
+sampled at the fourth rising edge of ``hclk`` after the pin rises or later.
+The master must not start one earlier.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
