@@ -93,7 +93,7 @@ signoff-run: final
 # Our own scripts on the final database and netlist, and each one on a damaged input. The
 # hand-off checks are kept apart, since the package takes its power from the sign-off record.
 OWN_CHECKS        = check-bumps check-clock clock-report check-layout check-scan check-four-state risks unit-cells
-OWN_CHECKS_BROKEN = check-clock-broken clock-report-broken check-layout-broken check-scan-broken \
+OWN_CHECKS_BROKEN = check-clock-broken clock-report-broken check-layout-broken check-outline-broken check-scan-broken \
                     check-four-state-broken unit-cells-broken
 HANDOFF_CHECKS    = handoff-package check-handoff check-handoff-broken
 

@@ -13,7 +13,8 @@ CHECK_TIMING     = CHECK_ODB=$(1) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(2)
 CLOCK_CORNERS    = SS TT FF
 REPORT_CORNERS   = SS FF
 
-.PHONY: check-clock clock-report check-layout check-clock-broken clock-report-broken check-layout-broken
+.PHONY: check-clock clock-report check-layout check-clock-broken clock-report-broken check-layout-broken \
+        check-outline-broken
 
 # Skew and insertion delay, one session for each corner
 check-clock: $(CLOCK_CORNERS:%=check-clock-%)
@@ -75,3 +76,18 @@ check-layout-broken: $(CHECK_STAGE)
 	! openroad -python -exit flow/check_floorplan.py $(FLOW_BUILD)/layout_broken.odb $(NETLIST) \
 	  > $(FLOW_BUILD)/logs/check_pins_broken.log 2>&1
 	grep "^FAIL .*pins on the sides.*hclk off the south edge.*rsp_valid on M7" $(FLOW_BUILD)/logs/check_pins_broken.log
+
+# Both outline checks must fail on a copy of the floorplan whose die and core are one site wider
+OUTLINE_BROKEN = $(FLOW_BUILD)/outline_broken.odb
+
+check-outline-broken: $(CHECK_STAGE)
+	@mkdir -p $(FLOW_BUILD)/logs
+	echo 'read_db $(CHECK_FLOORPLAN); set block [ord::get_db_block]; \
+	  set site [[[lindex [$$block getRows] 0] getSite] getWidth]; set die [$$block getDieArea]; \
+	  set wider [odb::new_Rect [$$die xMin] [$$die yMin] [expr {[$$die xMax] + $$site}] [$$die yMax]]; \
+	  $$block setDieArea $$wider; $$block setCoreArea $$wider; write_db $(OUTLINE_BROKEN)' | \
+	  $(CHECK_OPENROAD) > $(FLOW_BUILD)/logs/outline_broken.log 2>&1
+	! openroad -python -exit flow/check_floorplan.py $(OUTLINE_BROKEN) $(NETLIST) > $(FLOW_BUILD)/logs/check_outline_broken.log 2>&1
+	grep "^FAIL die .* not the frozen outline" $(FLOW_BUILD)/logs/check_outline_broken.log
+	! openroad -python -exit checks/layout.py $(CHECK_ODB) $(OUTLINE_BROKEN) > $(FLOW_BUILD)/logs/layout_outline_broken.log 2>&1
+	grep "^FAIL die .* not the frozen outline .* in the floorplan" $(FLOW_BUILD)/logs/layout_outline_broken.log

@@ -10,6 +10,9 @@ from pathlib import Path
 import odb
 
 FLOW = Path(__file__).resolve().parent.parent / "flow"
+sys.path.insert(0, str(FLOW))
+from check_floorplan import frozen_outline
+
 HOLD_SHARE = 0.10
 SLVT_SHARE = 0.28
 
@@ -26,12 +29,6 @@ def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, str(path))
     return db.getChip().getBlock()
-
-
-def outline(block):
-    um = block.getDbUnitsPerMicron()
-    return tuple(value / um for rect in (block.getDieArea(), block.getCoreArea())
-                 for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
 
 
 def main(final_path, floorplan_path):
@@ -69,13 +66,10 @@ def main(final_path, floorplan_path):
     share = len(slvt) / len(cells)
     check(share <= SLVT_SHARE, f"SLVT {len(slvt)} of {len(cells)} cells, {100 * share:.1f}% (limit {100 * SLVT_SHARE:.0f}%)")
 
-    # Outline against the floorplan's, which is frozen
-    def text(corners):
-        return f"die {' '.join(f'{value:.3f}' for value in corners[:4])}, core {' '.join(f'{value:.3f}' for value in corners[4:])} um"
-
-    final_outline, frozen = outline(block), outline(load(floorplan_path))
-    check(final_outline == frozen, text(final_outline) + (", as in the floorplan" if final_outline == frozen else
-                                                          f", not the floorplan's {text(frozen)}"))
+    # Outline of the final database and of its floorplan
+    for label, checked in (("final database", block), ("floorplan", load(floorplan_path))):
+        held, line = frozen_outline(checked)
+        check(held, f"{line} in the {label}")
 
     # Utilization
     # The starting figure of 53% is held on the synthesized netlist by the floorplan check. Here

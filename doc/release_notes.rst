@@ -100,10 +100,12 @@ Known weaknesses
   parity registers undecided (bank 0's ``word_q[63]``, slots 0 to 4, on
   run 026's trial): each is an XOR of 63 register bits that the two
   syntheses build as differently shaped trees. The item is open in
-  ``tb/pending`` as a fault of the signoff command, and our own check
-  ``make check-cone-equiv-eco1`` proves all 24 write-buffer parity
-  registers equal by BDD. While it is open the release run cannot end
-  SIGNOFF PASS.
+  ``tb/pending`` as a fault of the signoff command. Our own check
+  ``make check-equiv-points-eco1`` reads the sign-off run's unproved points
+  and fails on any register other than the 24 write-buffer parity
+  registers, on any next state that differs, and on a missing or unread
+  list, and proves the 24 equal by BDD. While the item is open the release
+  run cannot end SIGNOFF PASS.
 - The changed nets are routed in a scratch session with every other net
   held as special wiring, and their wires are then built in the database.
   The router's checks do not see corner spacings and via-enclosure shorts

@@ -5,13 +5,14 @@ Run as: openroad -python -exit flow/check_floorplan.py PLACED.odb SYNTH.v
 
 import re
 import sys
+from decimal import Decimal
 from pathlib import Path
 
 import odb
 
 FLOW = Path(__file__).resolve().parent
+OUTLINE = ("318.384", "144.720")
 UTILIZATION = 0.53
-ASPECT = 2.2
 HALO = 1.0
 CHANNEL = 10.0
 POOL_CHANNEL = 20.0
@@ -42,6 +43,19 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def frozen_outline(block):
+    """The die and core against the outline fixed at RTL freeze, in database units: (held, text)."""
+    um = block.getDbUnitsPerMicron()
+    width, height = (Decimal(value) * um for value in OUTLINE)
+    frozen = (0, 0, int(width), int(height))
+    die, core = ((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for rect in (block.getDieArea(), block.getCoreArea()))
+    held = die == frozen and core == frozen and width == int(width) and height == int(height)
+    wanted = f"the frozen outline 0 0 {frozen[2]} {frozen[3]} ({OUTLINE[0]} x {OUTLINE[1]} um at {um} a micron)"
+    if held:
+        return held, f"die and core {' '.join(map(str, die))} database units, {wanted}"
+    return held, f"die {' '.join(map(str, die))}, core {' '.join(map(str, core))} database units, not {wanted}"
+
+
 def main(odb_path, netlist_path):
     block = load(odb_path)
     um = block.getDbUnitsPerMicron()
@@ -51,8 +65,9 @@ def main(odb_path, netlist_path):
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
-    # Outline and starting utilization, from the synthesized netlist with its flops swapped to scan
-    check(abs(width / height - ASPECT) <= 0.01 * ASPECT, f"outline {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (target {ASPECT})")
+    # Outline, then the starting utilization from the synthesized netlist with its flops swapped to scan
+    held, line = frozen_outline(block)
+    check(held, line)
     area = 0.0
     for master_name in re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fakeram_\w+)\s+\S+\s*\(", Path(netlist_path).read_text(), re.M):
         master_name = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master_name)

@@ -20,7 +20,8 @@ ECO1_ODB         = $(ECO1_BUILD)/eco.odb
 
 .PHONY: drc-seeds-eco1 eco1-rtl eco1-synth eco1-stages eco1-vt eco1 eco1-design check-eco1-design check-eco1-design-broken \
         bench-eco1 function-eco1 signoff-run-eco1 signoff-eco1 own-checks-eco1 own-checks-broken-eco1 \
-        handoff handoff-1.0 eco1-done eco1-folder check-cone-equiv-eco1 check-cone-equiv-eco1-broken
+        handoff handoff-1.0 eco1-done eco1-folder check-cone-equiv-eco1 check-cone-equiv-eco1-broken \
+        check-equiv-points-eco1 check-equiv-points-eco1-broken
 
 # The stage macro keeps its stamps and logs in $(FLOW_BUILD), which for these targets is ECO 1's
 # folder. private keeps that value from the 1.0 stages that they depend on.
@@ -131,27 +132,33 @@ function-eco1: eco1-rtl $(ECO1_DESIGN)
 # They run in a make of their own on ECO 1's folder, with 1.0's floorplan for the frozen outline,
 # the patched RTL for the cell count by unit, and the ECO's sign-off record for the hand-off.
 # eco1-done stands in there for the stages that the 1.0 checks depend on.
-ECO1_CHECKS = FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) \
-              CHECK_STAGE=eco1-done BUMPS_STAGE=eco1-done CELLS_STAGE=eco1-done \
-              CHECK_FLOORPLAN=$(ECO1_BASE)/floorplan.odb BUMPS_ODB=$(ECO1_FINAL)/thistle_dir.odb \
-              CELLS_RTL=$(ECO1_RTL) SIM_BUILD=build/eco1/simchk HANDOFF_SIGNOFF=build/signoff/thistle_dir_eco1
+ECO1_SIGNOFF = build/signoff/thistle_dir_eco1
+ECO1_CHECKS  = FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) \
+               CHECK_STAGE=eco1-done BUMPS_STAGE=eco1-done CELLS_STAGE=eco1-done \
+               CHECK_FLOORPLAN=$(ECO1_BASE)/floorplan.odb BUMPS_ODB=$(ECO1_FINAL)/thistle_dir.odb \
+               CELLS_RTL=$(ECO1_RTL) SIM_BUILD=build/eco1/simchk HANDOFF_SIGNOFF=$(ECO1_SIGNOFF)
 
 eco1-done:
 	@test -f $(ECO1_BUILD)/eco1_final.stamp -a -f $(ECO1_BUILD)/synth.stamp || \
 	  { echo "eco1: no finished ECO 1 database in $(ECO1_BUILD), run make eco1"; exit 1; }
 
-ECO1_OWN_CHECKS = check-cone-equiv-eco1 check-cone-equiv-eco1-broken
+# The checks that read the ECO's sign-off record run after its sign-off run, the others beside it
+ECO1_OWN_CHECKS   = check-cone-equiv-eco1-broken
+ECO1_EQUIV_CHECKS = check-equiv-points-eco1 check-equiv-points-eco1-broken
 
 own-checks-eco1: eco1
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks check-cone-equiv-eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks check-equiv-points-eco1
 
 own-checks-broken-eco1: eco1
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks-broken check-cone-equiv-eco1-broken
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks-broken check-cone-equiv-eco1-broken check-equiv-points-eco1-broken
 
 # Write-buffer parity registers, proved by our own check
 # Sign-off's equivalence check left the parity bits of bank 0's write-buffer words undecided on
 # run 026's trial: each is an XOR of 63 register bits, built as differently shaped trees by the
 # 1.0 synthesis and by that of the patched RTL. checks/cone_equiv.py proves every bank's, by BDD.
+# The open row of the check's registers item would also hide any other register that differs or
+# is undecided, so checks/equiv_points.py holds the points that the sign-off run left unproved
+# to undecided next states of these 24.
 ECO1_PARITY  = $(foreach bank,0 1 2 3,$(foreach slot,0 1 2 3 4 5,dir_array.bank[$(bank)].slot[$(slot)].word_q[63]))
 CONE_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CONE_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(CONE_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib.gz) \
@@ -169,6 +176,30 @@ check-cone-equiv-eco1-broken: eco1-done
 	@mkdir -p build/eco1
 	! $(CONE_EQUIV) --damage --work build/eco1/cone_equiv_broken > build/eco1/cone_equiv_broken.log
 	grep "^cone_equiv: FAIL" build/eco1/cone_equiv_broken.log | head -3
+
+EQUIV_POINTS = python3 checks/equiv_points.py check $(foreach register,$(ECO1_PARITY),--register '$(register)')
+
+check-equiv-points-eco1: check-cone-equiv-eco1
+	$(EQUIV_POINTS) $(ECO1_SIGNOFF) --database $(ECO1_FINAL)/thistle_dir.odb
+
+# A copy of the final database in which one register beside the parity bits loads its next state
+# ANDed with req_valid, compared by sign-off's equivalence check alone, must fail the check on
+# that register
+ECO1_EQUIV_BROKEN  = build/eco1/equiv_broken
+ECO1_EQUIV_DAMAGED = dir_array.bank[0].slot[0].word_q[0]
+
+check-equiv-points-eco1-broken: eco1-done
+	rm -rf $(ECO1_EQUIV_BROKEN) && mkdir -p $(ECO1_EQUIV_BROKEN)/synth $(ECO1_EQUIV_BROKEN)/final
+	cp $(ECO1_BUILD)/synth/thistle_dir.v $(ECO1_EQUIV_BROKEN)/synth/
+	openroad -python -exit checks/equiv_points.py damage $(ECO1_FINAL)/thistle_dir.odb \
+	  $(ECO1_EQUIV_BROKEN)/final/thistle_dir.odb --register '$(ECO1_EQUIV_DAMAGED)' --port req_valid \
+	  > $(ECO1_EQUIV_BROKEN)/damage.log 2>&1 || { tail -5 $(ECO1_EQUIV_BROKEN)/damage.log; exit 1; }
+	signoff run $(ECO1_CONFIG) -j 2 -D build=$(ECO1_EQUIV_BROKEN) -D base=$(ECO1_BASE) --only equiv \
+	  --out $(ECO1_EQUIV_BROKEN)/signoff > $(ECO1_EQUIV_BROKEN)/signoff.log 2>&1; \
+	  grep "^[A-Z]* *equiv \|registers:" $(ECO1_EQUIV_BROKEN)/signoff.log | cut -c1-160
+	! $(EQUIV_POINTS) $(ECO1_EQUIV_BROKEN)/signoff --database $(ECO1_EQUIV_BROKEN)/final/thistle_dir.odb \
+	  > $(ECO1_EQUIV_BROKEN)/equiv_points.log
+	grep -F "equiv_points: FAIL register $(ECO1_EQUIV_DAMAGED) differs" $(ECO1_EQUIV_BROKEN)/equiv_points.log
 
 # The release's hand-off package is ECO 1's, with its match check. handoff-1.0 writes 1.0's
 # into $(FLOW_BUILD)/handoff, for comparison.
@@ -191,9 +222,10 @@ signoff-eco1: final
 	  $(call labelled,1.1-checks,$(ECO1_CHECKS) -k $(OWN_CHECKS) $(OWN_CHECKS_BROKEN) $(ECO1_OWN_CHECKS)) & \
 	  wait; \
 	  $(call labelled,1.1-handoff,$(ECO1_CHECKS) -k $(HANDOFF_CHECKS)) & \
+	  $(call labelled,1.1-equiv,$(ECO1_CHECKS) -k $(ECO1_EQUIV_CHECKS)) & \
 	  $(call labelled,1.1-drc,drc-seeds-eco1) & \
 	  wait; \
-	  $(call all_passed,1.1-flow 1.1-signoff 1.1-checks 1.1-handoff 1.1-drc); \
+	  $(call all_passed,1.1-flow 1.1-signoff 1.1-checks 1.1-handoff 1.1-equiv 1.1-drc); \
 	fi; \
 	$(call all_passed,1.1-flow)
 

@@ -76,8 +76,9 @@ min = 0.75
 figure = "bench_response_latency_max"
 max = 8
 
-# Outline fixed at RTL freeze: 318.384 x 144.720 um, from 53% starting utilization on a
-# rectangle 2.2 times wider than tall
+# Outline fixed at RTL freeze: 318.384 x 144.720 um (46,076.5 um2), from 53% starting
+# utilization on a rectangle 2.2 times wider than tall. The die keeps that area exactly.
 [[goal]]
 figure = "die_area_um2"
+min = 46076
 max = 46077

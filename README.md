@@ -59,10 +59,15 @@ Sign-off's equivalence check leaves the parity bits of a few write-buffer
 words undecided on ECO 1's netlist, which the signoff command's SAT engine
 cannot settle for XOR trees that the two syntheses shaped differently.
 That item is open in `tb/pending` with a reason that starts with 'tool:',
-and our own check, `make check-cone-equiv-eco1` (`checks/cone_equiv.py`),
-stands in for it: it proves all 24 write-buffer parity registers of the
-ECO's netlist equal to the patched RTL's netlist by BDD, and fails on a
-copy with one XOR turned into an XNOR. With that item open, the ECO's
+and our own check, `make check-equiv-points-eco1`, stands in for it after
+the ECO's sign-off run. `checks/equiv_points.py` fails unless every point
+that sign-off's equivalence check left unproved is an undecided next state
+of one of the 24 write-buffer parity registers (a register that differs, any
+other register, a missing or unread points file all fail), and
+`checks/cone_equiv.py` proves those 24 equal to the patched RTL's netlist by
+BDD. Their broken variants fail on a copy of the final database with one
+other register made to differ, and on a copy with one XOR turned into an
+XNOR. With that item open, the ECO's
 release run cannot end SIGNOFF PASS.
 
 Release 1.0 is the block of commit c6561e0, built by one `make signoff`
@@ -97,7 +102,7 @@ are at SS with OCV and 33 ps of uncertainty unless stated.
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
 | cells | about 48,000, an estimate; the locked limits give 96,000 | 72,274 synthesized at PEND_DEPTH 16, the lowest depth allowed and the nearest to the estimate, 1.5 times it: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, where the plan allowed 790), directory array 10,666, pool 5,009; 84,940 in the final database, 65,019 logic cells by sign-off's count (buffers and ties aside) against the locked 96,000. The specification now plans the measured count | unit-cells, signoff size |
 | die area | at most 46,077 um2 | 46,076.5 um2 (318.384 x 144.720 um, frozen) | signoff goals |
-| starting utilization, aspect | 53%, 2.2:1 | 53.0%, 2.200; 56.5% in the final database | check-layout |
+| outline, starting utilization | frozen at RTL freeze: 318.384 x 144.720 um (2.2:1) from 53% | die and core 318.384 x 144.720 um, which check-floorplan and check-layout hold exactly in database units; 53.0% starting, 56.5% in the final database | check-floorplan, check-layout |
 | SLVT share | at most 28% | 10.2% (8,623 of 84,940 cells) | check-layout |
 | skew, insertion delay | 80 ps, 350 ps | clk 52.6 and 342.5 ps at SS, 46.2 and 275.5 ps at TT, 47.9 and 240.6 ps at FF; hclk 3.1 and 116.5 ps at SS; macro pins included, extracted, no derates | check-clock |
 | hold buffers | under 10% of cell area | 6.3% (739.9 of 11,799.8 um2) | check-layout |
@@ -156,11 +161,11 @@ that it must reject, and `make check-docs`. Other targets:
 | `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, threshold-voltage swaps on the routed result, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks (the parity-register proof among them), its hand-off package and DRC on five more draws of windows (outside CI; run 027 ran it from a clean checkout, with ECO 1's stages redone after two fixes) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, the equivalence stand-in after its run, its hand-off package and DRC on five more draws of windows (outside CI; run 027 ran it from a clean checkout, with ECO 1's stages redone after two fixes) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
-| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit (`make own-checks-eco1` on ECO 1's database, with the parity-register proof) |
+| `make own-checks` | our own checks: bumps, skew and insertion, clock report, layout, scan shift, four-state, hand-off, risks, cells by unit (`make own-checks-eco1` on ECO 1's database, with the equivalence stand-in) |
 
 Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
