@@ -223,13 +223,13 @@ term of one write-buffer slot's valid at 0 lets a commit fill that slot in
 the first reset cycle, but the next reset cycle clears it again, and every
 legal reset lasts at least 18 ``clk`` cycles.
 
-Release 1.0 has three faults that release 1.1 fixes (see below).
+Release 1.0 has five faults that release 1.1 fixes (see below).
 
 Changes in release 1.1
 ----------------------
 
 Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
-1.0 layout. Three things change for the controller:
+1.0 layout. Five things change for the controller:
 
 - A bank's victim pointer now advances only for a response with the victim
   flag set, from that response's cycle. In 1.0 a miss that took a victim
@@ -251,6 +251,18 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   an invalidation for the victim's line while its own miss is pending. A
   coarse victim whose only present node is the requester now gets a
   multicast and a pending entry, and its miss has the victim flag set.
+- A write of a new hash or slice value to ``CONTROL`` gets ERROR from the
+  cycle after the first request's handshake since the sweep. In 1.0 a write
+  performed in the cycle right after that handshake was still taken, while
+  the request had been checked and indexed with the old value, so its line
+  could be entered under one index and looked up later under the other, and
+  two nodes could be granted it exclusively.
+- A request taken two cycles after one that makes an SM line SC coarse now
+  takes the line as SC. In 1.0 it took SM with the coarse vector, and when it
+  and a second request were retried on the busy line they passed that entry
+  on, so a read taken a few cycles later was forwarded to the node named by
+  the vector's low byte, which holds nothing. Such a read is now answered
+  ``DATA_SHARED`` (an NCR ``NC_DATA``), as the protocol table gives for SC.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
 connection are unchanged. In run 027, on the final database of a clean

@@ -40,6 +40,12 @@ specification's RTL freeze section lists it. In short:
 - When a miss evicts a coarse line whose marked groups hold the requester,
   the requester now gets the victim's invalidation and is counted in its
   acks (ECO1-S1 of the design review). In 1.0 its copy outlived the entry.
+- A ``CONTROL`` write of a new hash or slice value performed in the cycle
+  after the first request's handshake gets ERROR. In 1.0 it was taken while
+  the request used the old value, so the line could be granted twice.
+- A request two cycles behind one that makes an SM line SC coarse takes the
+  line as SC. In 1.0 it took SM with the coarse vector and, retried, passed
+  that on, so a later read was forwarded to a node that holds nothing.
 
 Pins, port budgets, clocks, scan chains, registers and the supply
 connection do not change.

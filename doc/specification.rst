@@ -681,6 +681,17 @@ coarse      misses whose victim is a coarse line, from a node outside its
 victim      group and from holders inside it, each requester in the victim's
             invalidation and ack count; fails on 1.0 (ECO1-S1 of the design
             review)
+control     a ``CONTROL`` write of a new hash or slice value in every cycle
+lock        from six before to eight after the first request's handshake
+            after the sweep, at four phases of ``hclk`` against ``clk``; the
+            write is taken exactly when the request was checked and indexed
+            with the new value, as the request's answer, ``CONTROL`` and a
+            later read show; fails on 1.0
+coarse      an SM line made SC coarse by a read with the pool full, two
+handover    requests retried behind it and a read or NCR, one to four, two to
+            four and one to five cycles apart wherever ``req_ready`` allows,
+            every pair of retried kinds with the first two cycles after the
+            change, each answered as the protocol table gives; fails on 1.0
 ==========  ===================================================================
 
 Sign-off is the installed ``signoff`` command with its configuration in
@@ -713,14 +724,18 @@ the completion select. After freeze an RTL change needs a reason from a
 report, a design-review finding or a failing test, and is listed here with
 it.
 
-Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, found by
-reading the RTL and shown by bench tests that fail on 1.0 and pass with the
-change. ECO 1 changes what the ports show in two ways. A bank's victim
+Release 1.0 is the frozen RTL. Release 1.1 is 1.0 with ECO 1, whose five
+changes were found by reading the RTL or by simulation and are shown by
+bench tests that fail on 1.0 and pass with the change. ECO 1 changes what
+the ports show in four ways. A bank's victim
 pointer now advances only for a response with the victim flag, so after a
 miss answered RETRY or ERROR, or a miss whose coarse victim had no
 destinations, a later miss takes another way than in 1.0. The invalidation
 of a coarse victim now takes in the requester of the miss when one of the
-victim's groups holds it, with one more ack. The macro enables
+victim's groups holds it, with one more ack. A ``CONTROL`` write of a new
+hash or slice value performed in the cycle after the first request's
+handshake now gets ERROR. A read that follows an SM line made coarse
+through two retried requests is answered as for SC. The macro enables
 are an internal fix: no port shows them, since the sweep rewrites every row,
 and the bench checks them at the macro pins. The RTL change is kept as a
 patch on the frozen RTL, and the layout change as a functional ECO on the 1.0
@@ -769,4 +784,25 @@ victim      coarse line, with the requester of the miss left out, and
             node is the requester now has destinations, so its miss gets the
             victim flag and a pending entry, and advances the pointer.
             Bench test ``coarse_victim``.
+policy      1.0 sets ``STATUS.live`` from the issue cycle (c+1) of the first
+lock        request, while that cycle already checks and indexes the request
+            with ``CONTROL.slice`` and ``CONTROL.hash``. A write of a new
+            value performed in that cycle was taken, so the first request's
+            line could be entered under the old index and later looked up
+            under the new one. With ECO 1 live is set at the handshake
+            (cycle c): a write performed in c or earlier is seen by the
+            request, and one performed in c+1 or later gets ERROR. Bench
+            test ``control_lock``.
+state of    1.0's update stage takes a holder two cycles older's format,
+a holder    payload and coarse vector from its commit registers, but its
+two         state from before count, where an SM line made coarse turns SC.
+cycles      The younger request then saw SM in coarse format and, retried on
+older       the busy line, passed that entry on, so a read five cycles
+            behind took the coarse vector's low byte as the owner and was
+            forwarded to a node that holds nothing. With ECO 1 the state
+            comes from the commit register too, like format and payload. One
+            cycle behind, where count's result is in no register yet, the
+            younger request is retried by the coarse rule, and those that
+            take its entry by the chain rule, as in 1.0. Bench test
+            ``coarse_handover``.
 ==========  =================================================================

@@ -13,6 +13,24 @@ index 03bae97..3f54722 100644
        assign write = sweep_write | drain_here;
  
        always_comb begin
+diff --git a/rtl/thistle_issue.sv b/rtl/thistle_issue.sv
+index 1815f5d..fc2d206 100644
+--- a/rtl/thistle_issue.sv
++++ b/rtl/thistle_issue.sv
+@@ -68,10 +68,12 @@ module thistle_issue
+     end
+   end
+ 
++  // live is set at the first handshake, because the issue cycle after it reads hash and slice
++  // and a policy write performed in that cycle must already be refused.
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       live <= 1'b0;
+-    end else if (issue_valid) begin
++    end else if (req_valid && req_ready) begin
+       live <= 1'b1;
+     end
+   end
 diff --git a/rtl/thistle_lookup.sv b/rtl/thistle_lookup.sv
 index 74731ca..b0b31ce 100644
 --- a/rtl/thistle_lookup.sv
@@ -58,7 +76,7 @@ index 74731ca..b0b31ce 100644
        end
      end
 diff --git a/rtl/thistle_pipeline.sv b/rtl/thistle_pipeline.sv
-index 6d7344e..336d23f 100644
+index 6d7344e..4a18fb2 100644
 --- a/rtl/thistle_pipeline.sv
 +++ b/rtl/thistle_pipeline.sv
 @@ -310,6 +310,7 @@ module thistle_pipeline
@@ -88,7 +106,25 @@ index 6d7344e..336d23f 100644
    );
  
    // entry as far as it is known at select
-@@ -807,6 +809,12 @@ module thistle_pipeline
+@@ -606,7 +608,8 @@ module thistle_pipeline
+ 
+   // old line from the nearest holders
+   // One cycle older, the holder's format is chosen in this very cycle, so the line is taken as
+-  // not coarse and count retries the request if it was.
++  // not coarse and count retries the request if it was. Two cycles older, state, format and
++  // payload come from its commit registers, since count can turn an SM line made coarse into SC.
+   logic [2:0]   update_state5;
+   logic [7:0]   update_owner5;
+   logic [255:0] update_vector5;
+@@ -632,6 +635,7 @@ module thistle_pipeline
+       update_vector5 = vector6;
+       update_format5 = FMT_POINTERS;
+     end else if (vector_source5 == 2'd2) begin
++      update_state5 = state7;
+       update_format5 = format7;
+       update_payload5 = payload7;
+       if (format7 == FMT_COARSE && state7 != ST_I) begin
+@@ -807,6 +811,12 @@ module thistle_pipeline
    logic [8:0] old_count6;
    logic [8:0] new_count6;
    logic [8:0] ack_count6;
@@ -101,7 +137,7 @@ index 6d7344e..336d23f 100644
  
    thistle_popcount_back count_back (
      .partial (partial6),
-@@ -822,7 +830,7 @@ module thistle_pipeline
+@@ -822,7 +832,7 @@ module thistle_pipeline
      if (ack_one6) begin
        ack_count6 = 9'd1;
      end else begin
@@ -110,7 +146,7 @@ index 6d7344e..336d23f 100644
      end
    end
  
-@@ -941,7 +949,7 @@ module thistle_pipeline
+@@ -941,7 +951,7 @@ module thistle_pipeline
    logic wb_in_mask6;
    logic entry_error6;
  
@@ -119,7 +155,7 @@ index 6d7344e..336d23f 100644
    assign allocates6 = (multicast6 | victim_multicast6) & has_destinations6;
    assign pending_short6 = pending_free == 6'd0 || (pending_free == 6'd1 && valid7 && alloc7);
    assign coarse_retry6 = vector_source_near6 & format7 == FMT_COARSE & (changed7 | request6.opcode == OP_EVC | request6.opcode == OP_WBE | request6.opcode == OP_WRI);
-@@ -1046,7 +1054,7 @@ module thistle_pipeline
+@@ -1046,7 +1056,7 @@ module thistle_pipeline
      victim_alloc7 <= final_allocate6 & victim_multicast6;
      ack_count7 <= ack_count6;
      kind7 <= final_kind6;
@@ -128,7 +164,7 @@ index 6d7344e..336d23f 100644
      multicast_line7 <= multicast_line6;
      vector7 <= vector6;
      owner7 <= owner6;
-@@ -1109,6 +1117,10 @@ module thistle_pipeline
+@@ -1109,6 +1119,10 @@ module thistle_pipeline
    assign own_pending7 = alloc7 & !victim_alloc7 ? alloc_index : 5'd0;
    assign victim_pending7 = victim_alloc7 ? alloc_index : 5'd0;
    assign acks7 = alloc7 ? ack_count7 : 9'd0;

@@ -67,12 +67,12 @@
       "+test=retry_full +seed=1",
       "+test=absent_nodes +seed=1",
       "+test=ack_errors +seed=1",
-      "+test=registers +seed=1",
+      "+test=registers+control_lock +seed=1",
       "+test=resets+resets_ahb +seed=1",
       "+test=review +seed=1",
       "+test=victim_retry+stress +seed=1",
       "+test=reset_enables +seed=1",
-      "+test=coarse_victim +seed=1"
+      "+test=coarse_victim+coarse_handover +seed=1"
     ],
     "defines": [
       "THISTLE_BENCH"

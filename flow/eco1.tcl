@@ -1,8 +1,10 @@
 # ECO 1 on the 1.0 final database: the victim pointer moves on only for a response with the
-# victim flag, every directory and pool macro enable is held low by the core reset, and a
-# coarse victim's invalidation takes in the requester of the miss.
+# victim flag, every directory and pool macro enable is held low by the core reset, a coarse
+# victim's invalidation takes in the requester of the miss, live is set at the first
+# handshake, and a request two cycles behind the holder of its line takes the holder's final
+# state.
 # ECO1_STEP names the session:
-#   logic    the new cells, placed beside their pins, and the old pointer logic swept
+#   logic    the new cells, placed beside their pins, and the old next-state logic swept
 #   setup    SS: slew, capacitance and setup
 #   hold_FF  FF: hold
 #   route    the changed nets routed beside the wires of the rest
@@ -780,7 +782,42 @@ if {$step eq "logic"} {
   }
   puts "eco1: alloc_mask and the ack count take in the requester of a coarse victim"
 
-  # The old next-state logic of the pointers, now unread, is swept back to the registers.
+  # Policy lock
+  # live is set at the handshake: its next state becomes issue_valid's next state (the
+  # handshake in a cycle without reset) ORed with live held outside reset. The old AOI21
+  # in front of it is swept below.
+  set live [register issue.live]
+  set live_d [$live findITerm D]
+  set handshake [[[register issue.issue_valid] findITerm D] getNet]
+  lassign [location $live_d] x y
+  set live_held [add_cell live NOR2x1 [list A [pin_net $live QN] B [reset_tap 1 $x $y]]]
+  lappend old_nets [$live_d getNet]
+  dict set changed [[$live_d getNet] getName] [$live_d getNet]
+  $live_d disconnect
+  $live_d connect [add_cell live OR2x2 [list A $handshake B $live_held]]
+
+  # State of a holder two cycles older
+  # update_state5 takes state7 when vector_source5 is 2, so each old_state5 register's
+  # logic loads get that choice, both sides given inverted at QN as the registers give them.
+  set source_n [list [pin_net [register {pipeline.vector_source5[0]}] QN] [pin_net [register {pipeline.vector_source5[1]}] QN]]
+  set two [add_cell state NOR2x1 [list A [lindex $source_n 1] B [add_cell state INVx1 [list A [lindex $source_n 0]]]]]
+  set two_n [add_cell state INVx1 [list A $two]]
+  for {set k 0} {$k < 3} {incr k} {
+    set old_n [pin_net [register "pipeline.old_state5\[$k\]"] QN]
+    set state_loads [logic_loads $old_n]
+    if {![llength $state_loads]} { error "eco1: old_state5\[$k\] drives no logic" }
+    foreach iterm $state_loads {
+      $iterm disconnect
+    }
+    set chosen [add_cell state AO22x1 [list A1 $two A2 [pin_net [register "pipeline.state7\[$k\]"] QN] B1 $two_n B2 $old_n]]
+    foreach iterm $state_loads {
+      $iterm connect $chosen
+    }
+  }
+  puts "eco1: live set at the handshake, and update_state5 takes state7 from a holder two cycles older"
+
+  # The old next-state logic of the pointers and of live, now unread, is swept back to the
+  # registers.
   # Nets are queued by name, since one can be queued twice and destroyed in between.
   set removed {}
   set queue [lmap net $old_nets {$net getName}]

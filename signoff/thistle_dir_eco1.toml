@@ -25,16 +25,19 @@ reason = "ECO 1 changes logic inside the signed-off 1.0 layout: the controller's
 # coarse victim's requester takes 308: two cells for the ack count, the condition, a buffer
 # and an inverter beside each of the eight lookup_node registers, 16 low and 16 high decoder
 # gates, one leaf gate in the has-destinations reduction and one gate in front of each of the
-# 256 alloc_mask registers. That is 356, and the repairs of the changed paths may add up to
-# 44 buffers (14 at SS in run 026's last trial). The old next-state logic of the eight pointer
-# registers is swept, 28 cells in build A's routed database. No 1.0 cell is resized or
-# moved. The nets routed again are the changed ones (670 after the logic change on run 026's
-# trial), those of the repair buffers (27 at SS there), and the held nets that the router
-# has to take up where a new gate's pins have no access (16 after the first of that trial's
-# route tries, and up to four tries).
+# 256 alloc_mask registers. live's next state takes two (a NOR with the reset and an OR with
+# issue_valid's next state), and update_state5's choice of state7 six (three for the decode of
+# vector_source5 and an AO22 for each of the three state bits). That is 364, and the repairs
+# of the changed paths may add up to 46 buffers (14 at SS in run 026's last trial). The old
+# next-state logic of the eight pointer registers is swept, 28 cells in build A's routed
+# database, and so is live's old AOI21, 29 in all. No 1.0 cell is resized or moved. The nets
+# routed again are the changed ones (670 after the logic change on run 026's trial, and about
+# 20 more for live and the state choice), those of the repair buffers (27 at SS there), and
+# the held nets that the router has to take up where a new gate's pins have no access (16
+# after the first of that trial's route tries, and up to four tries).
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 410
 
 [[goal]]
 figure = "cells_removed"

@@ -16,10 +16,24 @@ module thistle_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // hclk runs at 2.222 ns with a phase that no clk edge shares
+  // hclk runs at 2.222 ns with a phase that no clk edge shares. Since clk
+  // runs at whole picoseconds (1.112 ns), the phase drifts by 1 ps a clk
+  // cycle. With hclk_align set, one low phase is stretched so that hclk rises
+  // hclk_phase_ns plus 1.111 ns after the next rising edge of clk.
+  bit hclk_align = 0;
+  real hclk_phase_ns = 0.0;
+
   initial begin
     #0.737;
-    forever #1.111 hclk = ~hclk;
+    forever begin
+      #1.111;
+      hclk = ~hclk;
+      if (!hclk && hclk_align) begin
+        @(posedge clk);
+        #(hclk_phase_ns);
+        hclk_align = 0;
+      end
+    end
   end
 
   // ports
@@ -2815,6 +2829,275 @@ module thistle_tb;
       tb_fail(failures.size() == 1 ? failures[0] : $sformatf("%s; %0d more: %s", failures[0], failures.size() - 1, failures[1]));
   endtask
 
+  // A write of a new hash or slice value in CONTROL, around the handshake of
+  // the first request after the sweep. Either the write is taken and the
+  // request uses the new value, or the write gets ERROR and the request uses
+  // the old one. From a core reset with CONTROL at slice 5 and hash 0, hclk
+  // is aligned to a rising edge of clk and the write starts at its next
+  // falling edge, so within a pass the write reaches the registers in the
+  // same cycle after that clk edge in every trial. The request is offered
+  // spacing cycles after it, and so meets the write one cycle later at each
+  // spacing.
+  task automatic control_lock_trial(bit slice_change, real phase, int spacing, string label, output bit taken);
+    bit [39:0] line;
+    bit [39:0] probe;
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit error;
+    bit completed;
+    int first;
+    int second;
+    longint start;
+    bit [3:0] want;
+    bit [47:0] response;
+    string answer;
+    string field;
+    taken = 0;
+    sb.name = label;
+    hclk_phase_ns = phase;
+    #(0.3);
+    core_reset(20.0);
+    wait_sweep();
+    wait_cycles(4);
+    reg_write(A_CONTROL, 32'h50);
+
+    // Line 0x0000554255 is bank 1, set 9 without the hash and bank 0, set 92 with it.
+    value = slice_change ? 32'h60 : 32'h51;
+    line = make_line(26'h155, 8'd9, 2'd1, slice_change ? 4'd6 : 4'd5);
+    sb.policy_unsettled = 1;
+    hclk_align = 1;
+    @(negedge hclk);
+    @(posedge clk);
+    start = cycle;
+    first = issue(OP_RDS, 8'd9, line, 1'b0);
+    request_queue[request_queue.size() - 1].not_before = start + spacing;
+    ahb_access(1'b1, A_CONTROL, value, 3'd2, unused, error, completed);
+    if (!completed) tb_fail($sformatf("%s: CONTROL write did not complete", label));
+    taken = completed && !error;
+    if (taken) register_written(A_CONTROL, value);
+    sb.policy_unsettled = 0;
+    sb.process_arrivals();
+    wait_responses();
+    if (accept_edge[first] != start + spacing)
+      tb_fail($sformatf("%s: request taken at cycle %0d, offered at %0d", label, accept_edge[first], start + spacing));
+    check_register(A_CONTROL, label);
+    check_register(A_STATUS, label);
+
+    // what the first request used
+    if (taken) answer = "OKAY";
+    else answer = "ERROR";
+    if (slice_change) field = "slice";
+    else field = "hash";
+    want = slice_change && !taken ? R_ERROR : R_DATA_EXCL;
+    if (final_result[first] != want)
+      tb_fail($sformatf("%s: CONTROL write of %h answered %s, and RDS from 9 on %h (slice field %0d) answered %s, expected %s", label,
+                        value, answer, line, line[3:0], result_name(final_result[first]), result_name(want)));
+
+    // A read from node 10 on the line, under the value that the write left, is
+    // forwarded to node 9 only if the first request used that value too.
+    probe = line;
+    probe[3:0] = sb.slice_id;
+    second = issue(OP_RDS, 8'd10, probe, 1'b0);
+    wait_id(second);
+    response = final_response[second];
+    if (final_result[first] == R_DATA_EXCL && probe == line) begin
+      if (response[19:16] != R_DATA_OWNER || response[27:20] != 8'd9 || response[36:28] != 9'd1)
+        tb_fail($sformatf("%s: CONTROL write of %h answered %s, then RDS from 10 on %h answered %s from node %0d with %0d acks, expected DATA_OWNER from node 9 with 1 ack, so the first request did not use the %s that the write left",
+                          label, value, answer, probe, result_name(response[19:16]), response[27:20], response[36:28], field));
+    end else if (response[19:16] != R_DATA_EXCL)
+      tb_fail($sformatf("%s: RDS from 10 on %h, where the first request installed nothing, answered %s", label, probe,
+                        result_name(response[19:16])));
+    settle();
+  endtask
+
+  task automatic test_control_lock();
+    real phases [4] = '{0.10, 0.94, 1.21, 2.05};
+    string label;
+    int trials;
+    trials = 0;
+    foreach (phases[pass])
+      for (int which = 0; which < 2; which++) begin
+        string kind;
+        string refused;
+        string accepted;
+        int first_taken;
+        if (which == 0) kind = "hash";
+        else kind = "slice";
+        refused = "";
+        accepted = "";
+        first_taken = -1;
+        for (int spacing = 1; spacing <= 16; spacing++) begin
+          bit taken;
+          label = $sformatf("control_lock pass %0d (hclk %0.2f ns after clk), %s write, request at spacing %0d", pass, phases[pass], kind,
+                            spacing);
+          control_lock_trial(1'(which), phases[pass], spacing, label, taken);
+          if (taken) begin
+            accepted = {accepted, $sformatf(" %0d", spacing)};
+            if (first_taken < 0) first_taken = spacing;
+          end else begin
+            refused = {refused, $sformatf(" %0d", spacing)};
+            // a write that meets the request earlier than a taken one must be taken too
+            if (first_taken >= 0)
+              tb_fail($sformatf("%s: write refused, though it was taken with the request at spacing %0d", label, first_taken));
+          end
+          trials++;
+        end
+        sb.name = test_name;
+        if (refused == "")
+          tb_fail($sformatf("control_lock pass %0d, %s write: the write was taken at every spacing, so the first request's handshake was not met",
+                            pass, kind));
+        if (accepted == "")
+          tb_fail($sformatf("control_lock pass %0d, %s write: the write was refused at every spacing, so the first request's handshake was not met",
+                            pass, kind));
+        $display("control_lock: pass %0d (hclk %0.2f ns after clk), %s write: refused with the request at spacings%s; taken at spacings%s",
+                 pass, phases[pass], kind, refused, accepted);
+      end
+    $display("control_lock: %0d trials, each from a core reset", trials);
+  endtask
+
+  // An SM line that a read makes SC coarse, with two requests behind the
+  // change that are retried while its forward counts, then a read or NCR.
+  // The pool is full, so the fifth sharer makes the line coarse.
+  int handover_served = 0;
+  int handover_window = 0;
+
+  function automatic bit [7:0] handover_node(bit [3:0] op, bit last);
+    case (op)
+      OP_EVC: return 8'd183;
+      OP_WBE: return 8'd59;
+      OP_NCR: return 8'd250;
+      default: return last ? 8'd60 : 8'd100;
+    endcase
+  endfunction
+
+  task automatic coarse_handover_case(int index, int gaps [3], bit [3:0] ops [4]);
+    bit [39:0] line;
+    bit [7:0] nodes [4];
+    int offsets [4];
+    int ids [4];
+    longint start;
+    string label;
+    bit hit;
+    entry_t entry;
+    bit [47:0] response;
+    line = line_of(32'h8100 + index, 160 + index / 4, index % 4);
+    label = $sformatf("coarse_handover case %0d (%s %0d after the change, %s %0d after it, %s %0d after that)", index,
+                      opcode_name(ops[1]), gaps[0], opcode_name(ops[2]), gaps[1], opcode_name(ops[3]), gaps[2]);
+    sb.name = label;
+
+    // SM, owner 59, sharers 59, 183, 190 and 204 in pointers
+    expect_result(OP_RDO, 8'd59, line, R_DATA_MOD);
+    expect_result(OP_RDS, 8'd183, line, R_DATA_OWNER, 1);
+    expect_result(OP_RDS, 8'd190, line, R_DATA_OWNER, 1);
+    expect_result(OP_RDS, 8'd204, line, R_DATA_OWNER, 1);
+    settle();
+    sb.lookup(line, hit, entry);
+    if (!hit || entry.state != ST_SM || entry.owner != 8'd59 || entry.format != FMT_POINTERS || $countones(entry.sharers) != 4) begin
+      tb_fail($sformatf("%s: line %h is not SM of owner 59 with four sharers in pointers", label, line));
+      return;
+    end
+
+    // the change, the two retried requests and the read
+    offsets[0] = 0;
+    for (int k = 1; k < 4; k++) offsets[k] = offsets[k - 1] + gaps[k - 1];
+    nodes[0] = 8'd198;
+    for (int k = 1; k < 4; k++) nodes[k] = handover_node(ops[k], k == 3);
+    start = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      ids[k] = issue(ops[k], nodes[k], line, 1'b0);
+      request_queue[request_queue.size() - 1].not_before = start + offsets[k];
+    end
+    wait_responses();
+    for (int k = 1; k < 4; k++)
+      if (accept_edge[ids[k]] - accept_edge[ids[0]] != offsets[k])
+        tb_fail($sformatf("%s: %s from %0d taken %0d cycles after the change, offered at %0d", label, opcode_name(ops[k]), nodes[k],
+                          accept_edge[ids[k]] - accept_edge[ids[0]], offsets[k]));
+
+    response = final_response[ids[0]];
+    if (response[19:16] != R_DATA_OWNER || response[27:20] != 8'd59 || response[36:28] != 9'd1)
+      tb_fail($sformatf("%s: RDS from 198, the fifth sharer, answered %s from node %0d with %0d acks, expected DATA_OWNER from node 59 with 1 ack",
+                        label, result_name(response[19:16]), response[27:20], response[36:28]));
+    response = final_response[ids[3]];
+    if (response[19:16] != R_RETRY) begin
+      bit [3:0] want;
+      want = ops[3] == OP_NCR ? R_NC_DATA : R_DATA_SHARED;
+      handover_served++;
+      if (gaps[0] == 2) handover_window++;
+      if (response[19:16] != want || response[27:20] != nodes[3] || response[36:28] != 9'd0 || response[42])
+        tb_fail($sformatf("%s: %s from %0d on the SC coarse line answered %s from node %0d with %0d acks, expected %s from node %0d with none",
+                          label, opcode_name(ops[3]), nodes[3], result_name(response[19:16]), response[27:20], response[36:28],
+                          result_name(want), nodes[3]));
+    end
+    settle();
+
+    // The line stays SC coarse, so a non-caching read goes to memory.
+    request(OP_NCR, 8'd251, line, response);
+    if (response[19:16] != R_NC_DATA || response[36:28] != 9'd0)
+      tb_fail($sformatf("%s: NCR from 251 after the case answered %s from node %0d with %0d acks, expected NC_DATA with none", label,
+                        result_name(response[19:16]), response[27:20], response[36:28]));
+    settle();
+  endtask
+
+  // The change is a pool writer, so req_ready is low four cycles after it, as
+  // it is four cycles after each retried RDS, EVC or WBE, which are pool
+  // writers behind an older request on the line. A request due in such a
+  // cycle cannot be taken there.
+  function automatic bit handover_reachable(bit [3:0] ops [4], int offsets [4]);
+    for (int k = 1; k < 4; k++)
+      for (int j = 0; j < k; j++)
+        if (offsets[k] == offsets[j] + 4 && (j == 0 || ops[j] != OP_NCR)) return 0;
+    return 1;
+  endfunction
+
+  task automatic test_coarse_handover();
+    bit [39:0] pool_lines [$];
+    bit [3:0] retried [4] = '{OP_EVC, OP_NCR, OP_WBE, OP_RDS};
+    int cases;
+    int combinations;
+    int unreachable;
+    for (int k = 0; k < 256; k++) pool_lines.push_back(line_of(32'h1000 + k, 64 + k / 4, k % 4));
+    make_spilled_lines(pool_lines, 8'd100, 5);
+    settle();
+    if (sb.pool_used != 256) tb_fail($sformatf("pool holds %0d vectors after filling", sb.pool_used));
+    ack_delay_min = 1;
+    ack_delay_max = 1;
+    cases = 0;
+    combinations = 0;
+    unreachable = 0;
+
+    // Every gap and read is tried. With the first retried request two cycles
+    // after the change every pair of retried kinds is tried, elsewhere one pair
+    // in turn.
+    for (int first_gap = 1; first_gap <= 4; first_gap++)
+      for (int second_gap = 2; second_gap <= 4; second_gap++)
+        for (int read_gap = 1; read_gap <= 5; read_gap++)
+          for (int read = 0; read < 2; read++) begin
+            int gaps [3];
+            int offsets [4];
+            int tried;
+            gaps = '{first_gap, second_gap, read_gap};
+            offsets = '{0, first_gap, first_gap + second_gap, first_gap + second_gap + read_gap};
+            tried = 0;
+            for (int pair = 0; pair < 16; pair++) begin
+              bit [3:0] ops [4];
+              int turn;
+              turn = (pair + combinations) % 16;
+              ops = '{OP_RDS, retried[turn % 4], retried[turn / 4], read == 0 ? OP_RDS : OP_NCR};
+              if (!handover_reachable(ops, offsets)) continue;
+              coarse_handover_case(cases, gaps, ops);
+              cases++;
+              tried++;
+              if (first_gap != 2) break;
+            end
+            if (tried == 0) unreachable++;
+            combinations++;
+          end
+    sb.name = test_name;
+    $display("coarse_handover: %0d cases over %0d combinations of gaps and read, %0d reads served (%0d with the first retried request two cycles after the change); %0d combinations cannot be taken, as a request falls in the change's pool bubble",
+             cases, combinations, handover_served, handover_window, unreachable);
+    if (handover_window == 0) tb_fail("coarse_handover: no read was served with the first retried request two cycles after the change");
+  endtask
+
   // random stress on a few sets
   task automatic test_stress(int count);
     bit [39:0] lines [$];
@@ -2874,6 +3157,8 @@ module thistle_tb;
       "victim_retry": test_victim_retry();
       "reset_enables": test_reset_enables();
       "coarse_victim": test_coarse_victim();
+      "control_lock": test_control_lock();
+      "coarse_handover": test_coarse_handover();
       default: tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -298,6 +298,9 @@ package thistle_tb_pkg;
     claim_t claims [$];
     outcome_t outcomes [$];
     bit blocked;
+    // A CONTROL write that races a request holds the responses until its own
+    // answer tells which hash and slice the request had to use.
+    bit policy_unsettled;
     deferred_t deferred;
     longint recent_edge [8];
     bit [35:0] recent_line [8];
@@ -450,6 +453,7 @@ package thistle_tb_pkg;
       multicasts_seen.delete();
       claims.delete();
       blocked = 0;
+      policy_unsettled = 0;
       for (int k = 0; k < 8; k++) begin
         recent_edge[k] = LONG_AGO;
         recent_line[k] = '0;
@@ -1030,7 +1034,7 @@ package thistle_tb_pkg;
     endfunction
 
     function void process_arrivals();
-      while (!blocked && arrivals.size() != 0) process(arrivals.pop_front());
+      while (!blocked && !policy_unsettled && arrivals.size() != 0) process(arrivals.pop_front());
     endfunction
 
     function void report_outcome(request_t q, bit [3:0] result, bit [47:0] response);

@@ -11,19 +11,25 @@ SS corner (0.63 V, 100 C).
 
 Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (`eco/eco1.patch`) and a functional ECO on the signed-off 1.0 database
-(`flow/eco1.tcl`). It supersedes 1.0, whose bench now shows three faults
+(`flow/eco1.tcl`). It supersedes 1.0, whose bench now shows five faults
 against the interface specification. A miss answered `RETRY` (or `ERROR`)
 still advances its bank's victim pointer, so a later miss evicts another line
 than the interface's rule names. In the first cycle of the synchronized core
 reset a buffered word can still be written to a directory macro and an issued
 read can still enable one. The invalidation of a coarse victim leaves out the
 requester of the miss, whose copy of the evicted line then outlives the entry
-(ECO1-S1, found while the change was reviewed). ECO 1 advances the pointer
-only for a response with the victim flag, holds every macro enable low
-through the synchronized reset, and adds the requester to a coarse victim's
-destinations and ack count. The specification's RTL freeze section and the
-integration notes give the change, and the design review the two readings
-of it.
+(ECO1-S1, found while the change was reviewed). A `CONTROL` write of a new
+hash or slice value performed in the cycle after the first request's
+handshake is taken although the request used the old value. A request two
+cycles behind one that makes an SM line SC coarse takes the line as SM, and
+when retried passes that on, so a later read is forwarded to a node that
+holds nothing. ECO 1 advances the pointer only for a response with the
+victim flag, holds every macro enable low through the synchronized reset,
+adds the requester to a coarse victim's destinations and ack count, sets
+`STATUS.live` at the first handshake, and takes a two-cycle-older holder's
+state from its commit register. The specification's RTL freeze section and
+the integration notes give the changes, and the design review two readings
+of the first three.
 
 Release 1.1 is not signed off. Run 027 (`runs/027-clean-signoff.rst`) is
 one `make signoff` from a clean checkout: it rebuilt 1.0 with every figure
