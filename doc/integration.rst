@@ -265,8 +265,8 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   ``DATA_SHARED`` (an NCR ``NC_DATA``), as the protocol table gives for SC.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
-connection are unchanged. In run 027, on the final database of a clean
-1.0 build, the ECO added 373 cells and removed 28, resized 109 (104 of them
+connection are unchanged. In run 027, with the first three changes only,
+on the final database of a clean 1.0 build, the ECO added 373 cells and removed 28, resized 109 (104 of them
 threshold-voltage swaps after its route), moved no 1.0 cell and changed no
 clock cell, and routed 733 nets again. Setup at SS went from +8.6 ps to
 +10.2 ps and hold at FF from +6.0 ps to +4.7 ps; the clock's insertion

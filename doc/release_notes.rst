@@ -3,10 +3,14 @@ thistle-dir release 1.1
 
 Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (``eco/eco1.patch``) and a functional ECO on the signed-off 1.0 layout
-(``flow/eco1.tcl``). Its figures come from run 027: ``make signoff`` from a
-clean checkout rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of
-0717e09, at which the stages through detailed route were made), and ECO 1's
-stages of commit 4ed9c2e ran on that build's final database.
+(``flow/eco1.tcl``). ECO 1 now carries five changes, and its layout ECO
+of the five has not yet run on a 1.0 final database (run 029 proved the
+gate change of the last two on 1.0's synthesized netlist and rebuilt 1.0
+through global route). The figures below come from run 027, whose ECO 1
+carried the first three changes: ``make signoff`` from a clean checkout
+rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of 0717e09, at
+which the stages through detailed route were made), and ECO 1's stages of
+commit 4ed9c2e ran on that build's final database.
 
 Release 1.1 is not signed off. ECO 1's sign-off run on that database
 (``runs/027/signoff_eco1.txt``) ended SIGNOFF FAIL with 24 checks passing:
@@ -23,7 +27,8 @@ wires in the database with the router's own check and draws the held
 wires near the change as obstructions in the scratch route. After three
 tries 10 markers were left, each between two changed nets, and none
 against a held net; the route had not yet passed its own check, so the
-ECO's later stages and its sign-off were not run again.
+ECO's later stages and its sign-off were not run again. Rerouting the
+nets of those markers left 8, at the A2 and B pins of two new AO21 gates.
 
 The change
 ----------

@@ -148,9 +148,10 @@ between the A2 and B nets of two new alloc_mask gates, ``eco1_mask_225``
 ``pipeline.destinations6[228]``, at (262.4, 91.7) um). Both gates had
 been moved one cell width in tries 2 and 3 without a change, and a second
 probe that also mirrored both gates in place (MX to R180) and rerouted
-their 12 nets found the same 8 markers at the same coordinates, so the
-conflict is not at the gates' own pins and not in the held wiring. Where
-the two nets meet there is not yet known. A first version of the rule that keeps the wires of
+their 12 nets found the same 8 markers at the same coordinates. Those
+coordinates lie between each gate's A2 and B pins, which the flip swaps,
+so the probe could not tell whether the conflict is at the pins (run 029
+reads them so). A first version of the rule that keeps the wires of
 the changed nets that no marker names, tried by hand in the same folder,
 stopped with a Tcl error after its first scratch route because its
 script file was replaced while the session ran; it was not run again and

@@ -366,6 +366,19 @@ the macros and taps.
      - not reached
      - not reached
      - d547c55 (ECO 1's route), run 027's 1.0 stages
+   * - 029
+     - eco1-mends
+     - the two new mends' gate change on 1.0's synthesized netlist, proved by sign-off's equiv against a synthesis of the frozen RTL with only those mends; 1.0 rebuilt from a clean checkout through global route
+     - +12.8 ps (1.0 at global route)
+     - 0
+     - +8.3 ps at FF (1.0 at global route)
+     - 0
+     - not reached
+     - not kept
+     - 72,140 placed, 82,166 after the tree
+     - not kept
+     - 10.0% after the tree
+     - e79baaf (1.0 stages), dea598c (ECO 1)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -31,35 +31,25 @@ state from its commit register. The specification's RTL freeze section and
 the integration notes give the changes, and the design review two readings
 of the first three.
 
-Release 1.1 is not signed off. Run 027 (`runs/027-clean-signoff.rst`) is
-one `make signoff` from a clean checkout: it rebuilt 1.0 with every figure
-of run 023, and ran ECO 1 on that build's final database. The figures of
-release 1.1 below come from it, with ECO 1's stages of commit 199c710 on
-the 1.0 stages of ab3aa93 (through detailed route made at 0717e09, whose
-1.0 stage inputs are the same). ECO 1's sign-off run there ended SIGNOFF
-FAIL: setup, hold, clocks, power, IR drop, the bench on the gate netlists,
-the frozen ports, pins, pin order, outline and clock tree, and the ECO's
-goals (373 cells added, 28 removed, 0 moved, 733 nets routed again)
-passed, and so did our own checks on its database; but the spliced route
-of the changed nets had 89 violations by sign-off's routing check (85
-corner spacings and 4 shorts, each against a held net), which LVS and DRC
-saw too, although the scratch route that made it ended with 0.
-
-Run 028 (`runs/028-eco1-route.rst`) showed why: the router's checks do
-not see corner spacings and via-enclosure shorts against nets held as
-special wiring. ECO 1's route step (commits 791d0cb to d547c55) now checks
-each try's wires in the database with the router's own check, the one
-that sign-off's routing check runs, takes up the held nets that it names,
-and draws the held wires near the change as obstructions in the scratch
-route, whose spacing the router does see. In run 027's folder the
-markers went from 48 between two nets in try 1 to 7 in try 2 and 10 in
-try 3, none of them against a held net from try 3 on: the four shorts
-are gone. Rerouting only the nets of try 3's markers left 8 of them, on
-the A2 and B nets of two new alloc_mask gates (`eco1_mask_225` and
-`eco1_mask_329`), which the router sees but cannot clear, also with both
-gates mirrored. The route is
-therefore still the open item of release 1.1, and no `--record` or
-`--release` run was made.
+Release 1.1 is not signed off. ECO 1's patch and layout ECO (commit
+dea598c and later) carry all five changes, and the layout ECO of the five
+has not yet run on a 1.0 final database. Run 029
+(`runs/029-eco1-mends.rst`) proved the gate change of the last two on
+1.0's synthesized netlist with sign-off's equivalence check, and rebuilt
+1.0 from a clean checkout with run 023's figures through global route,
+but the session ended before 1.0's final database. The last ECO 1
+database, run 027's, carried the first three changes: its sign-off run
+passed setup, hold, clocks, power, IR drop, the gate-level bench, the
+frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
+and failed on its route, whose changed nets had 89 violations by
+sign-off's routing check. Run 028 (`runs/028-eco1-route.rst`) found why
+(the router's checks do not see corner spacings and via-enclosure shorts
+against nets held as special wiring) and rebuilt the route step, which
+now checks each try's wires in the database with the router's own check
+and draws the held wires near the change as obstructions; three tries
+left 10 markers, all between changed nets, and rerouting their nets left
+8, at the A2 and B pins of two new AO21 gates. No `--record`
+or `--release` run has been made for 1.1.
 
 Sign-off's equivalence check leaves the parity bits of a few write-buffer
 words undecided on ECO 1's netlist, which the signoff command's SAT engine
