@@ -323,6 +323,59 @@ proc hold_net {net} {
   return $shapes
 }
 
+# Held nets, clock nets aside, with a wire or via on M1 to M3 over each of the boxes (in
+# database units), as a dict from the box's index to the nets' names. Each net's guides are
+# looked at first, so only nets routed near a box are walked.
+proc held_over {boxes routing} {
+  set found {}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK" || \
+        [dict exists $routing [$net getName]]} continue
+    set near {}
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      set index 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$g xMax] >= $x0 && [$g xMin] <= $x1 && [$g yMax] >= $y0 && [$g yMin] <= $y1 && $index ni $near} {
+          lappend near $index
+        }
+        incr index
+      }
+    }
+    if {![llength $near]} continue
+    set over {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {![llength [lsearch -all -inline -regexp $layers {^M[123]$}]]} continue
+        foreach index $near {
+          lassign [lindex $boxes $index] x0 y0 x1 y1
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1 && \
+              $index ni $over} {
+            lappend over $index
+          }
+        }
+      }
+    }
+    foreach index $over {
+      dict lappend found $index [$net getName]
+    }
+  }
+  return $found
+}
+
 # The route step's check of its own wires: drt::check_drc, the check that sign-off's routing
 # check runs, on a copy of the database in a session of its own, in windows of 20 um that
 # hold the shapes of the nets routed in this try, each window 1 um wider on every side. It
@@ -1143,8 +1196,9 @@ if {$step eq "logic"} {
   # 118 markers in try 1 to 99 in try 2: none came back at the 13 clock windows, but the 80
   # nets taken up were routed as blind to their own held neighbours. So the scratch session
   # also draws every held wire near the change as obstructions, from the first try on. A new
-  # cell whose pin meets a clock wire, or two changed nets, in a marker moves (see below). A
-  # try stops after twelve rounds (run 026: 18 to 22 violations from the ninth round on and
+  # cell whose pin meets a clock wire in a marker moves; where two changed nets meet at a new
+  # cell's pins, the held nets over those pins are taken up, and the cell moves only if there
+  # are none (see below). A try stops after twelve rounds (run 026: 18 to 22 violations from the ninth round on and
   # 41 after the twentieth), and there are five. A route that still has markers after its
   # last try stops the stage.
   read_db $build/eco1_repair.odb
@@ -1232,12 +1286,17 @@ if {$step eq "logic"} {
 
     # Clock wires are never taken up, so a new cell with a pin under one can get no access
     # there (run 026: a decoder gate's output shorted to a pending entry's clock leaf on M2
-    # in every try). Nor can taking up held nets help a short between two of the changed
-    # nets themselves at a new cell's pin (run 027: a decoder net at an alloc_mask AO21's A2
-    # pin against a count-stage net, left by try 2 with no held net in it). Such a cell
-    # moves one cell width east of its site, which stays blocked while the legalizer finds
-    # it a place with every other cell locked.
+    # in every try). Such a cell moves one cell width east of its site, which stays blocked
+    # while the legalizer finds it a place with every other cell locked.
+    # A marker between two changed nets at a new cell's pins names no held net, but the
+    # held wires over the cell leave its pins too few ways out: in run 028 the A2 and B nets
+    # of two alloc_mask AO21 gates met on one M2 track between the pins in every try, moved
+    # or mirrored, since a move of one cell width keeps the pins on the same tracks. The held
+    # nets, clocks aside, with wires on M1 to M3 over the cell's pins in the marker, and 1.5
+    # M1 pitches to either side, are taken up and routed with the changed nets in the next
+    # try; a cell with none there moves.
     set moved {}
+    set crowded {}
     set pattern {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
     foreach {- first second x0 y0 x1 y1} [regexp -all -inline $pattern "$report\n$check_text"] {
       set pair [list [$block findNet $first] [$block findNet $second]]
@@ -1259,9 +1318,39 @@ if {$step eq "logic"} {
           set pin [$iterm getBBox]
           if {[$pin xMax] < [lindex $box 0] || [$pin xMin] > [lindex $box 2] || \
               [$pin yMax] < [lindex $box 1] || [$pin yMin] > [lindex $box 3]} continue
-          lappend moved $inst
+          if {$clocked} {
+            lappend moved $inst
+          } elseif {[dict exists $crowded $inst]} {
+            lassign [dict get $crowded $inst] px0 py0 px1 py1
+            dict set crowded $inst [list [expr {min($px0, [$pin xMin])}] [expr {min($py0, [$pin yMin])}] \
+              [expr {max($px1, [$pin xMax])}] [expr {max($py1, [$pin yMax])}]]
+          } else {
+            dict set crowded $inst [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+          }
         }
       }
+    }
+    foreach inst $moved {
+      dict unset crowded $inst
+    }
+    set side [ord::microns_to_dbu 0.054]
+    set boxes [lmap {inst pins} $crowded {
+      lassign $pins px0 py0 px1 py1
+      list [expr {$px0 - $side}] $py0 [expr {$px1 + $side}] $py1
+    }]
+    set over [expr {[llength $boxes] ? [held_over $boxes $routing] : {}}]
+    set index 0
+    foreach inst [dict keys $crowded] {
+      if {![dict exists $over $index]} {
+        lappend moved $inst
+      } else {
+        set names [dict get $over $index]
+        foreach name $names {
+          if {$name ni $again} { lappend again $name }
+        }
+        puts "eco1: route try $try: held nets over [$inst getName], taken up: [join $names { }]"
+      }
+      incr index
     }
 
     # The check decides: the scratch route's violations are the router's view of special
