@@ -5,8 +5,8 @@ Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (``eco/eco1.patch``) and a functional ECO on the signed-off 1.0 layout
 (``flow/eco1.tcl``). ECO 1 now carries five changes, and its layout ECO
 of the five has not yet run on a 1.0 final database (run 029 proved the
-gate change of the last two on 1.0's synthesized netlist and rebuilt 1.0
-through global route). The figures below come from run 027, whose ECO 1
+gate change of the last two on 1.0's synthesized netlist; runs 029 and 030
+rebuilt 1.0 from clean checkouts through global route). The figures below come from run 027, whose ECO 1
 carried the first three changes: ``make signoff`` from a clean checkout
 rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of 0717e09, at
 which the stages through detailed route were made), and ECO 1's stages of
@@ -29,6 +29,9 @@ tries 10 markers were left, each between two changed nets, and none
 against a held net; the route had not yet passed its own check, so the
 ECO's later stages and its sign-off were not run again. Rerouting the
 nets of those markers left 8, at the A2 and B pins of two new AO21 gates.
+Since commit 2a6de2b the route step takes up the held nets over the pins
+where two changed nets meet, before it moves such a cell; no routed
+database has tried that yet.
 
 The change
 ----------

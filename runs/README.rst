@@ -379,6 +379,19 @@ the macros and taps.
      - not kept
      - 10.0% after the tree
      - e79baaf (1.0 stages), dea598c (ECO 1)
+   * - 030
+     - eco1-route-rule
+     - the new tests on both synthesized netlists; the route step's take-up of held nets over a new cell's pins; 1.0 rebuilt from a clean checkout through global route (detailed route not finished)
+     - +12.8 ps (1.0 at global route)
+     - 0
+     - +8.3 ps at FF (1.0 at global route)
+     - 0
+     - not reached
+     - not kept
+     - 72,140 placed, 82,166 after the tree
+     - not kept
+     - 10.0% after the tree
+     - cb77794 (1.0 stages), 2a6de2b (route step)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -35,11 +35,13 @@ Release 1.1 is not signed off. ECO 1's patch and layout ECO (commit
 dea598c and later) carry all five changes, and the layout ECO of the five
 has not yet run on a 1.0 final database. Run 029
 (`runs/029-eco1-mends.rst`) proved the gate change of the last two on
-1.0's synthesized netlist with sign-off's equivalence check, and rebuilt
-1.0 from a clean checkout with run 023's figures through global route,
-but the session ended before 1.0's final database. The last ECO 1
-database, run 027's, carried the first three changes: its sign-off run
-passed setup, hold, clocks, power, IR drop, the gate-level bench, the
+1.0's synthesized netlist with sign-off's equivalence check. Run 030
+(`runs/030-eco1-route-rule.rst`) ran the bench on both synthesized
+netlists (1.1's passes all twelve runs; 1.0's fails the six that
+`tb/pending` lists) and rebuilt 1.0 from a clean checkout with run 023's
+figures through global route (its detailed route was in its third round when the session ended); neither session reached 1.0's final database. The last
+ECO 1 database, run 027's, carried the first three changes: its sign-off
+run passed setup, hold, clocks, power, IR drop, the gate-level bench, the
 frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
 and failed on its route, whose changed nets had 89 violations by
 sign-off's routing check. Run 028 (`runs/028-eco1-route.rst`) found why
@@ -48,7 +50,10 @@ against nets held as special wiring) and rebuilt the route step, which
 now checks each try's wires in the database with the router's own check
 and draws the held wires near the change as obstructions; three tries
 left 10 markers, all between changed nets, and rerouting their nets left
-8, at the A2 and B pins of two new AO21 gates. No `--record`
+8, at the A2 and B pins of two new AO21 gates. Since commit 2a6de2b the
+route step takes up the held nets over the pins where two changed nets
+meet, and moves the cell only if there are none; no routed database has
+tried that yet. No `--record`
 or `--release` run has been made for 1.1.
 
 Sign-off's equivalence check leaves the parity bits of a few write-buffer
