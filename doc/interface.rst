@@ -390,8 +390,10 @@ Each bank's write buffer has six slots. A request that passes the request
 checks is granted its read at issue only when its bank's buffer has room, and
 then reserves a slot until its commit (c+7). A request that changes its entry
 then puts its word in a free slot, or in place of a buffered word of the same
-set and way unless that word drains in the same cycle. A bank drains one word
-in each cycle in which it is not read. At issue the buffer is full when its
+set and way unless that word drains in the same cycle. The slots are numbered
+0 to 5. In each cycle in which a bank is not read, it drains the word in its
+lowest-numbered occupied slot. A new word takes the lowest-numbered slot that
+was empty at the start of the cycle. At issue the buffer is full when its
 words and reservations make six.
 
 An older request is in flight for a younger one when it was taken in the five
