@@ -15,6 +15,7 @@ include checks/sim.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco1.mk
+include flow/archive.mk
 
 # RTL checks
 lint:

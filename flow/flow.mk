@@ -20,12 +20,18 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp flow/floorplan.tcl flow/libraries.t
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.stamp flow/place.tcl flow/mirroring.tcl flow/libraries.tcl flow/scan.tcl \
                    flow/constraints/func.sdc flow/constraints/common.sdc
 
-# $(call flow_stage,NAME,INPUT FILES,OUTPUT,COMMAND,SETTINGS); the settings are hashed too
+# $(call flow_stage,NAME,INPUT FILES,OUTPUT,COMMAND,SETTINGS); the settings are hashed too.
+# A stage restored from a stage archive (flow/archive.py) has its stamp, and either its output
+# or a NAME.restored mark where the archive left the output out; with changed inputs such a
+# stage cannot run, since the database before it is not there.
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)/logs
 	@hash=$$( { sha256sum $(2); echo '$(5)'; } | sha256sum | cut -c1-32); \
-	if [ -f $(3) ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	if [ -f $(3) -o -f $(FLOW_BUILD)/$(1).restored ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
+	elif [ -f $(FLOW_BUILD)/$(1).restored ]; then \
+	  echo "$(1): restored from a stage archive without its output, and its inputs have changed since: make clean, then build again"; \
+	  exit 1; \
 	else \
 	  rm -f $(FLOW_BUILD)/$(1).stamp; \
 	  echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
