@@ -392,6 +392,19 @@ the macros and taps.
      - not kept
      - 10.0% after the tree
      - cb77794 (1.0 stages), 2a6de2b (route step)
+   * - 031
+     - stage-archive
+     - 1.0 rebuilt from a clean checkout through global route and kept in a stage archive; detailed route parts from run 027's counts at round 0 and was not finished
+     - +12.8 ps (1.0 at global route)
+     - 0
+     - +8.3 ps at FF (1.0 at global route)
+     - 0
+     - not reached
+     - not kept
+     - 72,140 placed, 82,166 after the tree
+     - not kept
+     - 10.0% after the tree
+     - d7a409b (1.0 stages), fa675f4 (archive)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -38,8 +38,11 @@ has not yet run on a 1.0 final database. Run 029
 1.0's synthesized netlist with sign-off's equivalence check. Run 030
 (`runs/030-eco1-route-rule.rst`) ran the bench on both synthesized
 netlists (1.1's passes all twelve runs; 1.0's fails the six that
-`tb/pending` lists) and rebuilt 1.0 from a clean checkout with run 023's
-figures through global route (its detailed route was in its third round when the session ended); neither session reached 1.0's final database. The last
+`tb/pending` lists). Run 031 (`runs/031-stage-archive.rst`) rebuilt 1.0
+from a clean checkout through global route, kept in a stage archive
+(below) so that a later build goes on from it on another machine, and its
+detailed route ended its third round with other counts than run 027's; no
+session has reached 1.0's final database since run 027. The last
 ECO 1 database, run 027's, carried the first three changes: its sign-off
 run passed setup, hold, clocks, power, IR drop, the gate-level bench, the
 frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
@@ -133,7 +136,7 @@ are at SS with OCV and 33 ps of uncertainty unless stated.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 together with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog (`iverilog`, for the scan shift and four-state checks), KLayout, Python 3 with docutils, and `rumur` for the
+`read_slang`, Verilator, Icarus Verilog (`iverilog`, for the scan shift and four-state checks), KLayout, Python 3 with docutils, tar and zstd (for the stage archive), and `rumur` for the
 protocol models (`apt-get install rumur`, outside CI).
 
 ## Use
@@ -148,7 +151,9 @@ broken variant), `make bench-eco1` (the lock, design and bench checks of release
 on the patched RTL), `make place` (ORFS synthesis, floorplan, power grid, pins, scan and placement),
 `make early` (signoff's early check of constraints and taps on the placed
 database), `make check-floorplan` on the placed database and on a damaged copy
-that it must reject, and `make check-docs`. Other targets:
+that it must reject, `make check-archive` and `make check-archive-broken`
+(the stage archive against its manifest, and a restore that must fail), and
+`make check-docs`. Other targets:
 
 | target | what it does |
 |---|---|
@@ -170,6 +175,23 @@ that it must reject, and `make check-docs`. Other targets:
 
 Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
+
+From an empty build folder the 1.0 stages take about seven hours on this
+machine to the final database (run 027), so `archive/` keeps a stage
+archive of them, `archive/1.0-global_route.tar.zst` with its manifest
+`archive/1.0-global_route.txt`: the stamps of every stage through global
+route, the logs, the synthesized netlist, the floorplan database and the
+global route's database of a clean build (run 031), written by
+`flow/archive.py`. `make restore-archive` unpacks the newest archive into
+an empty `build/flow`, checks every file against the manifest, and marks
+the stages whose databases it leaves out; `make final` then goes on from
+the stage after it, and redoes every stage whose inputs have changed, or
+stops where a changed stage's earlier database is not there (then `make
+clean` and build from the start). `make check-archive` checks the archive
+against its manifest, and `make check-archive-broken` shows the restore
+failing on a manifest with one file's hash changed. `make archive-STAGE
+ARCHIVE_COMMIT=HASH` (global_route, route or final) packs a build folder's
+stages through STAGE.
 
 ## Open items
 
