@@ -91,7 +91,11 @@ mutants (2 of 2, survivor 95 in the control set, as before) passed, 18 min.
 passed, 0 failed, 39.7 min beside the detailed route; ``make place`` in it
 printed the same placement figures through the changed stage macro. The
 two archive checks that CI now runs were added after it and were run on
-a clean clone with an empty ``HOME``: CHECK_TEXT
+a clean clone of e650cf1 with an empty ``HOME``: both passed, the broken
+variant failing the restore at ``cts.stamp``. In the same clone ``make
+restore-archive`` and then ``make global-route`` printed ``inputs
+unchanged`` for synthesis, floorplan, placement, clock tree and global
+route, and the global route's figures above from the restored log.
 
 Not run
 -------
