@@ -6,8 +6,8 @@ Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (``flow/eco1.tcl``). ECO 1 now carries five changes, and its layout ECO
 of the five has not yet run on a 1.0 final database (run 029 proved the
 gate change of the last two on 1.0's synthesized netlist; runs 029 and 030
-rebuilt 1.0 from clean checkouts through global route, and run 031 kept
-its build through global route in a stage archive). The figures below come from run 027, whose ECO 1
+rebuilt 1.0 from clean checkouts through global route, and run 031 through
+detailed route, whose build is kept in a stage archive). The figures below come from run 027, whose ECO 1
 carried the first three changes: ``make signoff`` from a clean checkout
 rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of 0717e09, at
 which the stages through detailed route were made), and ECO 1's stages of

@@ -2,8 +2,8 @@
 =================
 
 A fourth clean rebuild of 1.0 toward its final database, kept this time
-through global route in a stage archive so that the next build goes on
-from there, and a CI rehearsal of the archive's flow change.
+through detailed route in a stage archive so that the next build goes on
+from its timing ECO, and a CI rehearsal of the archive's flow change.
 
 Why an archive
 --------------
@@ -46,9 +46,8 @@ placement           15:27           20 min, beside 1.1's synthesis and
                                     function checks
 clock tree          15:54           27 min
 global route        16:53           59 min
-detailed route      not ended       on 11 threads from 16:53, beside the CI
-                                    rehearsal from 18:26 to 19:06; round 3
-                                    at 90% at 20:08
+detailed route      20:15           3 h 22 min on 11 threads, beside the
+                                    CI rehearsal from 18:26 to 19:06
 ==================  ==============  ==========================================
 
 Synthesis, placement, the clock tree and global route printed run 023's
@@ -57,28 +56,31 @@ cells, 7.8% SLVT; the clock tree 82,166 cells, 4.8% hold buffers, 10.0%
 SLVT, registers 307.9 to 366.1 ps; global route +12.8 ps at SS and +8.3 ps
 of hold at FF after repair, 5.9% hold buffers, and the global route's
 total of 6,150,111 resources with 1,466,779 used (23.85%), as in run 018's
-record. Detailed route did not:
-37,795, 7,307 and 6,439 violations after its first three rounds (ending
-17:50, 18:48 and 19:45), where runs 023 and 027 had 37,017, 7,414, 6,282,
-254, 14, 6, 6 and 0. The cause of the difference was
+record. Detailed route ended
+with 0 violations after 8 rounds, as in runs 023 and 027, but through
+other counts: 37,795, 7,307, 6,439, 184, 4, 2, 2 and 0 (the first three
+rounds ending 17:50, 18:48 and 19:45), where runs 023 and 027 had 37,017,
+7,414, 6,282, 254, 14, 6, 6 and 0. The cause of the difference was
 not looked for; this machine's processor reads as an Intel Xeon at
-2.0 GHz, and the global route before it printed the same figures. A routed
-database made from this global route on this machine is therefore not run
-027's, and the timing ECO and final database made from it must be judged
-again by 1.0's sign-off.
+2.0 GHz, and the global route before it printed the same figures. This
+build's routed database is therefore not run 027's, and the timing ECO
+and final database made from it must be judged again by 1.0's sign-off.
 
-Detailed route could not end before this session's time to land, so the
-build was archived through global route, at 17:15, by ``python3
-flow/archive.py pack --stage global_route --commit d7a409b``: 19,576,332
-bytes, 27 files (the stamps of the five stages, the logs, the netlist and
-its report, the floorplan database and the global route's), packed in
-67 s; placement and the clock tree are left out and marked on restore.
-It is committed as ``archive/1.0-global_route.tar.zst`` with its manifest,
-whose comment line naming the restore command was written again by hand
-after ``flow/archive.py`` was changed to name the committed path; the
-hashes are the packer's. ``make check-archive`` passes on it, and ``make
-check-archive-broken`` fails the restore as it should (``archive: FAIL 1
-restored files differ ..., first cts.stamp``).
+At 17:15, while detailed route ran, the build was archived through global
+route as a fallback (19,576,332 bytes, 27 files, 67 s), and that archive
+was committed in e650cf1 while the route's end was still uncertain. Once
+the route stage ended, ``make final`` was stopped at the start of its
+timing ECO, and the build was archived through detailed route by
+``python3 flow/archive.py pack --stage route --commit d7a409b``:
+28,590,583 bytes, 31 files (the stamps of the six stages, the logs and
+reports, the netlist and its report, the floorplan database and the
+routed database of 154,531,059 bytes), packed in 81 s; placement, the
+clock tree and global route are left out and marked on restore. Its logs
+hold the first lines of the stopped timing ECO's log, which the eco stage
+writes again. It is committed as ``archive/1.0-route.tar.zst`` with its
+manifest, in place of the global route's. ``make check-archive`` passes on
+it, and ``make check-archive-broken`` fails the restore as it should
+(``archive: FAIL 1 restored files differ ..., first cts.stamp``).
 
 Function checks and CI rehearsal
 --------------------------------
@@ -103,5 +105,5 @@ Not run
 The 1.0 timing ECO and final stage on this build; ECO 1 with five
 changes on any routed database, so its route rule of commit 2a6de2b, its
 route, sign-off run, equivalence check, our own checks and hand-off;
-``--record`` and ``--release`` runs. The end of this detailed route was
-not reached, and its routed database is not kept.
+``--record`` and ``--release`` runs. A restore of the route archive
+followed by ``make final`` was not run.

@@ -394,12 +394,12 @@ the macros and taps.
      - cb77794 (1.0 stages), 2a6de2b (route step)
    * - 031
      - stage-archive
-     - 1.0 rebuilt from a clean checkout through global route and kept in a stage archive; detailed route parts from run 027's counts at round 0 and was not finished
+     - 1.0 rebuilt from a clean checkout through detailed route (0 violations, other counts per round than run 027's) and kept in a stage archive
      - +12.8 ps (1.0 at global route)
      - 0
      - +8.3 ps at FF (1.0 at global route)
      - 0
-     - not reached
+     - 0 after detailed route
      - not kept
      - 72,140 placed, 82,166 after the tree
      - not kept

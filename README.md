@@ -39,10 +39,11 @@ has not yet run on a 1.0 final database. Run 029
 (`runs/030-eco1-route-rule.rst`) ran the bench on both synthesized
 netlists (1.1's passes all twelve runs; 1.0's fails the six that
 `tb/pending` lists). Run 031 (`runs/031-stage-archive.rst`) rebuilt 1.0
-from a clean checkout through global route, kept in a stage archive
-(below) so that a later build goes on from it on another machine, and its
-detailed route ended its third round with other counts than run 027's; no
-session has reached 1.0's final database since run 027. The last
+from a clean checkout through detailed route (0 violations, but with other
+counts after each round than run 027's) and keeps that build in a stage
+archive (below), so that the timing ECO, the final database and ECO 1 can
+go on from it on another machine; no session has reached 1.0's final
+database since run 027. The last
 ECO 1 database, run 027's, carried the first three changes: its sign-off
 run passed setup, hold, clocks, power, IR drop, the gate-level bench, the
 frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
@@ -178,10 +179,10 @@ the content of its inputs changes.
 
 From an empty build folder the 1.0 stages take about seven hours on this
 machine to the final database (run 027), so `archive/` keeps a stage
-archive of them, `archive/1.0-global_route.tar.zst` with its manifest
-`archive/1.0-global_route.txt`: the stamps of every stage through global
-route, the logs, the synthesized netlist, the floorplan database and the
-global route's database of a clean build (run 031), written by
+archive of them, `archive/1.0-route.tar.zst` with its manifest
+`archive/1.0-route.txt`: the stamps of every stage through detailed route,
+the logs and reports, the synthesized netlist, the floorplan database and
+the routed database of a clean build (run 031), written by
 `flow/archive.py`. `make restore-archive` unpacks the newest archive into
 an empty `build/flow`, checks every file against the manifest, and marks
 the stages whose databases it leaves out; `make final` then goes on from
