@@ -97,7 +97,11 @@ a clean clone of e650cf1 with an empty ``HOME``: both passed, the broken
 variant failing the restore at ``cts.stamp``. In the same clone ``make
 restore-archive`` and then ``make global-route`` printed ``inputs
 unchanged`` for synthesis, floorplan, placement, clock tree and global
-route, and the global route's figures above from the restored log.
+route, and the global route's figures above from the restored log. On a
+clean clone of 144a483, with the route archive, the same two checks
+passed and failed as meant, and ``make restore-archive`` then ``make
+route`` printed ``inputs unchanged`` for all six stages and ``route: 0
+violations after detailed route``.
 
 Not run
 -------
