@@ -131,6 +131,7 @@ are at SS with OCV and 33 ps of uncertainty unless stated.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table, models, release notes |
 | `runs/` | run records and the layout picture |
+| `archive/` | stage archive of a 1.0 build through detailed route, with its manifest (written by `flow/archive.py`) |
 | `tests/cases/` | inputs that the project's own checks use |
 
 ## Tools
