@@ -193,7 +193,13 @@ clean` and build from the start). `make check-archive` checks the archive
 against its manifest, and `make check-archive-broken` shows the restore
 failing on a manifest with one file's hash changed. `make archive-STAGE
 ARCHIVE_COMMIT=HASH` (global_route, route or final) packs a build folder's
-stages through STAGE.
+stages through STAGE. `make archive-eco1 ARCHIVE_COMMIT=HASH` packs ECO 1's
+stages through its finish (its synthesized netlist and final folder) as
+`archive/1.1-final`, which needs the 1.0 final archive beside it; where it
+is there, `make restore-archive` also restores it into an empty
+`build/eco1/flow` and `make check-archive` checks it. The patched RTL copy
+is not in it: `make eco1-rtl` applies the patch again, and the synthesis
+stamp then matches, since it hashes the RTL's content.
 
 ## Open items
 
