@@ -405,6 +405,19 @@ the macros and taps.
      - not kept
      - 10.0% after the tree
      - d7a409b (1.0 stages), fa675f4 (archive)
+   * - 032
+     - timing-eco
+     - 1.0's timing ECO on run 031's build: four repair sessions, route try 1 stopped by DRT-1231, try 2 from guides stopped at landing in its fourth round
+     - -3.5 ps before the route (1.0, clock-root session)
+     - -12.0 ps before the route
+     - +12.0 ps at FF before the route (1.0)
+     - 0 (run 031's global route)
+     - 6,359 router violations after try 2's third round
+     - 11,801.0 um2 of cells before the route
+     - not kept
+     - not kept
+     - not kept
+     - 72ce1bd (1.0 stages as d7a409b)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

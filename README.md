@@ -43,7 +43,9 @@ from a clean checkout through detailed route (0 violations, but with other
 counts after each round than run 027's) and keeps that build in a stage
 archive (below), so that the timing ECO, the final database and ECO 1 can
 go on from it on another machine; no session has reached 1.0's final
-database since run 027. The last
+database since run 027. Run 032 (`runs/032-timing-eco.rst`) ran the
+timing ECO on that build, and its route was still in its second try when
+the session had to end. The last
 ECO 1 database, run 027's, carried the first three changes: its sign-off
 run passed setup, hold, clocks, power, IR drop, the gate-level bench, the
 frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
