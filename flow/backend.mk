@@ -16,7 +16,7 @@ SDC_INPUTS          = flow/constraints/func.sdc flow/constraints/common.sdc
 CTS_INPUTS          = $(FLOW_BUILD)/place.stamp flow/cts.tcl flow/mirroring.tcl flow/route_layers.tcl $(SDC_INPUTS)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
 ROUTE_INPUTS        = $(FLOW_BUILD)/global_route.stamp flow/route.tcl flow/route_layers.tcl $(SDC_INPUTS)
-ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/extract.tcl flow/route_layers.tcl $(SDC_INPUTS)
+ECO_INPUTS          = $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/eco_access_pins.txt flow/extract.tcl flow/route_layers.tcl $(SDC_INPUTS)
 FINAL_INPUTS        = $(FLOW_BUILD)/eco.stamp flow/finish.tcl $(SDC_INPUTS)
 
 .PHONY: cts global-route route eco final picture
@@ -44,15 +44,15 @@ route: global-route
 # clock's root net guided again on M6 and M7, then the changes routed on the same threads
 # as the route stage, so that a rerun gives the same database, then setup again at SS on
 # the routed result by threshold-voltage swaps. The route session ends with status 3 when
-# the router stops on a pin without access (DRT-1231); the second try routes every signal
-# net again from its guides.
+# the router stops on a pin without access (DRT-1231), and each further try, in a fresh
+# session, routes again the nets at every pin named so far; four tries at most.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco.odb,\
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=setup $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_FF $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=hold_TT $(OPENROAD) flow/eco.tcl && \
 	  FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=clock_root $(OPENROAD) flow/eco.tcl && \
-	  for try in 1 2; do \
+	  for try in 1 2 3 4; do \
 	    FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_CORES) flow/eco.tcl; \
 	    status=$$?; [ $$status -eq 3 ] || break; \
 	  done && [ $$status -eq 0 ] && \

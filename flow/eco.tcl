@@ -101,7 +101,7 @@ if {[dict exists $sessions $step]} {
   set block [ord::get_db_block]
   if {$step eq "setup"} {
     save_guides $build/eco/route_guides.txt
-    file delete $build/eco/route_all
+    file delete $build/eco/access_pins.txt
   }
 
   read_corner $corner
@@ -463,45 +463,93 @@ if {[dict exists $sessions $step]} {
   # The router keeps the wires it finds and routes the nets without them. Its rounds are
   # capped at 20, since run 015's last few violations took over 3 minutes a round.
   # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net
-  # that the ECO did not touch and that keeps its wires. The clean rebuilds met it on one
-  # pin a try: runs 021 and 022 on the SE pins of dir_array.bypass_word[227] and
-  # dir_array.bank[0].slot[2].word_q[16] in round 0, then run 022 on the SE pin of
-  # pending.entry[12].slot.requester[2] and the D pin of
-  # dir_array.bank[1].slot[3].word_q[8] in round 2. Taking up the named nets' wires
-  # cleared each pin but cost up to 40 minutes a try, and pin access itself had left no
-  # cell pin without a preferred access point. Each pin ran 20 to 40 nm past the edge of a
-  # routing worker, with its access point on the other side. Of the pins on nets that
+  # that the ECO did not touch and that keeps its wires. Each such pin had one preferred
+  # access point, and a piece of it without that point lay 20 to 40 nm past the edge of a
+  # routing worker (workers of 7 gcells, shifted from round to round), so the worker on
+  # that side held a piece of the pin but no point to reach it by. Of the pins on nets that
   # keep their wires, 52,255 have a piece under 50 nm past a gcell edge without their
-  # access point, so the few that stop the router cannot be picked out beforehand.
-  # The route stage, which routes every net from its guides in one session, never met
-  # it. So when the first try stops with DRT-1231, the session ends with status 3 and
-  # leaves a mark, and the second try, in a fresh session, takes up the wires of every
-  # signal net and routes them all from their guides: the routed guides of the nets that
-  # the ECO did not touch and the new guides of those it did. A stop in that try fails.
-  set reroute_mark $build/eco/route_all
-  if {[file exists $reroute_mark]} {
-    set taken 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
+  # access point, so the few that stop the router cannot be picked out beforehand. The
+  # route stage, which routes every net from its guides in one session, never met it.
+  # A stop is met as 'signoff help closing' gives it: the wires of the net at the named pin
+  # are taken up as well, and the router runs again. The pins named are added to a list in
+  # the build folder and the session ends with status 3, without a database; the recipe
+  # runs it again in a fresh session (a second try in the same session starts from what the
+  # stopped router left in memory, run 020). Each try takes up the wires of the nets at
+  # every pin on that list and on flow/eco_access_pins.txt, the pins at which the router
+  # stopped in an earlier run of this stage on the same routed database: the ECO repeats
+  # exactly, so a fresh build stops at them again, after up to 1 h 40 min. Only the net at
+  # the pin is taken up, not the other nets of its cell (run 022 took up every net of
+  # the flop, its clock leaf among them, and still stopped on other pins).
+  set access_list $build/eco/access_pins.txt
+  # A pin's name as the database holds it, with the brackets of a name escaped, or "" if
+  # the block has no such pin; "PIN/PORT" names a port
+  proc access_pin {block name} {
+    set plain [string map {\\ {}} $name]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $plain]] {
+      if {[regexp {^PIN/(.+)$} $candidate -> port]} {
+        if {[$block findBTerm $port] ne "NULL" || [$block findBTerm $plain] ne "NULL"} { return $candidate }
+      } elseif {[$block findITerm $candidate] ne "NULL"} {
+        return $candidate
       }
     }
-    puts "eco: second try, the wires of all $taken routed signal nets taken up, every net routed from its guides"
+    return ""
   }
+  set pins {}
+  foreach list [list $flow_dir/eco_access_pins.txt $access_list] {
+    if {![file exists $list]} continue
+    set report [open $list]
+    foreach line [split [read $report] \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      dict set pins $line 1
+    }
+    close $report
+  }
+  set taken 0
+  foreach listed [dict keys $pins] {
+    set name [access_pin $block $listed]
+    if {$name eq ""} { error "eco: $listed, a pin at which the router stopped, is not a pin of this block" }
+    if {[regexp {^PIN/(.+)$} $name -> port]} {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {\\ {}} $port]] }
+      set net [$bterm getNet]
+    } else {
+      set net [[$block findITerm $name] getNet]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} { error "eco: $name has no signal net to route again" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+    puts "eco: [$net getName] at $name, where the router stopped with DRT-1231, routed again"
+  }
+  puts "eco: [dict size $pins] pins listed, the wires of $taken nets taken up"
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
   } message]
   set log [utl::teeStringEnd]
   if {$failed} {
-    if {![string match "*DRT-1231*" $log] || [file exists $reroute_mark]} { error $message }
+    if {![string match "*DRT-1231*" $log]} { error $message }
+    set named {}
     foreach line [split $log \n] {
-      if {[string match "*DRT-1231*" $line]} { puts "eco: first try stopped: $line" }
+      if {![string match "*DRT-1231*" $line]} continue
+      puts "eco: the router stopped: $line"
+      # "No access point for INSTANCE/PIN (MASTER)." or "No access point for PIN/PORT."
+      foreach token [regexp -all -inline {[^\s()]+} $line] {
+        set name [access_pin $block [string trimright $token .]]
+        if {$name ne ""} { dict set named $name 1 }
+      }
     }
-    close [open $reroute_mark w]
+    if {[dict size $named] == 0} { error "eco: DRT-1231 names no pin of this block" }
+    foreach name [dict keys $named] {
+      if {[lsearch -exact [lmap listed [dict keys $pins] {access_pin $block $listed}] $name] >= 0} { error "eco: the router stopped again at $name, whose net it had routed again" }
+    }
+    set report [open $access_list a]
+    foreach name [dict keys $named] { puts $report $name }
+    close $report
+    puts "eco: DRT-1231 at [join [dict keys $named] {, }], listed for the next try"
     exit 3
   }
   check_antennas -report_file $build/reports/eco_antennas.rpt
