@@ -347,6 +347,11 @@ is known only at its commit.
 Retry
 ~~~~~
 
+An RDS on a coarse line from a node that the expansion leaves out (its group
+is marked and its bit in ``PRESENT`` is clear) counts as a request that
+changes its entry, for the coarse and chain rules below and for the write
+buffer, although the stored entry stays the same.
+
 A request is answered ``RETRY`` and changes nothing when any of these holds:
 
 - its line has a valid pending entry, or an older request still in flight
@@ -367,9 +372,7 @@ A request is answered ``RETRY`` and changes nothing when any of these holds:
   that holds a way and is on the same line or chose the younger request's
   line as its victim, and that older request was answered RETRY or
   ``WB_OK`` with the entry unchanged, and either had found a change to make
-  or was itself retried under this rule or the coarse rule above. An RDS on a
-  coarse line from a node that the expansion leaves out counts as a change to
-  make, although the entry stays the same. A WBE answered ``WB_OK`` by the
+  or was itself retried under this rule or the coarse rule above. A WBE answered ``WB_OK`` by the
   pending-mask row, which this rule or the coarse rule would otherwise have
   retried, passes the rule on like one that was retried. An older
   request retried without a change to make retries none of the younger
