@@ -182,11 +182,13 @@ the content of its inputs changes.
 
 From an empty build folder the 1.0 stages take about seven hours on this
 machine to the final database (run 027), so `archive/` keeps a stage
-archive of them, `archive/1.0-route.tar.zst` with its manifest
-`archive/1.0-route.txt`: the stamps of every stage through detailed route,
-the logs and reports, the synthesized netlist, the floorplan database and
-the routed database of a clean build (run 031), written by
-`flow/archive.py`. `make restore-archive` unpacks the newest archive into
+archive of them, `archive/1.0-final.tar.zst` with its manifest
+`archive/1.0-final.txt`: the stamps of every stage through the final
+stage, the logs and reports, the synthesized netlist, the floorplan
+database and the final folder (database, netlist, DEF, parasitics and GDS)
+of one build, made through detailed route from a clean checkout (run 031)
+and from there through the timing ECO and the final stage (run 033),
+written by `flow/archive.py`. `make restore-archive` unpacks the newest archive into
 an empty `build/flow`, checks every file against the manifest, and marks
 the stages whose databases it leaves out; `make final` then goes on from
 the stage after it, and redoes every stage whose inputs have changed, or
