@@ -418,6 +418,19 @@ the macros and taps.
      - not kept
      - not kept
      - 72ce1bd (1.0 stages as d7a409b)
+   * - 033
+     - final-and-eco1
+     - 1.0's timing ECO and final stage on run 031's build from the route archive, its sign-off, and ECO 1's five changes on that final database (the session ended in ECO 1's sign-off run)
+     - +8.4 ps (1.0, sign-off); ECO 1's finish -0.3 ps
+     - 0 (1.0, sign-off)
+     - +3.1 ps at FF (1.0, sign-off)
+     - 0 (run 031's global route)
+     - 0 by sign-off's routing check (1.0); ECO 1's route 0 after five tries
+     - 11,801.0 um2 (1.0)
+     - 84,948 (1.0), 85,301 (ECO 1)
+     - not kept
+     - 10.2% (1.0), 10.3% (ECO 1)
+     - 57654a0 (1.0 stages to detailed route as d7a409b)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the
