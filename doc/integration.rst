@@ -265,15 +265,15 @@ Release 1.1 is release 1.0 with ECO 1, a change of logic made on the signed-off
   ``DATA_SHARED`` (an NCR ``NC_DATA``), as the protocol table gives for SC.
 
 Pins, port timing budgets, clocks, scan chains, registers and the power
-connection are unchanged. In run 027, with the first three changes only,
-on the final database of a clean 1.0 build, the ECO added 373 cells and removed 28, resized 109 (104 of them
-threshold-voltage swaps after its route), moved no 1.0 cell and changed no
-clock cell, and routed 733 nets again. Setup at SS went from +8.6 ps to
-+10.2 ps and hold at FF from +6.0 ps to +4.7 ps; the clock's insertion
-delay at SS went from 342.5 ps to 346.6 ps and its skew from 52.6 ps to
-54.5 ps. Its route is not yet clean (89 violations by sign-off's routing
-check, four of them shorts), so release 1.1 is not signed off, and these
-figures may move when it is.
+connection are unchanged. In run 034 (commit 5839790), on the final
+database of a clean 1.0 build, the ECO added 382 cells and removed
+29, resized 98 (93 of them threshold-voltage swaps after its route),
+moved no 1.0 cell and changed no clock cell, and routed 809 nets again.
+Setup at SS went from +8.4 ps to +5.7 ps and hold at FF from +3.1 ps to
++0.5 ps (sign-off); the clock's insertion delay at SS went from 342.0 ps
+to 348.6 ps and its skew from 53.7 ps to 56.6 ps (the block's own clock
+check). The route is clean by sign-off's routing, LVS and DRC checks, and
+the sign-off run is not yet SIGNOFF PASS (the release notes give why).
 
 Register programming
 --------------------
@@ -313,16 +313,18 @@ those bump points, so the drop in the package and the bumps adds to it and
 belongs to the chip's budget.
 
 The plan put the power at about 88 mW (58 mW in the macros and about 30 mW
-in the logic). The figures below are those of run 023, from its sign-off
-run on the bench workload at TT (0.70 V). The macros' share comes from the
-kit's generic memory views, so the total is only an estimate.
+in the logic). The figures below are those of release 1.1 (run 034,
+commit 5839790), from ECO 1's sign-off run on the bench workload at TT
+(0.70 V); release 1.0's (run 023) were 127.8 mW, 1.67% and 1.53%. The
+macros' share (104.2 mW) comes from the kit's generic memory views, so
+the total is only an estimate.
 
 =====  =========================  ==================================================
 rail   load                       static IR drop
 =====  =========================  ==================================================
-VDD    127.8 mW, 183 mA           1.67% (11.7 mV), within 2%, worst at directory
+VDD    127.9 mW                   1.67% (11.7 mV), within 2%, worst at directory
                                   macro bank 1 way 0 (67.3, 122.7 um)
-VSS    the same 183 mA returned   1.53% (10.7 mV), within 2%, worst on the south
+VSS    the same current returned  1.52% (10.6 mV), within 2%, worst on the south
                                   edge (167.3, 1.1 um)
 =====  =========================  ==================================================
 
@@ -344,13 +346,17 @@ The requirements name three risks of this block. ``make risks`` measures
 each of them on the final database with its extracted SPEF, at SS for setup
 and FF for hold, one corner a session, and writes
 ``reports/risks.txt`` in the build, with the macro clock report as its third
-section. The figures below are those of run 023 (``runs/023/risks.txt``).
+section. The figures below are those of release 1.0's run 023
+(``runs/023/risks.txt``); the same report on release 1.1's database (run
+034) is ``runs/034/risks_eco1.txt``.
 Slacks are in ps with OCV, places in um from the block's south-west corner.
 
 Outside these paths, the sign-off run of run 023 passes setup and hold at
 every corner in both modes; the least hold slack is 6.0 ps at FF, from
 ``pending.cmp_data[10]`` to the scan input of ``pending.cmp_data[7]``, and
-no pin is over the 320 ps slew limit.
+no pin is over the 320 ps slew limit. On release 1.1's database (run 034) the least hold
+slack is 0.5 ps at FF, on the path from ``pipeline.request5[57]`` to
+``pipeline.request6[57]``, and setup at SS is +5.7 ps.
 
 The pool vector path
 ~~~~~~~~~~~~~~~~~~~~

@@ -3,36 +3,25 @@ thistle-dir release 1.1
 
 Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 (``eco/eco1.patch``) and a functional ECO on the signed-off 1.0 layout
-(``flow/eco1.tcl``). ECO 1 now carries five changes, and its layout ECO
-of the five has not yet run on a 1.0 final database (run 029 proved the
-gate change of the last two on 1.0's synthesized netlist; runs 029 and 030
-rebuilt 1.0 from clean checkouts through global route, and run 031 through
-detailed route, whose build is kept in a stage archive). The figures below come from run 027, whose ECO 1
-carried the first three changes: ``make signoff`` from a clean checkout
-rebuilt 1.0 (commit ab3aa93, whose 1.0 stages equal those of 0717e09, at
-which the stages through detailed route were made), and ECO 1's stages of
-commit 4ed9c2e ran on that build's final database.
+(``flow/eco1.tcl``), for the five faults below. It is the block of commit
+5839790, laid out by one ``make signoff`` (run 034): the 1.0 stages through
+the final database came from the stage archive ``archive/1.0-final`` (one
+clean build of the 1.0 flow, runs 031 and 033), and ECO 1 made its five
+changes on that final database. Every 1.1 figure below is from run 034.
 
-Release 1.1 is not signed off. ECO 1's sign-off run on that database
-(``runs/027/signoff_eco1.txt``) ended SIGNOFF FAIL with 24 checks passing:
-the spliced route of the changed nets has 89 violations by sign-off's
-routing check, four of them shorts that LVS sees too, and 24 DRC markers
-outside the stock rules, although the scratch route that made it ended
-with 0 violations. The equivalence check is open on its 'tool:' row. No
-``--record`` or ``--release`` run was made. The figures below are that
-run's and are given to show where the ECO stands.
-
-Run 028 (``runs/028-eco1-route.rst``) made ECO 1's route again in the
-same folder with the route step of commit d547c55, which checks each try's
-wires in the database with the router's own check and draws the held
-wires near the change as obstructions in the scratch route. After three
-tries 10 markers were left, each between two changed nets, and none
-against a held net; the route had not yet passed its own check, so the
-ECO's later stages and its sign-off were not run again. Rerouting the
-nets of those markers left 8, at the A2 and B pins of two new AO21 gates.
-Since commit 2a6de2b the route step takes up the held nets over the pins
-where two changed nets meet, before it moves such a cell; no routed
-database has tried that yet.
+Release 1.1 is not signed off. ECO 1's whole sign-off run on its final
+database (``runs/034/signoff_eco1.txt``) passed 27 checks, routing, lvs,
+drc, slack, frozen, goals, bench, coverage, mutants and gatesim among
+them, and ended SIGNOFF FAIL on the record check, since
+``runs/signoff.csv`` had no row for ECO 1's configuration before this run.
+The equivalence check is open on its 'tool:' row (below), so neither the
+sign-off run nor the release run can end SIGNOFF PASS while it stands;
+no ``--release`` run was made. A ``--record`` run of the same configuration on the same
+database, beside it, wrote ECO 1's rows of ``runs/signoff.csv`` and ended
+SIGNOFF FAIL on its ``rtl`` check (``runs/034/record_eco1.txt``), which
+the sign-off run passed on the same inputs: its first read of the RTL
+left an empty log, and its optimized second read gave registers with no
+partner. The cause was not found, and the check has not been run again.
 
 The change
 ----------
@@ -63,39 +52,45 @@ ECO 1's figures
 ---------------
 
 The figures of ECO 1's sign-off run and own checks on its database, beside
-those of 1.0 rebuilt in the same run (both run 027), at SS with OCV and
-33 ps of setup uncertainty unless stated:
+those of the 1.0 database that it started from (both run 034), at SS with
+OCV and 33 ps of setup uncertainty unless stated:
 
 ==============================  ============================  ============================
 figure                          1.0                           1.1
 ==============================  ============================  ============================
-setup, worst slack (func)       +8.6 ps SS, +168.1 ps TT,     +10.2 ps SS, +165.8 ps TT,
-                                +228.4 ps FF                  +228.2 ps FF
-hold, worst slack               +15.9 ps SS, +13.3 ps TT,     +11.7 ps SS, +10.1 ps TT,
-                                +6.0 ps FF                    +4.7 ps FF
-clock ``clk`` at SS             skew 52.6 ps,                 skew 54.5 ps,
-                                insertion 342.5 ps            insertion 346.6 ps
-cells                           84,940, 11,799.8 um2          85,285, 11,836.0 um2
-hold buffers, SLVT              6.3%, 10.2%                   6.3%, 10.2%
-wire                            855,620 um                    860,856 um
-routing check violations        0                             89 (not met)
-LVS shorts, DRC markers         0, 0                          4, 24 (not met)
-power on the workload, TT       not measured (its             127.9 mW, 104.2 mW in
-                                workload run fails)           the macros
+setup, worst slack (func)       +8.4 ps SS, +166.5 ps TT,     +5.7 ps SS, +163.2 ps TT,
+                                +227.4 ps FF                  +226.7 ps FF
+hold, worst slack               +17.0 ps SS, +13.8 ps TT,     +9.6 ps SS, +8.0 ps TT,
+                                +3.1 ps FF                    +0.5 ps FF
+clock ``clk`` at SS             skew 53.7 ps,                 skew 56.6 ps,
+                                insertion 342.0 ps            insertion 348.6 ps
+cells                           84,948, 11,801.0 um2          85,301, 11,837.7 um2
+hold buffers, SLVT              6.3%, 10.2%                   6.3%, 10.3%
+wire                            855,588 um                    861,102 um
+routing, LVS, DRC               0 violations, no short or     0 violations, no short or
+                                open, no marker outside the   open, no marker outside the
+                                stock rules                   stock rules
+static IR drop                  not measured (its workload    VDD 1.67%, VSS 1.52%
+                                run fails)
+power on the workload, TT       not measured                  127.9 mW, 104.2 mW in
+                                                              the macros
 hashed rate, latency            not measured                  0.952 a cycle, 8
-gate-level bench runs           13 of 24 pass                 24 of 24 pass
+coverage, mutants               not measured                  99.6% of lines, 97.7% of
+                                                              branches; 30 of 30 and 19
+                                                              of 20 caught
+gate-level bench runs           12 of 24 pass                 24 of 24 pass
 ==============================  ============================  ============================
 
-The ECO itself, by sign-off's frozen figures against 1.0's final database:
-373 cells added (356 for the change and 17 in the setup repair), 28
-removed, 109 resized (5 in the setup repair and 104 threshold-voltage
-swaps on the routed result), 0 moved, and 733 nets routed again, within
-the goals set from the patch (400, 30, 0 and 850). The ports, pins, pin
+The ECO itself, by sign-off's frozen figures against the 1.0 final
+database: 382 cells added (364 for the change and 18 in the setup repair),
+29 removed, 98 resized (5 in the setup repair and 93 threshold-voltage
+swaps on the routed result), 0 moved, and 809 nets routed again, within
+the goals set from the patch (410, 30, 0 and 850). The ports, pins, pin
 order, outline and clock tree are 1.0's. On its own views the ECO's setup
-session read +21.9 ps at SS through the new cells, and its hold session
-+22.4 ps at FF; the routed result read -12.8 ps at SS on the pending
-table's ``net23603``, a held net that the route step took up and routed
-again, and the swaps brought it to +10.2 ps at sign-off.
+session read 16.6 ps at SS through the new cells (-4.9 ps on
+paths not through them), and its hold session 22.5 ps at FF through them;
+the routed result read -12.9 ps at SS, and two passes of swaps brought it
+to +5.7 ps at sign-off.
 
 Hand-off files
 --------------
@@ -103,40 +98,47 @@ Hand-off files
 ``make handoff`` writes the package from ECO 1's database into
 ``build/eco1/flow/handoff`` and runs its match check on it. The files are
 those of release 1.0 (listed below); the netlist, GDS, SPEF, timing views,
-clock report and power summary are ECO 1's.
-Run 027 began the package from ECO 1's database; its match check had not
-reported when these notes were written. The 1.0 package of the same run
-matched its database, and its damaged copy failed.
+clock report and power summary are ECO 1's. Run 034 began the
+package from ECO 1's database after the sign-off run; its match check had
+not reported when these notes were written, so nothing is claimed for it.
+The 1.0 package of the same run matched its database, and its damaged copy
+failed.
 
 Known weaknesses
 ----------------
 
 - Sign-off's equivalence check leaves the next states of a few write-buffer
-  parity registers undecided (bank 0's ``word_q[63]``, slots 0 to 4, on
-  run 026's trial): each is an XOR of 63 register bits that the two
-  syntheses build as differently shaped trees. The item is open in
-  ``tb/pending`` as a fault of the signoff command. Our own check
-  ``make check-equiv-points-eco1`` reads the sign-off run's unproved points
-  and fails on any register other than the 24 write-buffer parity
-  registers, on any next state that differs, and on a missing or unread
-  list, and proves the 24 equal by BDD. While the item is open the release
-  run cannot end SIGNOFF PASS.
-- The changed nets are routed in a scratch session with every other net
-  held as special wiring, and their wires are then built in the database.
-  The router's checks do not see corner spacings and via-enclosure shorts
-  against special wiring (run 028: ``drt::check_drc`` found 12 and 48
-  markers in two windows of run 027's database, and none once the held
-  nets were special), which is why run 027's route, 0 violations in its
-  scratch session, had 89 by sign-off's routing check. The route step now
-  checks each try in the database and draws the held wires near the change
-  as obstructions; in run 028 the markers fell from 48 to 10 in three
-  tries, all of the last between changed nets, and the route is not yet
-  clean. This keeps 1.1 from signing off.
-- Two clean builds were shown to give the same database only through
-  global route (run 026). Run 027's rebuild printed run 023's figures at
-  every stage, but its databases were not compared byte for byte with
-  another detailed route. The timing ECO's first route try, which stops on
-  DRT-1231, is still made.
+  parity registers undecided (bank 0's ``word_q[63]`` of slots 0 and 1
+  and bank 1's of slot 2, in run 034): each is an XOR of 63 register bits that the 1.0 netlist and the patched RTL's netlist build
+  as differently shaped trees. The item is open in ``tb/pending`` as a fault
+  of the signoff command. Our own check ``make check-equiv-points-eco1``
+  reads the sign-off run's unproved points and fails on any register other
+  than the 24 write-buffer parity registers, on any next state that
+  differs, and on a missing or unread list, and proves the 24 equal by BDD.
+  While the item is open, neither the sign-off run nor the release run can
+  end SIGNOFF PASS.
+- The clock's insertion delay at SS is 348.6 ps by our own clock check,
+  1.4 ps under the 350 ps limit, against 342.0 ps on the 1.0 database that
+  the ECO started from. No clock cell or clock wire was changed; why the
+  arrivals grew (the extracted load of the changed nets beside the clock
+  wires is the likeliest cause) was not traced.
+- Hold at FF is the least margin of the block: +0.5 ps by sign-off, from
+  ``pipeline.request5[57]`` to ``pipeline.request6[57]``. The 1.0 database
+  had +3.1 ps on the same path, and so did the ECO's hold session before
+  its route; what took the 2.6 ps after it (the threshold-voltage swaps or
+  the later clock arrivals) was not traced. A block timed flat inside a
+  top reads hold a few ps worse than alone, so the top's own timing must
+  confirm this path.
+- The finish stage's own timing of the routed ECO reads -0.3 ps of setup at
+  SS, where sign-off reads +5.7 ps: the two extract and time the same
+  database by different scripts. Sign-off's figure is the one that counts.
+- ECO 1's route holds every unchanged net as special wiring and routes the
+  changed ones in a scratch session, checking each try's wires in the
+  database with the router's own check. In run 034 it needed five tries of
+  39 to 53 minutes (3 h 41 min), and took up 70 held nets.
+- The 1.0 database comes from one clean build kept in a stage archive (runs
+  031 and 033); two clean builds were shown to give the same database only
+  through global route (run 026).
 - Mutant 95 of the draw on the patched RTL, the reset term of one
   write-buffer slot's valid held at 0, survives: the next cycle of any
   legal reset clears what it lets in, and no macro is enabled meanwhile.
@@ -156,16 +158,14 @@ records, the empty open-items list and the documents check, so a clean
 ``make signoff`` of it builds the same design with the same flow. Every
 figure below is from run 023.
 
-Release 1.0 is superseded by release 1.1, which is 1.0 with ECO 1, for three
-faults that bench tests now show on 1.0. A miss answered ``RETRY`` (or
-``ERROR``) still advances its bank's victim pointer, so a later miss evicts
-another line than the interface's rule names. In the first cycle of the
-synchronized core reset a buffered word can still be written to a directory
-macro and an issued read can still enable one. The invalidation of a coarse
-victim leaves out the requester of the miss, whose copy of the evicted line
-then outlives the entry (ECO1-S1 of the design review). The specification's
-RTL freeze section lists the change. Release 1.1 has not yet been signed off
-from a clean checkout.
+Release 1.0 is superseded by release 1.1, which is 1.0 with ECO 1, for five
+faults that bench tests now show on 1.0 (the victim pointer after a
+``RETRY``, macro enables in the first cycle of the synchronized reset, a
+coarse victim's requester, the ``CONTROL`` lock one cycle late, and the
+state passed on from a line made SC coarse; release 1.1's notes above give
+each). Its database, and the 1.0 final database of ``archive/1.0-final``
+that ECO 1 starts from, carry all five. The specification's RTL freeze
+section lists the change.
 
 The block
 ---------

@@ -431,6 +431,19 @@ the macros and taps.
      - not kept
      - 10.2% (1.0), 10.3% (ECO 1)
      - 57654a0 (1.0 stages to detailed route as d7a409b)
+   * - 034
+     - eco1-signoff
+     - ECO 1's five changes laid out on the 1.0 final database of archive/1.0-final by one make signoff, routed clean in five tries, and signed off: 27 checks passed, record failed for want of a row, equivalence open on its 'tool:' row
+     - +5.7 ps (ECO 1, sign-off)
+     - 0
+     - +0.5 ps at FF (ECO 1, sign-off)
+     - 0 (run 031's global route)
+     - 0 by sign-off's routing check on ECO 1's database
+     - 11,837.7 um2
+     - 85,301
+     - 56.6%
+     - 10.3%
+     - 5839790 (1.0 stages to detailed route as d7a409b, to final as 57654a0)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

@@ -31,36 +31,37 @@ state from its commit register. The specification's RTL freeze section and
 the integration notes give the changes, and the design review two readings
 of the first three.
 
-Release 1.1 is not signed off. ECO 1's patch and layout ECO (commit
-dea598c and later) carry all five changes, and the layout ECO of the five
-has not yet run on a 1.0 final database. Run 029
-(`runs/029-eco1-mends.rst`) proved the gate change of the last two on
-1.0's synthesized netlist with sign-off's equivalence check. Run 030
-(`runs/030-eco1-route-rule.rst`) ran the bench on both synthesized
-netlists (1.1's passes all twelve runs; 1.0's fails the six that
-`tb/pending` lists). Run 031 (`runs/031-stage-archive.rst`) rebuilt 1.0
-from a clean checkout through detailed route (0 violations, but with other
-counts after each round than run 027's) and keeps that build in a stage
-archive (below), so that the timing ECO, the final database and ECO 1 can
-go on from it on another machine; no session has reached 1.0's final
-database since run 027. Run 032 (`runs/032-timing-eco.rst`) ran the
-timing ECO on that build, and its route was still in its second try when
-the session had to end. The last
-ECO 1 database, run 027's, carried the first three changes: its sign-off
-run passed setup, hold, clocks, power, IR drop, the gate-level bench, the
-frozen ports, pins, pin order, outline and clock tree and the ECO's goals,
-and failed on its route, whose changed nets had 89 violations by
-sign-off's routing check. Run 028 (`runs/028-eco1-route.rst`) found why
-(the router's checks do not see corner spacings and via-enclosure shorts
-against nets held as special wiring) and rebuilt the route step, which
-now checks each try's wires in the database with the router's own check
-and draws the held wires near the change as obstructions; three tries
-left 10 markers, all between changed nets, and rerouting their nets left
-8, at the A2 and B pins of two new AO21 gates. Since commit 2a6de2b the
-route step takes up the held nets over the pins where two changed nets
-meet, and moves the cell only if there are none; no routed database has
-tried that yet. No `--record`
-or `--release` run has been made for 1.1.
+Release 1.1 is the block of commit 5839790, laid out by one `make signoff`
+(run 034, `runs/034-eco1-signoff.rst`): `make restore-archive` took the 1.0
+stages through the final database from `archive/1.0-final` (one clean build
+of the 1.0 flow, made through detailed route in run 031 and through the
+timing ECO and final stage in run 033), and ECO 1 laid its five changes out
+on that final database, routed clean in five tries. ECO 1's whole sign-off run
+(`signoff run signoff/thistle_dir_eco1.toml`, `runs/034/signoff_eco1.txt`)
+passed 27 checks, among them routing (0 violations, shorts or opens),
+lvs, drc, slack at every corner in both modes, the frozen ports, pins, pin
+order, outline and clock tree, the ECO's goals, the bench, coverage,
+mutants and the gate-level bench on the final netlist (24 of 24 runs,
+`coarse_handover` and `control_lock` among them). It ended SIGNOFF FAIL on
+one other check: `record`, since `runs/signoff.csv` had no row for
+`thistle_dir_eco1`. The equivalence check is open on its 'tool:' row
+(below). A `--record` run of the same configuration on the same database, beside
+it, wrote `thistle_dir_eco1`'s rows of `runs/signoff.csv` (the same
+figures) and ended SIGNOFF FAIL on the `rtl` check
+(`runs/034/record_eco1.txt`), which passed 7 of 7 in the sign-off run on
+the same inputs: there the check's first read of the RTL left an empty
+log and no netlist, its second, optimized read left five RTL registers
+without a partner, and 450 next states were reported to differ. Why the
+first read failed was not found; at the time it ran beside the sign-off
+run and ECO 1's own checks. So no one
+run of ECO 1's configuration has yet passed every check but the
+equivalence row. The project's own checks on ECO 1's database passed,
+with every broken variant failing, and so did the equivalence stand-in;
+ECO 1's hand-off package and five more DRC draws had not finished when
+these figures were written, and nothing is claimed for them.
+Release 1.1 is therefore not signed off: only SIGNOFF PASS is, and while
+the equivalence row is open neither the sign-off run nor the release run
+can end with it. No `--release` run was made.
 
 Sign-off's equivalence check leaves the parity bits of a few write-buffer
 words undecided on ECO 1's netlist, which the signoff command's SAT engine
@@ -83,7 +84,9 @@ run ended SIGNOFF PASS (28 checks passing), and so did the run with
 `--record` (28) and the release run with `--release` (29, the record check
 among them); their outputs are in `runs/023/`, and the project's own checks
 passed, with every broken variant failing as it should. Its release notes
-are in `doc/release_notes.rst`. The targets table below is release 1.0's.
+are in `doc/release_notes.rst`, with its figures. Its database, and the
+1.0 final database in `archive/1.0-final` that ECO 1 starts from, carry
+the five faults above.
 
 ![Routed layout of run 023: M5 to M7 above, M2 to M4 below, with the 16 directory macros in facing pairs along the north and south edges and the pool pair east of them](runs/routed.png)
 
@@ -93,34 +96,36 @@ are in `doc/release_notes.rst`. The targets table below is release 1.0's.
 
 ## Targets
 
-These are release 1.0's figures. Every figure comes from run 023: commit c6561e0, built by one `make signoff`
-from a clean checkout, judged by its whole sign-off run
-(`runs/023/signoff.txt`) and by our own checks on the same database. Times
-are at SS with OCV and 33 ps of uncertainty unless stated.
+These are release 1.1's figures. Every figure comes from run 034: commit
+5839790, ECO 1 laid out by one `make signoff` on the final database of
+`archive/1.0-final`, judged by ECO 1's whole sign-off run
+(`runs/034/signoff_eco1.txt`) and by our own checks on the same database.
+Times are at SS with OCV and 33 ps of uncertainty unless stated. Release
+1.0's figures (run 023) are in the release notes.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock at SS | 900 MHz (1,111 ps) | setup +8.6 ps at SS, +168.1 ps at TT, +228.4 ps at FF, met in both modes (signoff slack, extracted) | runs/023 |
-| hold | not negative at every corner | +15.9 ps at SS, +13.3 ps at TT, +6.0 ps at FF, in both modes (signoff slack) | runs/023 |
-| hashed request rate | at least 0.75 a cycle | 0.951 served a cycle at PEND_DEPTH 16 | signoff bench, goals |
+| clock at SS | 900 MHz (1,111 ps) | setup +5.7 ps at SS, +163.2 ps at TT, +226.7 ps at FF, met in both modes (signoff slack, extracted) | runs/034 |
+| hold | not negative at every corner | +9.6 ps at SS, +8.0 ps at TT, +0.5 ps at FF, in both modes (signoff slack) | runs/034 |
+| hashed request rate | at least 0.75 a cycle | 0.952 served a cycle at PEND_DEPTH 16 | signoff bench, goals |
 | response latency | 8 cycles | every response at exactly 8, max 8 | signoff bench, goals |
-| coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches | signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
+| coverage | 90% of lines and branches | 99.6% of lines (1,124 of 1,128), 97.7% of branches (382 of 391), on the patched RTL | signoff coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20; mutant 95 survives) | signoff mutants |
 | one request a cycle on alternating banks | 1.0 | 1.0, same-set requests back to back | bench bank_alternate |
-| cells | about 48,000, an estimate; the locked limits give 96,000 | 72,274 synthesized at PEND_DEPTH 16, the lowest depth allowed and the nearest to the estimate, 1.5 times it: pending table 33,625 (about 2,100 an entry for the per-bit mask update, two mask reads and the multicast select, where the plan allowed 790), directory array 10,666, pool 5,009; 84,940 in the final database, 65,019 logic cells by sign-off's count (buffers and ties aside) against the locked 96,000. The specification now plans the measured count | unit-cells, signoff size |
+| cells | about 48,000, an estimate; the locked limits give 96,000 | 71,964 synthesized from the patched RTL at PEND_DEPTH 16, the lowest depth allowed and the nearest to the estimate, 1.5 times it (the specification's size section plans the measured count); 85,301 in the final database, 64,763 logic cells by sign-off's count (buffers and ties aside) against the locked 96,000 | unit-cells, signoff size |
 | die area | at most 46,077 um2 | 46,076.5 um2 (318.384 x 144.720 um, frozen) | signoff goals |
-| outline, starting utilization | frozen at RTL freeze: 318.384 x 144.720 um (2.2:1) from 53% | die and core 318.384 x 144.720 um, which check-floorplan and check-layout hold exactly in database units; 53.0% starting, 56.5% in the final database | check-floorplan, check-layout |
-| SLVT share | at most 28% | 10.2% (8,623 of 84,940 cells) | check-layout |
-| skew, insertion delay | 80 ps, 350 ps | clk 52.6 and 342.5 ps at SS, 46.2 and 275.5 ps at TT, 47.9 and 240.6 ps at FF; hclk 3.1 and 116.5 ps at SS; macro pins included, extracted, no derates | check-clock |
-| hold buffers | under 10% of cell area | 6.3% (739.9 of 11,799.8 um2) | check-layout |
-| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, 0 violations (route stage after 8 rounds; the ECO's second route try, every signal net from its guides, after 8); power on the M8 and M9 mesh, brought to the rails by M5 straps every 5.4 um | signoff routing |
-| pins | M4 to M6, sides by the pin order | 612 pins on their sides and layers | check-layout |
+| outline, starting utilization | frozen at RTL freeze: 318.384 x 144.720 um (2.2:1) from 53% | die and core 318.384 x 144.720 um, which check-floorplan and check-layout hold exactly in database units, and sign-off's frozen outline; 53.0% starting, 56.6% in the final database | check-floorplan, check-layout, signoff frozen |
+| SLVT share | at most 28% | 10.3% (8,760 of 85,301 cells) | check-layout |
+| skew, insertion delay | 80 ps, 350 ps | clk 56.6 and 348.6 ps at SS, 50.6 and 280.4 ps at TT, 52.1 and 244.8 ps at FF; hclk 3.2 and 117.4 ps at SS; macro pins included, extracted, no derates | check-clock |
+| hold buffers | under 10% of cell area | 6.3% (740.3 of 11,837.7 um2) | check-layout |
+| routing, layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, 0 violations, 0 shorts and 0 opens by sign-off's routing check, 861,102 um of wire; the ECO's changed nets in five route tries, the last with 0 violations in its scratch route and 0 markers by the router's check on the database; power on the M8 and M9 mesh, brought to the rails by M5 straps every 5.4 um | signoff routing |
+| pins | M4 to M6, sides by the pin order | 612 pins on their sides and layers; sign-off's frozen ports, pins and pin order | check-layout, signoff frozen |
 | scan | 16 chains, 15 on clk and 1 on hclk | shift simulation through all 16 chains on the final netlist: 759 or 760 flops on chains 0 to 14, 80 on 15 | check-scan |
-| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/023 |
-| slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 298.7 ps at FF and 298.6 ps at SS | signoff electrical |
-| static IR drop | 2% a rail | VDD 1.67% (11.7 mV), VSS 1.53% (10.7 mV) | signoff ir |
-| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows and on seeds 11 to 15 (runs/023/drc_seeds.txt); LVS: no short or open of 86,396 nets, 614 ports labelled | signoff drc and lvs |
-| power | recorded | 127.8 mW on the workload at TT, 104.2 mW of it in the macros (generic memory views) | signoff power |
+| port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/034 |
+| slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 291.9 ps at SS and 288.8 ps at FF | signoff electrical |
+| static IR drop | 2% a rail | VDD 1.67% (11.7 mV), VSS 1.52% (10.6 mV) | signoff ir |
+| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows; LVS: no short or open of 86,757 nets, 614 ports labelled | signoff drc and lvs |
+| power | recorded | 127.9 mW on the workload at TT, 104.2 mW of it in the macros (generic memory views) | signoff power |
 
 ## Layout of the repository
 
@@ -133,7 +138,7 @@ are at SS with OCV and 33 ps of uncertainty unless stated.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table, models, release notes |
 | `runs/` | run records and the layout picture |
-| `archive/` | stage archive of a 1.0 build through detailed route, with its manifest (written by `flow/archive.py`) |
+| `archive/` | stage archive of a 1.0 build through its final database, with its manifest (written by `flow/archive.py`) |
 | `tests/cases/` | inputs that the project's own checks use |
 
 ## Tools
@@ -171,7 +176,7 @@ that it must reject, `make check-archive` and `make check-archive-broken`
 | `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, threshold-voltage swaps on the routed result, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, the equivalence stand-in after its run, its hand-off package and DRC on five more draws of windows (outside CI; run 027 ran it from a clean checkout, with ECO 1's stages redone after two fixes) |
+| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, the equivalence stand-in after its run, its hand-off package and DRC on five more draws of windows (outside CI; run 034 ran it from `archive/1.0-final`, restored with `make restore-archive`) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
@@ -207,23 +212,22 @@ stamp then matches, since it hashes the RTL's content.
 
 ## Open items
 
-`tb/pending` holds the open items. Run 023's sign-off run had none. Since
-then the bench checks the victim pointer, the macro enables in reset and
-the coarse victim's requester, which release 1.0 gets wrong and ECO 1
-fixes, so against 1.0 the runs that show those faults are open, and with the
-workload run the goals, gate-level runs, power, IR drop and record figures
-that depend on it (run 027). Against 1.1 the equivalence check's
-undecided parity registers are open, as a fault of the signoff command (see
-above).
+`tb/pending` holds the open items. Against 1.1 (run 034) the only one is
+the equivalence check's undecided parity registers, a fault of the signoff
+command (see above). Against 1.0 the bench runs that show the five faults
+that ECO 1 fixes are open, and with the workload run the goals, gate-level
+runs, power, IR drop and record figures that depend on it; run 034's 1.0
+sign-off run ended SIGNOFF OPEN on them (`runs/034/signoff_1.0.txt`).
 The cell count is 1.5 times the requirements' estimate of about
 48,000; the requirements give that figure as an estimate and the pending
 table's depth as the way to approach it, the depth is at the lowest allowed,
-and sign-off's size check meets the locked 96,000 cells with 65,019 logic cells, so the specification's size
+and sign-off's size check meets the locked 96,000 cells with 64,763 logic cells (run 034), so the specification's size
 section now plans the measured count and it is no longer listed as open.
 
 What the sign-off does not judge, and what is known to be weak, is listed in
-the release notes: the bench's three freedoms, the two surviving mutants,
-two RTL points found by reading and not simulated, the macros clocked about
+the release notes: hold at FF of 0.5 ps and the clock's insertion delay at
+SS 1.4 ps under its limit on 1.1's database, the bench's three freedoms,
+the surviving mutants, the macros clocked about
 27 ps before the registers where the plan asked for 50, power from
 the kit's generic memory views, one extraction corner, and a DRC deck that
 draws 96 of the die's 480 windows a run (seeds 11 to 15 drew more on the
@@ -236,8 +240,10 @@ runs in a session of its own, after which placement and the clock tree
 repeat byte for byte. The repairs in the global-route stage took another
 course in one run of four from the same input on eight threads, and now run
 on one. The mirroring change makes a build of this commit part from run
-023's database at the clock tree, so release 1.0's figures above are those
-of commit c6561e0's flow.
+023's database at the clock tree, so release 1.0's figures are those
+of commit c6561e0's flow, and the 1.0 database that ECO 1 starts from is
+this flow's (run 031's build).
 
-The signoff command's own `record` figures are in `runs/signoff.csv`,
-written by the `--record` run on run 023's database.
+The signoff command's own `record` figures are in `runs/signoff.csv`:
+release 1.0's written by the `--record` run on run 023's database, and release 1.1's by the `--record` run of run 034 (whose own verdict
+was SIGNOFF FAIL on its `rtl` check, above).
