@@ -157,6 +157,7 @@ the first read ended without a netlist (at 04:21) was not found; the
 machine then ran the two sign-off runs and ECO 1's own checks at once. The check has not been run again; it is a listed
 miss until it is.
 
-ECO 1's hand-off package (from 05:23) and the DRC draws 11 to 15 on its
-GDS were still running when this record was written and were stopped
+ECO 1's hand-off package (from 05:23) matched its database, 0 items
+failed, and its damaged copy failed with 13. The DRC draws 11 to 15 on
+its GDS were still running when this record was written and were stopped
 unfinished; nothing is claimed for them.

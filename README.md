@@ -57,8 +57,9 @@ run and ECO 1's own checks. So no one
 run of ECO 1's configuration has yet passed every check but the
 equivalence row. The project's own checks on ECO 1's database passed,
 with every broken variant failing, and so did the equivalence stand-in;
-ECO 1's hand-off package and five more DRC draws had not finished when
-these figures were written, and nothing is claimed for them.
+ECO 1's hand-off package matched its database (its damaged copy failed
+with 13 items); five more DRC draws had not finished when these figures
+were written, and nothing is claimed for them.
 Release 1.1 is therefore not signed off: only SIGNOFF PASS is, and while
 the equivalence row is open neither the sign-off run nor the release run
 can end with it. No `--release` run was made.
