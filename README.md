@@ -139,7 +139,7 @@ Times are at SS with OCV and 33 ps of uncertainty unless stated. Release
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table, models, release notes |
 | `runs/` | run records and the layout picture |
-| `archive/` | stage archive of a 1.0 build through its final database, with its manifest (written by `flow/archive.py`) |
+| `archive/` | stage archives of a 1.0 build through its final database and of ECO 1 on it through its finish (run 034), with their manifests (written by `flow/archive.py`) |
 | `tests/cases/` | inputs that the project's own checks use |
 
 ## Tools
