@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/thistle_dir.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all lint bench function model ci early signoff signoff-run signoff-1.0 own-checks own-checks-broken \
+.PHONY: all lint bench function model ci early signoff signoff-start signoff-run signoff-1.0 own-checks own-checks-broken \
         check-bumps clean check-docs unit-cells unit-cells-broken
 
 all: signoff
@@ -70,7 +70,9 @@ all_passed = status=0; \
 	done; \
 	exit $$status
 
-signoff: final
+signoff:
+	@$(MAKE) --no-print-directory signoff-start
+	@$(MAKE) --no-print-directory final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 & release=$$!; \
 	$(MAKE) --no-print-directory signoff-eco1 & eco=$$!; \
@@ -78,6 +80,34 @@ signoff: final
 	wait $$eco || status=1; \
 	echo "signoff: releases 1.0 and 1.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Where a sign-off starts. Release 1.0 is the final database in archive/1.0-final, on which ECO 1
+# is laid out: the 1.0 flow does not give the same database twice (run 024), and the gate-level
+# bench's random starts meet the 1.0 victim pointer fault in other runs on another database. So
+# a sign-off in an empty build folder first restores the 1.0 archive, and ECO 1's archive where
+# ECO 1's folder holds no stage; a folder that holds stages is built on as it is.
+# SIGNOFF_FROM=scratch builds every stage here instead.
+SIGNOFF_FROM ?= archive
+
+signoff-start:
+	@if [ "$(SIGNOFF_FROM)" = scratch ]; then \
+	  echo "signoff: every stage is built here (SIGNOFF_FROM=scratch)"; \
+	elif [ "$(SIGNOFF_FROM)" != archive ]; then \
+	  echo "signoff: SIGNOFF_FROM is archive or scratch, not $(SIGNOFF_FROM)"; exit 1; \
+	elif ls $(FLOW_BUILD)/*.stamp > /dev/null 2>&1; then \
+	  echo "signoff: $(FLOW_BUILD) holds stages, which are built on; no archive restored"; \
+	elif [ -z "$(ARCHIVE)" ]; then \
+	  echo "signoff: no archive in $(ARCHIVE_DIR)/ to start from (SIGNOFF_FROM=scratch builds every stage)"; exit 1; \
+	else \
+	  python3 flow/archive.py unpack --build $(FLOW_BUILD) $(ARCHIVE) || exit 1; \
+	  if [ -z "$(ECO1_ARCHIVE)" ]; then \
+	    echo "signoff: no archive of ECO 1 in $(ARCHIVE_DIR)/, so its stages are built here"; \
+	  elif ls $(ECO1_BUILD)/*.stamp > /dev/null 2>&1; then \
+	    echo "signoff: $(ECO1_BUILD) holds stages, which are built on; ECO 1's archive not restored"; \
+	  else \
+	    python3 flow/archive.py unpack --build $(ECO1_BUILD) $(ECO1_ARCHIVE) || exit 1; \
+	  fi; \
+	fi
 
 signoff-1.0: final
 	+@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/1.0-*; \
