@@ -82,11 +82,12 @@ signoff:
 	exit $$status
 
 # Where a sign-off starts. Release 1.0 is the final database in archive/1.0-final, on which ECO 1
-# is laid out: the 1.0 flow does not give the same database twice (run 024), and the gate-level
-# bench's random starts meet the 1.0 victim pointer fault in other runs on another database. So
-# a sign-off in an empty build folder first restores the 1.0 archive, and ECO 1's archive where
-# ECO 1's folder holds no stage; a folder that holds stages is built on as it is.
-# SIGNOFF_FROM=scratch builds every stage here instead.
+# is laid out. The 1.0 flow's detailed route took another course on another machine (run 031),
+# so a database built again is not that one, and the gate-level bench's random starts, which
+# depend on the netlist, meet the 1.0 victim pointer fault in other runs on it than the pending
+# list names (the resets run, run 035). So a sign-off in an empty build folder first restores
+# the 1.0 archive, and ECO 1's archive where ECO 1's folder holds no stage; a folder that holds
+# stages is built on as it is. SIGNOFF_FROM=scratch builds every stage here instead.
 SIGNOFF_FROM ?= archive
 
 signoff-start:

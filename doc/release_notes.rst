@@ -7,21 +7,23 @@ Release 1.1 is release 1.0 with ECO 1: a patch to the frozen RTL
 5839790, laid out by one ``make signoff`` (run 034): the 1.0 stages through
 the final database came from the stage archive ``archive/1.0-final`` (one
 clean build of the 1.0 flow, runs 031 and 033), and ECO 1 made its five
-changes on that final database. Every 1.1 figure below is from run 034.
+changes on that final database. Every 1.1 figure below is from run 034,
+and run 035's sign-off run printed the same.
 
-Release 1.1 is not signed off. ECO 1's whole sign-off run on its final
-database (``runs/034/signoff_eco1.txt``) passed 27 checks, routing, lvs,
-drc, slack, frozen, goals, bench, coverage, mutants and gatesim among
-them, and ended SIGNOFF FAIL on the record check, since
-``runs/signoff.csv`` had no row for ECO 1's configuration before this run.
-The equivalence check is open on its 'tool:' row (below), so neither the
-sign-off run nor the release run can end SIGNOFF PASS while it stands;
-no ``--release`` run was made. A ``--record`` run of the same configuration on the same
-database, beside it, wrote ECO 1's rows of ``runs/signoff.csv`` and ended
-SIGNOFF FAIL on its ``rtl`` check (``runs/034/record_eco1.txt``), which
-the sign-off run passed on the same inputs: its first read of the RTL
-left an empty log, and its optimized second read gave registers with no
-partner. The cause was not found, and the check has not been run again.
+Release 1.1 is not signed off. The latest ``make signoff`` (run 035, a
+clean clone of 74e485e that restored both stage archives) ran ECO 1's whole
+sign-off run on the same final database (``runs/035/signoff_eco1.txt``)
+to SIGNOFF OPEN: 28 checks passed, routing, lvs, drc, slack, frozen, goals,
+bench, coverage, mutants, gatesim, rtl and record among them, with every
+figure as in run 034, and only the equivalence check is open, on its
+'tool:' row (below). While it stands neither the sign-off run nor the
+release run can end SIGNOFF PASS; no ``--release`` run was made. In run
+034 the sign-off run had failed its record check for want of ECO 1's rows
+in ``runs/signoff.csv``, and a ``--record`` run beside it wrote them and
+failed its ``rtl`` check (``runs/034/record_eco1.txt``): its first read of
+the RTL left an empty log, and its optimized second read gave registers
+with no partner. The cause was not found; in run 035 the same check passed
+7 of 7.
 
 The change
 ----------
@@ -138,6 +140,15 @@ Known weaknesses
 - The 1.0 database comes from one clean build kept in a stage archive (runs
   031 and 033); two clean builds were shown to give the same database only
   through global route (run 026).
+- On release 1.0's netlists the gate-level bench meets the victim pointer
+  fault from random starts in runs that pass from sign-off's four: from 64
+  starts the resets run fails from 14 on the final netlist of
+  ``archive/1.0-final`` and 13 on its synthesized netlist, and the victims
+  run from 5 on the final one, where ECO 1's final netlist passes those
+  runs and five others from all 64 (run 035). A clean build of every 1.0
+  stage gives another final netlist, on which the resets run failed from
+  sign-off's third start, so ``make signoff`` judges the archived database
+  and restores it into an empty build folder.
 - Mutant 95 of the draw on the patched RTL, the reset term of one
   write-buffer slot's valid held at 0, survives: the next cycle of any
   legal reset clears what it lets in, and no macro is enabled meanwhile.
@@ -278,7 +289,7 @@ Known weaknesses
 - The kit's extraction rules have one corner, so every corner is timed on
   the same parasitics.
 - The DRC deck draws 96 of the die's 480 windows a run; five more draws
-  (seeds 11 to 15) ran on the same GDS. A window that no draw took has not
+  (seeds 11 to 15) ran on the same GDS, and on release 1.1's GDS in run 035. A window that no draw took has not
   been checked.
 - The SRAM macros are empty cells in the GDS, with the kit's abstracts'
   names and outlines; the integrator's memory views replace them.

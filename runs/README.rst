@@ -444,6 +444,19 @@ the macros and taps.
      - 56.6%
      - 10.3%
      - 5839790 (1.0 stages to detailed route as d7a409b, to final as 57654a0)
+   * - 035
+     - random-starts
+     - the gate-level bench of 1.0 and ECO 1 from 64 random starts (1.0's resets run fails from 14 on the archived final netlist, ECO 1 passes every run tried from all 64), the pointer moves traced on the RTL, and make signoff from a clean clone starting from both stage archives: 1.0 SIGNOFF OPEN, ECO 1 SIGNOFF OPEN with 28 passed and only equivalence open on its 'tool:' row
+     - +5.7 ps (ECO 1, sign-off)
+     - 0
+     - +0.5 ps at FF (ECO 1, sign-off)
+     - 0 (run 031's global route)
+     - 0 by sign-off's routing check on ECO 1's database
+     - 11,837.7 um2
+     - 85,301
+     - 56.6%
+     - 10.3%
+     - 74e485e (databases of archive/1.0-final and archive/1.1-final)
 
 Runs 002 to 005 used the netlist synthesized before the kind gate on the
 pending mask match, run 006 the RTL of 47b4792, and run 007 the RTL with the

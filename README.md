@@ -32,34 +32,29 @@ the integration notes give the changes, and the design review two readings
 of the first three.
 
 Release 1.1 is the block of commit 5839790, laid out by one `make signoff`
-(run 034, `runs/034-eco1-signoff.rst`): `make restore-archive` took the 1.0
-stages through the final database from `archive/1.0-final` (one clean build
-of the 1.0 flow, made through detailed route in run 031 and through the
-timing ECO and final stage in run 033), and ECO 1 laid its five changes out
-on that final database, routed clean in five tries. ECO 1's whole sign-off run
-(`signoff run signoff/thistle_dir_eco1.toml`, `runs/034/signoff_eco1.txt`)
-passed 27 checks, among them routing (0 violations, shorts or opens),
-lvs, drc, slack at every corner in both modes, the frozen ports, pins, pin
-order, outline and clock tree, the ECO's goals, the bench, coverage,
-mutants and the gate-level bench on the final netlist (24 of 24 runs,
-`coarse_handover` and `control_lock` among them). It ended SIGNOFF FAIL on
-one other check: `record`, since `runs/signoff.csv` had no row for
-`thistle_dir_eco1`. The equivalence check is open on its 'tool:' row
-(below). A `--record` run of the same configuration on the same database, beside
-it, wrote `thistle_dir_eco1`'s rows of `runs/signoff.csv` (the same
-figures) and ended SIGNOFF FAIL on the `rtl` check
-(`runs/034/record_eco1.txt`), which passed 7 of 7 in the sign-off run on
-the same inputs: there the check's first read of the RTL left an empty
-log and no netlist, its second, optimized read left five RTL registers
-without a partner, and 450 next states were reported to differ. Why the
-first read failed was not found; at the time it ran beside the sign-off
-run and ECO 1's own checks. So no one
-run of ECO 1's configuration has yet passed every check but the
-equivalence row. The project's own checks on ECO 1's database passed,
-with every broken variant failing, and so did the equivalence stand-in;
-ECO 1's hand-off package matched its database (its damaged copy failed
-with 13 items); five more DRC draws had not finished when these figures
-were written, and nothing is claimed for them.
+(run 034, `runs/034-eco1-signoff.rst`): the 1.0 stages through the final
+database came from `archive/1.0-final` (one clean build of the 1.0 flow,
+made through detailed route in run 031 and through the timing ECO and final
+stage in run 033), and ECO 1 laid its five changes out on that final
+database, routed clean in five tries; `archive/1.1-final` keeps ECO 1's
+stages. The latest `make signoff` (run 035, `runs/035-random-starts.rst`,
+a clean clone of commit 74e485e, which restored both archives and printed
+run 034's figures at every stage) ran ECO 1's whole sign-off run
+(`signoff run signoff/thistle_dir_eco1.toml`, `runs/035/signoff_eco1.txt`)
+to SIGNOFF OPEN: 28 checks passed, among them routing (0 violations,
+shorts or opens), lvs, drc, slack at every corner in both modes, the
+frozen ports, pins, pin order, outline and clock tree, the ECO's goals, the
+bench, coverage, mutants, the gate-level bench on the final netlist (24 of
+24 runs, `coarse_handover` and `control_lock` among them), `rtl` (7 of 7)
+and `record` (17 of 17, against the rows that run 034's `--record` run
+wrote in `runs/signoff.csv`). Only the equivalence check is open, on its
+'tool:' row (below). In run 034 the `--record` run, run beside the
+sign-off run, had failed its `rtl` check on an empty first read of the RTL;
+that did not recur in run 035, and its cause was not found. The project's
+own checks on ECO 1's database passed, with every broken variant failing,
+and so did the equivalence stand-in; ECO 1's hand-off package matched its
+database (0 failed, its damaged copy 13 failed), and DRC on five more draws
+of its GDS passed.
 Release 1.1 is therefore not signed off: only SIGNOFF PASS is, and while
 the equivalence row is open neither the sign-off run nor the release run
 can end with it. No `--release` run was made.
@@ -101,6 +96,8 @@ These are release 1.1's figures. Every figure comes from run 034: commit
 5839790, ECO 1 laid out by one `make signoff` on the final database of
 `archive/1.0-final`, judged by ECO 1's whole sign-off run
 (`runs/034/signoff_eco1.txt`) and by our own checks on the same database.
+Run 035's sign-off runs, on the same databases restored from the archives
+at commit 74e485e, printed the same figures.
 Times are at SS with OCV and 33 ps of uncertainty unless stated. Release
 1.0's figures (run 023) are in the release notes.
 
@@ -125,7 +122,7 @@ Times are at SS with OCV and 33 ps of uncertainty unless stated. Release
 | port budgets, uncertainty | 444/556/500/1,111 ps, 33/8 ps | signoff sdc, constrained and exceptions pass | runs/034 |
 | slew | within Liberty's limits | 0 pins over 320 ps at every corner, worst 291.9 ps at SS and 288.8 ps at FF | signoff electrical |
 | static IR drop | 2% a rail | VDD 1.67% (11.7 mV), VSS 1.52% (10.6 mV) | signoff ir |
-| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows; LVS: no short or open of 86,757 nets, 614 ports labelled | signoff drc and lvs |
+| DRC, LVS | clean | no marker outside the stock rules on the default draw of 96 of 480 windows, and on five more draws (seeds 11 to 15, run 035); LVS: no short or open of 86,757 nets, 614 ports labelled | signoff drc and lvs |
 | power | recorded | 127.9 mW on the workload at TT, 104.2 mW of it in the macros (generic memory views) | signoff power |
 
 ## Layout of the repository
@@ -177,7 +174,7 @@ that it must reject, `make check-archive` and `make check-archive-broken`
 | `make eco1` | ECO 1 on the 1.0 final database: the new cells placed beside their pins, the changed nets routed beside the wires of the rest, repairs in place, threshold-voltage swaps on the routed result, fill and the GDS, in `build/eco1/flow` |
 | `make function-eco1` | lock, design, bench, mutant and coverage checks of release 1.1 |
 | `make handoff` | release 1.1's hand-off views from ECO 1's database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, clock report (`make handoff-1.0` for 1.0's) |
-| `make signoff` | every stage of 1.0 to GDS, then 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, the equivalence stand-in after its run, its hand-off package and DRC on five more draws of windows (outside CI; run 034 ran it from `archive/1.0-final`, restored with `make restore-archive`) |
+| `make signoff` | in an empty build folder, first the stage archives (`archive/1.0-final`, and `archive/1.1-final` where ECO 1's folder holds no stage; `SIGNOFF_FROM=scratch` builds every stage instead); then every stage of 1.0 to GDS that is not up to date, 1.0's whole sign-off run and own checks beside ECO 1's stages, then ECO 1's sign-off run and own checks, the equivalence stand-in after its run, its hand-off package and DRC on five more draws of windows (outside CI; run 035) |
 | `make pictures` | the floorplan, the placement density of the final database and the routed layout, as in `runs/` |
 | `make risks` | the known-risk figures of the integration notes, from the final database |
 | `make unit-cells` | the synthesized cells by RTL unit |
@@ -199,7 +196,8 @@ an empty `build/flow`, checks every file against the manifest, and marks
 the stages whose databases it leaves out; `make final` then goes on from
 the stage after it, and redoes every stage whose inputs have changed, or
 stops where a changed stage's earlier database is not there (then `make
-clean` and build from the start). `make check-archive` checks the archive
+clean` and build from the start). `make signoff` restores both archives
+itself into an empty build folder. `make check-archive` checks the archive
 against its manifest, and `make check-archive-broken` shows the restore
 failing on a manifest with one file's hash changed. `make archive-STAGE
 ARCHIVE_COMMIT=HASH` (global_route, route or final) packs a build folder's
@@ -213,12 +211,12 @@ stamp then matches, since it hashes the RTL's content.
 
 ## Open items
 
-`tb/pending` holds the open items. Against 1.1 (run 034) the only one is
+`tb/pending` holds the open items. Against 1.1 (runs 034 and 035) the only one is
 the equivalence check's undecided parity registers, a fault of the signoff
 command (see above). Against 1.0 the bench runs that show the five faults
 that ECO 1 fixes are open, and with the workload run the goals, gate-level
-runs, power, IR drop and record figures that depend on it; run 034's 1.0
-sign-off run ended SIGNOFF OPEN on them (`runs/034/signoff_1.0.txt`).
+runs, power, IR drop and record figures that depend on it; run 035's 1.0
+sign-off run ended SIGNOFF OPEN on them (`runs/035/signoff_1.0.txt`).
 The cell count is 1.5 times the requirements' estimate of about
 48,000; the requirements give that figure as an estimate and the pending
 table's depth as the way to approach it, the depth is at the lowest allowed,
@@ -231,8 +229,8 @@ SS 1.4 ps under its limit on 1.1's database, the bench's three freedoms,
 the surviving mutants, the macros clocked about
 27 ps before the registers where the plan asked for 50, power from
 the kit's generic memory views, one extraction corner, and a DRC deck that
-draws 96 of the die's 480 windows a run (seeds 11 to 15 drew more on the
-same GDS, `runs/023/drc_seeds.txt`).
+draws 96 of the die's 480 windows a run (seeds 11 to 15 drew more on 1.0's
+GDS, `runs/023/drc_seeds.txt`, and on ECO 1's, `runs/035/drc_seeds_eco1.txt`).
 
 Two builds of one commit did not always give the same database. Run 024
 found where they part: `optimize_mirroring`, at the end of the placement and
@@ -245,6 +243,22 @@ on one. The mirroring change makes a build of this commit part from run
 of commit c6561e0's flow, and the 1.0 database that ECO 1 starts from is
 this flow's (run 031's build).
 
+Release 1.0 is the database of `archive/1.0-final`, and `make signoff`
+judges that one. A clean build of every stage gives another (the 1.0
+detailed route took other courses on another machine, run 031), and the
+gate-level bench's random starts, which give each netlist other
+acknowledgment timing, then meet 1.0's victim pointer fault in other runs:
+a `make signoff` of 71a4455 that built every stage failed the resets run
+on its final netlist from sign-off's third start, an item that `tb/pending`
+cannot list while it passes on the archived netlist. From 64 random starts
+(run 035, `runs/035/random_starts.txt`) the resets run fails from 14 on
+the archived 1.0 final netlist and 13 on its synthesized one, and the
+victims run from 5 on the final one, none of them among sign-off's four
+starts; on ECO 1's final netlist those runs and five others pass from all
+64. Traced on the RTL, each failure follows moves of a bank's victim
+pointer by misses answered `RETRY`, the fault that ECO 1 fixes.
+
 The signoff command's own `record` figures are in `runs/signoff.csv`:
 release 1.0's written by the `--record` run on run 023's database, and release 1.1's by the `--record` run of run 034 (whose own verdict
-was SIGNOFF FAIL on its `rtl` check, above).
+was SIGNOFF FAIL on its `rtl` check, above); run 035's ECO 1 sign-off run
+passed its `record` check against them.
